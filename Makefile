@@ -118,9 +118,11 @@ $(OUT)/$(LEVEL).gds: $(OUT)/gds.sum
 # constraints without the driving cells, which write_timing_model would count
 # into every arc. The abstract comes with the slow corner.
 VIEWS := $(OUT)/views
+ifneq ($(LEVEL),abt_top)
 $(VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $^ > $@
+endif
 
 # Arguments: corner, its libraries, the abstract if this session writes it.
 define view_stage
@@ -130,9 +132,12 @@ $(VIEWS)/$(LEVEL)_$(1).lib $(3) &: $(OUT)/views_$(1).sum
 	VIEW_CORNER=$(1) LIB_FILES="$(2)" SDC_FILES=$(VIEWS)/$(LEVEL).sdc ABSTRACT=$(3) INPUT=$(OUT)/finish.odb OUTPUT=$(VIEWS)/$(LEVEL)_$(1).lib \
 	  $(PNR) $(PNR_LOG) $(OUT)/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/views_$(1).log; exit 1; }
 endef
+# The top's views also need the tile's views and the SRAMs' (flow/top.mk).
+ifneq ($(LEVEL),abt_top)
 $(eval $(call view_stage,ss,$(SLOW_LIBS),$(VIEWS)/$(LEVEL).lef))
 $(eval $(call view_stage,ff,$(FAST_LIBS)))
 $(eval $(call view_stage,tt,$(TYPICAL_LIBS)))
+endif
 
 # Picture
 $(OUT)/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl
@@ -171,20 +176,64 @@ tile-%:
 # Sign-off
 # Both levels from the committed sources to GDS, then the sign-off command on
 # each, the tile first because the top's levels check reads its verdict.
+# The project's own checks follow, and every step runs even after a failure,
+# so that one run lists all that is open.
 signoff:
 	$(MAKE) LEVEL=abt_tile gds views picture
-	signoff run signoff/abt_tile.toml -j $(THREADS)
-	$(MAKE) top-gds top-routed-picture
-	signoff run signoff/abt_top.toml -j $(THREADS)
+	$(MAKE) top-gds top-routed-picture handoff
+	@failed=""; \
+	  signoff run signoff/abt_tile.toml -j $(THREADS) || failed="$$failed abt_tile"; \
+	  signoff run signoff/abt_top.toml -j $(THREADS) || failed="$$failed abt_top"; \
+	  $(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: both levels and the project's checks passed"
+
+# The project's own checks on the routed levels, then the self-tests that
+# show each of them failing on a bad input
+CHECKS := scan-shift reset-x flat-timing vt-shares
+CHECK_SELFTESTS := scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest
+checks:
+	@failed=""; \
+	  for check in $(CHECKS) $(CHECK_SELFTESTS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	  echo "checks: $(words $(CHECKS)) checks and $(words $(CHECK_SELFTESTS)) self-tests passed"
+
+# Hand-off
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
+# both levels, with the Vt report, copied into one folder with their sums.
+HANDOFF := build/handoff
+handoff:
+	$(MAKE) LEVEL=abt_tile gds views
+	$(MAKE) top-gds top-views
+	$(MAKE) vt-shares
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/abt_tile $(HANDOFF)/abt_top
+	cp build/abt_tile/abt_tile.gds build/abt_tile/views/abt_tile.lef build/abt_tile/views/abt_tile_*.lib $(HANDOFF)/abt_tile/
+	cp build/abt_tile/finish.v $(HANDOFF)/abt_tile/abt_tile.v
+	cp build/abt_tile/finish.spef $(HANDOFF)/abt_tile/abt_tile.spef
+	cp sdc/abt_tile.sdc $(HANDOFF)/abt_tile/abt_tile.sdc
+	cp build/abt_top/top_final.gds $(HANDOFF)/abt_top/abt_top.gds
+	cp build/abt_top/views/abt_top.lef build/abt_top/views/abt_top_*.lib $(HANDOFF)/abt_top/
+	cp build/abt_top/top_finish.v $(HANDOFF)/abt_top/abt_top.v
+	cp build/abt_top/top_finish.spef $(HANDOFF)/abt_top/abt_top.spef
+	cp sdc/abt_top.sdc $(HANDOFF)/abt_top/abt_top.sdc
+	cp $(VT_REPORT) $(HANDOFF)/vt_report.txt
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 FORCE:
 
-.PHONY: FORCE signoff synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
+.PHONY: FORCE signoff checks handoff synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
   route-detail eco finish gds views picture check-floorplan early tool-versions
 .DELETE_ON_ERROR:
 
 include flow/top.mk
 include ci.mk
+
+# The project's own checks, each with its make include
+include $(wildcard checks/*.mk)

@@ -77,6 +77,32 @@ $(OUT)/top_final.gds: $(OUT)/top_gds.sum
 	  BLOCK_GDS_FILES="$(TILE_GDS)" EMPTY_CELLS="fakeram_256x64 fakeram7_128x64" LAYER_MAP=$(LAYER_MAP) OUTPUT=$@ \
 	  $(PYTHON_EXE) flow/top_gds.py > $(OUT)/top_gds.log 2>&1 || { tail -20 $(OUT)/top_gds.log; exit 1; }
 
+# Hand-off views
+# As for the tile, each corner's timing model comes from a session of its
+# own, with the tile's view of that corner, and from constraints without the
+# driving cells. The abstract comes with the slow corner.
+TOP_VIEWS := $(OUT)/views
+TILE_VIEW_LIB = $(TILE_OUT)/views/abt_tile_$(1).lib
+$(TOP_VIEWS)/abt_top.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $^ > $@
+
+# Arguments: corner, its libraries, the abstract if this session writes it.
+define top_view_stage
+$(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/abt_top.sdc FORCE
+	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
+	  $(TOP_VIEWS)/abt_top.sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "top_views_$(1): inputs changed"; fi
+$(TOP_VIEWS)/abt_top_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/abt_top.sdc
+	@mkdir -p $(REPORTS) $$(@D)
+	VIEW_CORNER=$(1) LIB_FILES="$(2)" MACRO_LIBS="$(MACRO_LIBS) $(call TILE_VIEW_LIB,$(1))" LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" \
+	  SDC_FILES=$(TOP_VIEWS)/abt_top.sdc ABSTRACT=$(3) INPUT=$(OUT)/top_finish.odb OUTPUT=$(TOP_VIEWS)/abt_top_$(1).lib \
+	  $(PNR) $(PNR_LOG) $(OUT)/top_views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/top_views_$(1).log; exit 1; }
+endef
+$(eval $(call top_view_stage,ss,$(SLOW_LIBS),$(TOP_VIEWS)/abt_top.lef))
+$(eval $(call top_view_stage,ff,$(FAST_LIBS)))
+$(eval $(call top_view_stage,tt,$(TYPICAL_LIBS)))
+
 CELL_LEFS_ALL = $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
 
 top-check: $(OUT)/top_place_detail.odb
@@ -113,14 +139,15 @@ top-eco: $(OUT)/top_eco.odb
 top-finish: $(OUT)/top_finish.odb
 top-gds: $(OUT)/top_final.gds
 top-routed-picture: $(OUT)/abt_top_routed.png
+top-views: $(TOP_VIEWS)/abt_top.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/abt_top_$(corner).lib)
 
 else
 
 top-synth top-floorplan top-pdn top-place top-check top-picture top-runs-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-finish top-gds top-routed-picture:
+  top-route-detail top-eco top-finish top-gds top-routed-picture top-views:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-finish top-gds top-routed-picture
+  top-route-detail top-eco top-finish top-gds top-routed-picture top-views

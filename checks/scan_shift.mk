@@ -1,0 +1,44 @@
+# Scan shift through every chain of the routed netlists
+
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_SHIFT_MEMORIES := tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v
+SCAN_SHIFT_TILE_NETLIST := build/abt_tile/finish.v
+SCAN_SHIFT_TILE_CHAINS := build/abt_tile/reports/scan_chains.txt
+SCAN_SHIFT_TOP_NETLIST := build/abt_top/top_finish.v
+SCAN_SHIFT_TOP_CHAINS := build/abt_top/reports/scan_chains.txt
+
+# The clock gate wrapper's cell is checked too, although the router resizes
+# every instance of it.
+scan_shift = python3 checks/scan_shift.py --sim '$(SCAN_SHIFT_SIM)' \
+  --cell-models $(SCAN_SHIFT_CELLS) --check-cell ICGx1_ASAP7_75t_R
+
+scan-shift-tile:
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_TILE_NETLIST) \
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_DIR)/abt_tile
+
+scan-shift-top:
+	$(scan_shift) --design abt_top --netlist $(SCAN_SHIFT_TOP_NETLIST) --netlist $(SCAN_SHIFT_TILE_NETLIST) \
+	  --chains $(SCAN_SHIFT_TOP_CHAINS) --block abt_tile=$(SCAN_SHIFT_TILE_CHAINS) \
+	  $(addprefix --model ,$(SCAN_SHIFT_MEMORIES)) --work $(SCAN_SHIFT_DIR)/abt_top
+
+scan-shift: scan-shift-tile scan-shift-top
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top
+
+# Faulty inputs, on which the check must fail for the stated reasons
+SCAN_SHIFT_SELFTEST := $(SCAN_SHIFT_DIR)/selftest
+
+scan-shift-selftest:
+	rm -rf $(SCAN_SHIFT_SELFTEST)
+	python3 tests/cases/make_scan_faults.py write --netlist $(SCAN_SHIFT_TILE_NETLIST) \
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --out $(SCAN_SHIFT_SELFTEST)
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/swapped_si/finish.v \
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_SELFTEST)/swapped_si/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/swapped_si/status
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_TILE_NETLIST) \
+	  --chains $(SCAN_SHIFT_SELFTEST)/short_report/scan_chains.txt --work $(SCAN_SHIFT_SELFTEST)/short_report/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/short_report/status
+	python3 tests/cases/make_scan_faults.py judge --out $(SCAN_SHIFT_SELFTEST)
+
+.PHONY: scan-shift-selftest

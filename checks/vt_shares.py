@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+"""Vt shares of the routed tile, the top's own cells and the whole block."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+MAX_SLVT_PCT = 25.0
+MIN_RVT_PCT = 35.0
+
+FLAVOURS = ("RVT", "LVT", "SLVT")
+SUFFIXES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+# Taps, fill and decaps carry no logic, and the kit draws them in RVT only,
+# so counting them would flatter the RVT share.
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CELL = re.compile(r"^\S+_ASAP7_75t_(R|L|SL)$")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+
+
+class DefError(Exception):
+    pass
+
+
+def read_masters(path):
+    """Master name of every component in a DEF."""
+    masters = []
+    declared = None
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if not inside:
+                match = re.match(r"^COMPONENTS\s+(\d+)\s*;", line)
+                if match:
+                    declared = int(match.group(1))
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                inside = False
+                break
+            match = COMPONENT.match(line)
+            if match:
+                masters.append(match.group(2))
+    if declared is None:
+        raise DefError(f"{path}: no COMPONENTS section")
+    if inside:
+        raise DefError(f"{path}: COMPONENTS section not closed")
+    if len(masters) != declared:
+        raise DefError(f"{path}: {len(masters)} components read, {declared} declared")
+    return masters
+
+
+def classify(masters, macros):
+    """Logic cells by flavour, instances of each macro, and anything unknown."""
+    counts = Counter()
+    placements = Counter()
+    unknown = Counter()
+    for master in masters:
+        if master in macros:
+            placements[master] += 1
+            continue
+        if PHYSICAL_ONLY.match(master):
+            continue
+        match = CELL.match(master)
+        if match:
+            counts[SUFFIXES[match.group(1)]] += 1
+        else:
+            unknown[master] += 1
+    return counts, placements, unknown
+
+
+def shares(counts):
+    total = sum(counts[flavour] for flavour in FLAVOURS)
+    return total, {flavour: 100.0 * counts[flavour] / total if total else 0.0 for flavour in FLAVOURS}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile", required=True, help="routed DEF of abt_tile")
+    parser.add_argument("--top", required=True, help="routed DEF of abt_top")
+    parser.add_argument("--tile-master", default="abt_tile")
+    parser.add_argument("--memory", action="append", default=[], help="SRAM master, not counted")
+    parser.add_argument("--report", help="file for the Vt report")
+    args = parser.parse_args()
+
+    try:
+        tile_masters = read_masters(args.tile)
+        top_masters = read_masters(args.top)
+    except (OSError, DefError) as error:
+        print(f"vt_shares: FAIL: {error}")
+        return 1
+
+    macros = set(args.memory) | {args.tile_master}
+    tile, _, tile_unknown = classify(tile_masters, set(args.memory))
+    top, placements, top_unknown = classify(top_masters, macros)
+    placements_of_tile = placements[args.tile_master]
+    block = Counter({flavour: top[flavour] + placements_of_tile * tile[flavour] for flavour in FLAVOURS})
+
+    failures = []
+    for level, unknown in (("abt_tile", tile_unknown), ("abt_top", top_unknown)):
+        for master, count in sorted(unknown.items()):
+            failures.append(f"{level}: {count} instances of {master}, which is neither a kit cell nor a macro")
+    if placements_of_tile == 0:
+        failures.append(f"abt_top: no placement of {args.tile_master}")
+
+    lines = ["Level               Cells     RVT      LVT     SLVT"]
+    for level, counts, judged in (("abt_tile", tile, True), ("abt_top own cells", top, False), ("block", block, True)):
+        total, share = shares(counts)
+        lines.append(f"{level:18s} {total:7d}  " + "  ".join(f"{share[flavour]:5.1f}%" for flavour in FLAVOURS))
+        if total == 0:
+            failures.append(f"{level}: no logic cells counted")
+            continue
+        if judged and share["SLVT"] > MAX_SLVT_PCT:
+            failures.append(f"{level}: SLVT {share['SLVT']:.1f}% is above {MAX_SLVT_PCT:.0f}%")
+        if judged and share["RVT"] < MIN_RVT_PCT:
+            failures.append(f"{level}: RVT {share['RVT']:.1f}% is below {MIN_RVT_PCT:.0f}%")
+    lines.append(f"Block: the top's own cells and {placements_of_tile} placements of {args.tile_master}; "
+                 "taps, fill and decaps are not counted.")
+    lines.append(f"Limits: SLVT at most {MAX_SLVT_PCT:.0f}% and RVT at least {MIN_RVT_PCT:.0f}%, per tile and for the block.")
+    report = "\n".join(lines) + "\n"
+    print(report, end="")
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write(report)
+
+    for failure in failures:
+        print(f"vt_shares: FAIL: {failure}")
+    if failures:
+        return 1
+    print("vt_shares: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
