@@ -4,7 +4,7 @@ include tools/equiv.mk
 
 CI_OUT := build/ci
 comma := ,
-CI_STEPS := function-tile function-top flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top
+CI_STEPS := function-tile function-top checks-rtl flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top
 
 # A sign-off run passes here when it exits 0, its last line is SIGNOFF PASS
 # or SIGNOFF PARTIAL and no check failed. The log stays beside the run's
@@ -24,12 +24,18 @@ endef
 ci:
 	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory ci-$$step || exit 1; done
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
+CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 ci-function-tile:
-	$(call signoff_step,signoff/abt_tile.toml,$(CI_OUT)/tile_function,--only lock$(comma)design$(comma)bench$(comma)mutants)
+	$(call signoff_step,signoff/abt_tile.toml,$(CI_OUT)/tile_function,--only $(CI_FUNCTION))
 
 ci-function-top:
-	$(call signoff_step,signoff/abt_top.toml,$(CI_OUT)/top_function,--only lock$(comma)design$(comma)bench$(comma)mutants)
+	$(call signoff_step,signoff/abt_top.toml,$(CI_OUT)/top_function,--only $(CI_FUNCTION))
+
+# The project's checks that need no layout: the reset check at RTL, and the
+# self-tests of the reset and Vt checks
+ci-checks-rtl:
+	$(MAKE) --no-print-directory reset-x-rtl reset-x-selftest vt-shares-selftest
 
 # Tile flow through scan stitching and detailed placement
 ci-flow-tile:

@@ -638,6 +638,18 @@ clock arrival must stay within 44 ps of their mean at both corners, and the
 clock tree balances them with the rest of the core's registers to meet this.
 The ring's port registers are in the west end, on ``ring_clk``.
 
+The sign-off times the top with the tile's timing model, so it sees neither
+the paths inside the sixteen placements nor their own clock trees. We
+therefore also time the block flat (``make flat-timing``), in one session for
+each mode and corner. The session links the routed tile netlist under every
+placement of the top's routed netlist, reads the top's extraction and the
+tile's once for each placement, and applies the top's constraints with
+propagated clocks. The check fails on any negative setup or hold slack, on a
+loaded net without parasitics, and on a port register whose clock arrives more
+than 44 ps (5% of the period, at least 30 ps) from the mean of its group. The
+top's own port registers form one group, and the port registers of each
+placement form another.
+
 Resets
 ======
 
@@ -720,6 +732,22 @@ The two resets are independent, and their order is free. Asserted together
 at their minimum lengths they return the whole block to its reset state, with
 the SRAM contents and datapath registers kept.
 
+Reset from an unknown start
+---------------------------
+
+A short four-state simulation (``make reset-x``) starts with every register
+unknown, runs both clocks in function mode with every input idle, and holds
+both resets from time 0 for their minimum lengths. From the first ``clk``
+cycle after the synchronizer carries the reset, ``score_ready``,
+``mask_wr_ready``, ``stat_wr_ready`` and ``grad_valid`` must be 0 or 1 in
+every cycle, and ``ring_out_valid`` in every ``ring_clk`` cycle from the
+second edge of the ring reset. The readies must also take the values of
+section Core reset and both valids must stay low. ``grad_data``,
+``ring_out_data`` and ``scan_out`` are data and may stay unknown. The check
+runs on the RTL and on the routed netlists of both levels. The tile has no
+control output, so its valid chain is checked through ``grad``, which must not
+move before a single beat and must show that beat's result 15 edges later.
+
 Scan and clock gating
 =====================
 
@@ -738,6 +766,17 @@ has its own ``scan_in`` and ``scan_out`` pin on the top. The mapping of chain
 index to tile and the length of each chain are in the integration notes,
 section Scan. Shift runs at 10 ns
 on both clocks with ``scan_en`` high, which opens every clock gate.
+
+We check every chain by simulating the routed netlists of both levels
+(``make scan-shift``) in four states from an unknown start, with the kit's
+cell models and no timing. With ``scan_en`` and ``test_mode`` high and both
+clocks at 10 ns, every ``scan_in`` receives a pseudo-random sequence of its
+own. Each ``scan_out`` must return that sequence after exactly as many cycles
+as the chain has flops in the flow's chain report, with no unknown bit once
+the chain is full. Chain j of ``u_tile_t`` is top chain 4t + j and takes its
+length from the tile's report. Every scan flop has only an inverting output,
+so a chain without inverters between its flops returns its input inverted
+when its length is odd.
 
 Floorplan
 =========

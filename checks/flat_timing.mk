@@ -1,0 +1,54 @@
+# Flat timing of abt_top, with the routed tile under each placement
+
+FLAT_OUT := build/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := SS TT FF
+FLAT_NETLISTS := build/abt_top/top_finish.v build/abt_tile/finish.v
+FLAT_PARASITICS := build/abt_top/top_finish.spef build/abt_tile/finish.spef
+FLAT_DEF := build/abt_top/top_finish.def
+FLAT_PLACEMENTS := 16
+corner_lib_files = $(or $(if $(filter SS,$(1)),$(SLOW_LIBS)),$(if $(filter FF,$(1)),$(FAST_LIBS)),$(TYPICAL_LIBS))
+
+# One corner a session, so that each reads its own cells' views alone. The
+# runs take half a minute each and always run again.
+# Arguments: report, mode, corner, constraints.
+define flat_run
+$(1): flow/flat_timing.tcl $(4) $(FLAT_NETLISTS) $(FLAT_PARASITICS) FORCE
+	@mkdir -p $$(@D)
+	SIGNOFF_MODE=$(2) CORNER=$(3) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
+	  SDC_FILES="$(4)" TOP_NETLIST=build/abt_top/top_finish.v TILE_NETLIST=build/abt_tile/finish.v \
+	  TOP_SPEF=build/abt_top/top_finish.spef TILE_SPEF=build/abt_tile/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
+	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
+endef
+
+FLAT_REPORTS :=
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval FLAT_REPORTS += $(FLAT_OUT)/$(mode)_$(corner).txt)\
+  $(eval $(call flat_run,$(FLAT_OUT)/$(mode)_$(corner).txt,$(mode),$(corner),$(abt_top_SDC)))))
+
+FLAT_JUDGE = python3 checks/flat_timing.py --placements $(FLAT_PLACEMENTS) --def $(FLAT_DEF)
+
+flat-timing: $(FLAT_REPORTS)
+	$(FLAT_JUDGE) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --reports $(FLAT_OUT) --summary $(FLAT_OUT)/summary.txt
+
+# The check must fail on a clock 200 ps short, on a report that lacks its
+# hold figures and on a line that it cannot read, each for that reason.
+FLAT_SELFTEST := $(FLAT_OUT)/selftest
+$(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
+
+flat_expect_failure = \
+	if $(FLAT_JUDGE) --modes func --corners TT --reports $(1) > $(1)/judge.log 2>&1; then \
+	  cat $(1)/judge.log; echo "flat-timing-selftest: the check passed $(2)"; exit 1; fi; \
+	grep -qF -- '$(3)' $(1)/judge.log || { cat $(1)/judge.log; echo "flat-timing-selftest: no '$(3)' for $(2)"; exit 1; }
+
+flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/tight,a clock 200 ps short,func TT: setup WNS -)
+	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
+	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)
+	@{ cat $<; echo 'slack setup fast'; } > $(FLAT_SELFTEST)/garbled/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/garbled,a line it cannot read,cannot read line)
+	@echo "flat-timing-selftest: the check failed on each bad input, for its reason"
+
+.NOTPARALLEL: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest

@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+"""Judge of the flat timing reports of abt_top, one for each mode and corner."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Port registers of one level may stand this far from their group's mean,
+# the larger of a share of the period and a floor, as the sign-off allows.
+PORT_SKEW_SHARE = 0.05
+PORT_SKEW_FLOOR_PS = 30.0
+
+# The sign-off's derates: 5% on every cell and net, 10% on cells that have
+# a typical view only.
+DERATE_ALL = 0.05
+DERATE_TYPICAL_ONLY = 0.10
+
+# Field names of each record, after its kind
+RECORDS = {
+    "mode": ("name",),
+    "corner": ("name",),
+    "placement": ("name",),
+    "sdc_message": ("file", "text"),
+    "clock": ("name", "period", "propagated"),
+    "annotation": ("item", "count"),
+    "unannotated": ("pin",),
+    "check": ("item", "count"),
+    "unconstrained": ("pin",),
+    "derate": ("command",),
+    "uncertainty": ("command",),
+    "typical_only": ("cell", "count"),
+    "slack": ("check", "wns", "tns", "failing", "endpoints", "startpoint", "endpoint"),
+    "placement_edge": ("placement", "check", "bus", "direction", "slack", "startpoint", "endpoint"),
+    "placement_slack": ("placement", "check", "slack", "startpoint", "endpoint"),
+    "port_register": ("group", "clock", "pin", "arrival"),
+    "mean_arrival": ("clock", "scope", "arrival", "registers"),
+    "end": ("seconds",),
+}
+NUMBERS = {"period", "propagated", "count", "wns", "tns", "failing", "endpoints", "slack", "arrival", "registers", "seconds"}
+CHECKS = ("setup", "hold")
+# The buses that the hub broadcasts to every tile
+BROADCAST = ("stat_l", "stat_d", "keep")
+ANNOTATION_ITEMS = ("drivers_listed", "unannotated_reported", "unannotated_loaded", "unannotated_unloaded", "partial")
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path):
+    """Records of one report by kind, each a dict of its fields."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    records = defaultdict(list)
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.rstrip("\n").split("\t")
+            names = RECORDS.get(fields[0])
+            if names is None or len(fields) != len(names) + 1:
+                raise ReportError(f"{path}: cannot read line {number}: {line.rstrip()}")
+            record = {}
+            for name, value in zip(names, fields[1:]):
+                if name in NUMBERS and not (fields[0] == "port_register" and value == "none"):
+                    try:
+                        value = float(value)
+                    except ValueError:
+                        raise ReportError(f"{path}: cannot read line {number}: {line.rstrip()}")
+                    if not math.isfinite(value):
+                        raise ReportError(f"{path}: cannot read line {number}: {line.rstrip()}")
+                record[name] = value
+            records[fields[0]].append(record)
+    if not records["end"]:
+        raise ReportError(f"{path}: no end record, so the run stopped early")
+    return records
+
+
+def derate_limits(records):
+    """Early and late cell and net derates, global and by library cell."""
+    found = defaultdict(dict)
+    for record in records["derate"]:
+        words = record["command"].split()
+        kinds = [word for word in words if word in ("-cell_delay", "-net_delay", "-cell_check")]
+        sides = [word for word in words if word in ("-early", "-late")]
+        values = [word for word in words if re.fullmatch(r"[0-9.]+", word)]
+        if len(sides) != 1 or len(values) != 1:
+            raise ReportError(f"cannot read derate '{record['command']}'")
+        objects = re.search(r"\[get_lib_cells \{([^}]*)\}\]", record["command"])
+        if "[" in record["command"] and not objects:
+            target = "other"
+        else:
+            target = objects.group(1) if objects else "*"
+        for kind in kinds or ["-cell_delay", "-net_delay"]:
+            for name in target.split() if target not in ("*", "other") else [target]:
+                found[(kind, name)][sides[0]] = float(values[0])
+    return found
+
+
+def check_derates(records, label, failures):
+    found = derate_limits(records)
+    for kind in ("-cell_delay", "-net_delay"):
+        limits = found.get((kind, "*"), {})
+        if limits.get("-early", 1.0) > 1 - DERATE_ALL + 1e-6 or limits.get("-late", 1.0) < 1 + DERATE_ALL - 1e-6:
+            failures.append(f"{label}: {kind} derate is {limits}, under {DERATE_ALL:.0%}")
+    if not records["typical_only"]:
+        failures.append(f"{label}: no cell with a typical view only was found, though the SRAMs have one")
+    for record in records["typical_only"]:
+        cell = record["cell"]
+        limits = {}
+        for (kind, name), sides in found.items():
+            if kind == "-cell_delay" and name.split("/")[-1] == cell:
+                limits = sides
+        if limits.get("-early", 1.0) > 1 - DERATE_TYPICAL_ONLY + 1e-6 \
+                or limits.get("-late", 1.0) < 1 + DERATE_TYPICAL_ONLY - 1e-6:
+            failures.append(f"{label}: {cell} has a typical view only and a cell derate of {limits or 'none'}, "
+                            f"under {DERATE_TYPICAL_ONLY:.0%}")
+
+
+def judge_run(records, mode, corner, placements_expected, failures):
+    """Figures of one run; failures are appended."""
+    label = f"{mode} {corner}"
+    for kind, expected in (("mode", mode), ("corner", corner)):
+        names = [record["name"] for record in records[kind]]
+        if names != [expected]:
+            failures.append(f"{label}: report says {kind} {names}")
+
+    placements = [record["name"] for record in records["placement"]]
+    if len(placements) != placements_expected:
+        failures.append(f"{label}: {len(placements)} tile placements, expected {placements_expected}")
+
+    periods = {record["name"]: record["period"] for record in records["clock"]}
+    if not periods:
+        failures.append(f"{label}: no clock")
+    for record in records["clock"]:
+        if record["propagated"] != 1:
+            failures.append(f"{label}: clock {record['name']} is not propagated")
+        for side in ("-setup", "-hold"):
+            if not any(side in line["command"].split() and line["command"].split()[-1] == record["name"]
+                       for line in records["uncertainty"]):
+                failures.append(f"{label}: clock {record['name']} has no {side[1:]} uncertainty")
+
+    for record in records["sdc_message"]:
+        failures.append(f"{label}: constraints on the flat netlist: {record['text']}")
+
+    annotation = {record["item"]: record["count"] for record in records["annotation"]}
+    for item in ANNOTATION_ITEMS:
+        if item not in annotation:
+            failures.append(f"{label}: no annotation count {item}")
+    if annotation.get("unannotated_loaded", 0) > 0 or annotation.get("partial", 0) > 0:
+        pins = ", ".join(record["pin"] for record in records["unannotated"][:5])
+        failures.append(f"{label}: {annotation.get('unannotated_loaded', 0):.0f} loaded drivers without parasitics "
+                        f"and {annotation.get('partial', 0):.0f} in part ({pins})")
+    if annotation.get("drivers_listed") != annotation.get("unannotated_reported"):
+        failures.append(f"{label}: {annotation.get('drivers_listed')} unannotated drivers listed, "
+                        f"{annotation.get('unannotated_reported')} counted")
+
+    checks = {record["item"]: record["count"] for record in records["check"]}
+    if "unclocked" not in checks:
+        failures.append(f"{label}: no count of unclocked register pins")
+    elif checks["unclocked"] > 0:
+        failures.append(f"{label}: {checks['unclocked']:.0f} register clock pins have no clock")
+    inside = [record["pin"] for record in records["unconstrained"] if record["pin"].split("/")[0] in placements]
+    if inside:
+        failures.append(f"{label}: {len(inside)} unconstrained endpoints inside tile placements ({inside[0]})")
+
+    if not records["derate"]:
+        failures.append(f"{label}: no derates")
+    else:
+        check_derates(records, label, failures)
+
+    summary = {}
+    for check in CHECKS:
+        found = [record for record in records["slack"] if record["check"] == check]
+        if len(found) != 1:
+            failures.append(f"{label}: no {check} slack" if not found else f"{label}: {len(found)} {check} records")
+            continue
+        record = found[0]
+        summary[check] = record
+        if record["wns"] < 0:
+            failures.append(f"{label}: {check} WNS {record['wns']:.2f} ps, TNS {record['tns']:.2f} ps, "
+                            f"{record['failing']:.0f} endpoints ({record['startpoint']} to {record['endpoint']})")
+
+    per_placement = {}
+    for placement in placements:
+        for check in CHECKS:
+            found = [record for record in records["placement_slack"]
+                     if record["placement"] == placement and record["check"] == check]
+            if len(found) != 1:
+                failures.append(f"{label}: no {check} slack for {placement}")
+                continue
+            edges = {record["bus"]: record for record in records["placement_edge"]
+                     if record["placement"] == placement and record["check"] == check}
+            if not edges:
+                failures.append(f"{label}: no {check} paths across the edge of {placement}")
+            per_placement[(placement, check)] = (found[0], edges)
+            if found[0]["slack"] < 0:
+                failures.append(f"{label}: {placement} {check} slack {found[0]['slack']:.2f} ps "
+                                f"({found[0]['startpoint']} to {found[0]['endpoint']})")
+
+    skew = []
+    if mode == "func":
+        groups = defaultdict(list)
+        for record in records["port_register"]:
+            if record["clock"] == "none" or record["arrival"] == "none":
+                failures.append(f"{label}: port register {record['pin']} of {record['group']} has no clock")
+                continue
+            groups[(record["group"], record["clock"])].append(record)
+        for group in ["top"] + placements:
+            if not any(key[0] == group for key in groups):
+                failures.append(f"{label}: no port registers for {group}")
+        for (group, clock), members in groups.items():
+            if clock not in periods:
+                failures.append(f"{label}: port registers of {group} on unknown clock {clock}")
+                continue
+            limit = max(PORT_SKEW_SHARE * periods[clock], PORT_SKEW_FLOOR_PS)
+            arrivals = [member["arrival"] for member in members]
+            mean = sum(arrivals) / len(arrivals)
+            farthest = max(members, key=lambda member: abs(member["arrival"] - mean))
+            apart = abs(farthest["arrival"] - mean)
+            skew.append((group, clock, len(arrivals), mean, min(arrivals), max(arrivals), apart, limit))
+            if apart > limit:
+                over = sum(1 for value in arrivals if abs(value - mean) > limit)
+                failures.append(f"{label}: {over} port registers of {group} ({clock}) stand over {limit:.1f} ps "
+                                f"from their mean {mean:.1f} ps, the farthest {farthest['pin']} at "
+                                f"{farthest['arrival']:.1f} ps")
+
+    means = {(record["clock"], record["scope"]): record["arrival"] for record in records["mean_arrival"]}
+    seconds = records["end"][0]["seconds"]
+    return summary, per_placement, skew, means, seconds
+
+
+def read_locations(path):
+    """Lower-left corner of each tile placement and the notch corner's x, in um."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    text = path.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise ReportError(f"{path}: no units or die area")
+    scale = float(units.group(1))
+    locations = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+abt_tile\b[^;]*?\+\s+(?:FIXED|FIRM|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             text, re.MULTILINE):
+        locations[match.group(1)] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
+    # The notch holds the north-east 40% of the width.
+    notch_x = 0.6 * (int(die.group(3)) - int(die.group(1))) / scale
+    return locations, notch_x
+
+
+def placement_order(name):
+    suffix = name.rsplit("_", 1)[-1]
+    return (0, int(suffix), name) if suffix.isdigit() else (1, 0, name)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", required=True, type=Path)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--placements", type=int, required=True)
+    parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--summary", type=Path)
+    args = parser.parse_args()
+
+    failures = []
+    lines = []
+    try:
+        locations, notch_x = read_locations(args.def_file)
+    except ReportError as error:
+        failures.append(str(error))
+        locations, notch_x = {}, None
+
+    results = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            path = args.reports / f"{mode}_{corner}.txt"
+            try:
+                records = read_report(path)
+                results[(mode, corner)] = judge_run(records, mode, corner, args.placements, failures)
+            except ReportError as error:
+                failures.append(f"{mode} {corner}: {error}")
+
+    lines.append("Setup and hold, ps")
+    lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS':>9} {'TNS':>10} {'failing':>8} {'endpoints':>9}  worst path")
+    for (mode, corner), (summary, _, _, _, seconds) in results.items():
+        for check in CHECKS:
+            if check in summary:
+                record = summary[check]
+                lines.append(f"{mode:<6} {corner:<6} {check:<6} {record['wns']:9.2f} {record['tns']:10.2f} "
+                             f"{record['failing']:8.0f} {record['endpoints']:9.0f}  "
+                             f"{record['startpoint']} -> {record['endpoint']}")
+
+    for (mode, corner), (_, per_placement, _, _, _) in results.items():
+        placements = sorted({key[0] for key in per_placement}, key=placement_order)
+        for check in CHECKS:
+            buses = []
+            for placement in placements:
+                for bus in per_placement.get((placement, check), (None, {}))[1]:
+                    if bus not in buses:
+                        buses.append(bus)
+            lines.append("")
+            lines.append(f"{mode} {corner}: worst {check} slack on paths that start or end inside each placement, "
+                         "and on those through each of its buses, ps")
+            lines.append(f"{'placement':<10} {'x, y um':>14} {'':<6} {'inside':>8} "
+                         + " ".join(f"{bus:>10}" for bus in buses))
+            for placement in placements:
+                where = locations.get(placement)
+                place = f"{where[0]:.1f}, {where[1]:.1f}" if where else "?"
+                beyond = "beyond" if where and notch_x is not None and where[0] >= notch_x else ""
+                record, edges = per_placement.get((placement, check), (None, {}))
+                cells = [f"{record['slack']:.2f}" if record else "-"]
+                cells += [f"{edges[bus]['slack']:.2f}" if bus in edges else "-" for bus in buses]
+                lines.append(f"{placement:<10} {place:>14} {beyond:<6} {cells[0]:>8} "
+                             + " ".join(f"{cell:>10}" for cell in cells[1:]))
+            found = [(record["slack"], placement, record) for (placement, name), (record, _) in per_placement.items()
+                     if name == check]
+            if found:
+                slack, placement, record = min(found, key=lambda item: item[0])
+                lines.append(f"worst: {slack:.2f} ps at {placement} ({record['startpoint']} -> {record['endpoint']})")
+            for placement in placements:
+                where = locations.get(placement)
+                if not where or notch_x is None or where[0] < notch_x:
+                    continue
+                _, edges = per_placement.get((placement, check), (None, {}))
+                for bus in BROADCAST:
+                    if bus in edges:
+                        edge = edges[bus]
+                        lines.append(f"{placement} {bus}: {edge['slack']:.2f} ps "
+                                     f"({edge['startpoint']} -> {edge['endpoint']})")
+    if notch_x is not None:
+        lines.append(f"beyond: the placement starts east of the notch corner (x {notch_x:.1f} um)")
+
+    lines.append("")
+    lines.append("Clock arrival at the port registers, func mode, ps")
+    lines.append(f"{'corner':<6} {'group':<10} {'clock':<9} {'registers':>9} {'mean':>8} {'min':>8} {'max':>8} "
+                 f"{'apart':>7} {'limit':>7}")
+    for (mode, corner), (_, _, skew, means, _) in results.items():
+        for group, clock, count, mean, low, high, apart, limit in skew:
+            lines.append(f"{corner:<6} {group:<10} {clock:<9} {count:9d} {mean:8.1f} {low:8.1f} {high:8.1f} "
+                         f"{apart:7.1f} {limit:7.1f}")
+    for (mode, corner), (_, _, _, means, seconds) in results.items():
+        for clock in sorted({key[0] for key in means}):
+            own = means.get((clock, "own"))
+            flat = means.get((clock, "flat"))
+            if own is not None and flat is not None:
+                lines.append(f"{mode} {corner} {clock}: mean arrival {own:.1f} ps at the top's own registers, "
+                             f"{flat:.1f} ps at all registers")
+        lines.append(f"{mode} {corner}: run took {seconds:.0f} s")
+
+    lines.append("")
+    for failure in failures:
+        lines.append(f"FAIL {failure}")
+    lines.append("flat timing: " + ("FAIL" if failures else "PASS"))
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.summary:
+        args.summary.write_text(text)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:  # a check that cannot run fails
+        print(f"FAIL flat timing check stopped: {error!r}")
+        print("flat timing: FAIL")
+        sys.exit(2)

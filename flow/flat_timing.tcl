@@ -1,0 +1,368 @@
+# abt_top timed flat, with the routed tile netlist under every placement
+
+set start [clock milliseconds]
+set report [open $::env(REPORT).new w]
+
+proc record {args} {
+  puts $::report [join $args \t]
+}
+
+proc name {object} {
+  get_full_name $object
+}
+
+# Libraries
+# The SRAMs have a typical view only, which every corner reads.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Netlists
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design abt_top
+
+record mode $::env(SIGNOFF_MODE)
+record corner $::env(CORNER)
+set placements [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(TILE_MASTER)" *] { name $cell }]]
+foreach placement $placements {
+  record placement $placement
+}
+
+set placement_names {}
+foreach placement $placements {
+  dict set placement_names $placement 1
+}
+
+proc in_placement {name} {
+  set first [lindex [split $name /] 0]
+  if {$first ne $name && [dict exists $::placement_names $first]} {
+    return $first
+  }
+  return ""
+}
+
+# Parasitics
+# The tile's extraction is read once for every placement, under its name.
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  foreach placement $::placements {
+    read_spef -path $placement $::env(TILE_SPEF)
+  }
+}
+read_parasitics
+
+# Constraints
+# The port budgets count from the mean clock arrival at the registers, which
+# the sign-off takes over the top's own registers, the tiles and SRAMs being
+# blocks there. Flat, the tiles' registers would pull the mean some way down
+# their trees, so while the constraints are read the register query leaves
+# them and the SRAMs out.
+set ::clock_tree_built 1
+rename all_registers all_registers_of_design
+proc all_registers {args} {
+  lmap object [all_registers_of_design {*}$args] {
+    if {[catch {get_property $object instance} cell]} {
+      set cell $object
+    }
+    if {[in_placement [name $object]] ne "" || [get_property $cell is_memory]} continue
+    set object
+  }
+}
+foreach sdc $::env(SDC_FILES) {
+  with_output_to_variable messages { read_sdc $sdc }
+  puts -nonewline $messages
+  foreach line [split $messages \n] {
+    if {[regexp {^\[(WARNING|ERROR) } $line]} {
+      record sdc_message $sdc $line
+    }
+  }
+}
+rename all_registers {}
+rename all_registers_of_design all_registers
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  record clock [name $clock] [get_property $clock period] [get_property $clock is_propagated]
+}
+
+# A load set after the first arrival query would not reach the nets that
+# the timer has already reduced, so the parasitics are read again.
+read_parasitics
+
+# Annotation
+# A driver whose net has no load is not in the extraction (the unused sum
+# outputs of full adders), so only loaded drivers count as unannotated.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "cannot read the parasitic annotation report"
+}
+set loaded 0
+set dangling 0
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match Found* $pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set loads 0
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads > 0 || $pin eq ""} {
+    incr loaded
+    record unannotated $pin_name
+  } else {
+    incr dangling
+  }
+}
+record annotation drivers_listed [expr {$loaded + $dangling}]
+record annotation unannotated_reported $unannotated
+record annotation unannotated_loaded $loaded
+record annotation unannotated_unloaded $dangling
+record annotation partial $partial
+
+# Clocking and constraint gaps
+# Each check runs alone, so that any count it prints is its own.
+with_output_to_variable messages { check_setup -no_clock }
+set unclocked 0
+foreach line [split $messages \n] {
+  if {[regexp {(\d+)} $line -> count]} {
+    incr unclocked $count
+  }
+}
+record check unclocked $unclocked
+with_output_to_variable messages { check_setup -unconstrained_endpoints -verbose }
+foreach line [split $messages \n] {
+  set pin_name [string trim $line]
+  if {$pin_name ne "" && ![string match Warning:* $pin_name]} {
+    record unconstrained $pin_name
+  }
+}
+
+# Derates and uncertainties as the timer holds them, and the cells with a
+# typical view only
+set effective [file rootname $::env(REPORT)].sdc
+write_sdc $effective
+set text [open $effective]
+while {[gets $text line] >= 0} {
+  if {[string match set_timing_derate* $line]} {
+    record derate $line
+  } elseif {[string match set_clock_uncertainty* $line]} {
+    record uncertainty $line
+  }
+}
+close $text
+set typical_only [lmap lib $::env(MACRO_LIBS) { file normalize $lib }]
+set typical_cells {}
+foreach cell [get_cells -hier *] {
+  if {[get_property $cell is_hierarchical]} continue
+  set lib_cell [get_property $cell liberty_cell]
+  if {[file normalize [get_property $lib_cell filename]] in $typical_only} {
+    dict incr typical_cells [get_property $cell ref_name]
+  }
+}
+dict for {cell count} $typical_cells {
+  record typical_only $cell $count
+}
+
+# Setup and hold
+# Every endpoint's worst path, once over all path groups, gives the totals
+# and the worst path ending inside each placement. Every path that leaves a
+# placement passes one of its output pins, and every path that enters it one
+# of its input pins, so the paths across its edge are searched through them,
+# a bus of the tile at a time.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set tile_clock clk
+set edge_pins {}
+foreach placement $placements {
+  foreach pin [get_pins $placement/*] {
+    set port [string range [name $pin] [string length $placement/] end]
+    if {$port eq $tile_clock} continue
+    regsub {\[\d+\]$} $port {} bus
+    dict lappend edge_pins "$placement $bus [get_property $pin direction]" $pin
+  }
+}
+
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [name [get_property $path startpoint]] [name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+foreach {side check} {max setup min hold} {
+  set worst_of {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set endpoint [name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst_of $endpoint] || $slack < [lindex [dict get $worst_of $endpoint] 0]} {
+      dict set worst_of $endpoint [list $slack [name [get_property $path startpoint]]]
+    }
+  }
+
+  set worst ""
+  set total 0.0
+  set failing 0
+  set placement_worst {}
+  dict for {endpoint found} $worst_of {
+    lassign $found slack startpoint
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $startpoint $endpoint]
+    }
+    set placement [in_placement $endpoint]
+    if {$placement ne "" && (![dict exists $placement_worst $placement]
+        || $slack < [lindex [dict get $placement_worst $placement] 0])} {
+      dict set placement_worst $placement [list $slack $startpoint $endpoint]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check paths"
+  }
+  lassign $worst slack startpoint endpoint
+  record slack $check [format %.2f $slack] [format %.2f $total] $failing [dict size $worst_of] $startpoint $endpoint
+
+  dict for {key pins} $edge_pins {
+    lassign $key placement bus direction
+    set crossing [worst_path [find_timing_paths -through $pins -path_delay $side -group_path_count 1]]
+    if {$crossing eq ""} continue
+    lassign $crossing slack startpoint endpoint
+    record placement_edge $placement $check $bus $direction [format %.2f $slack] $startpoint $endpoint
+    if {![dict exists $placement_worst $placement] || $slack < [lindex [dict get $placement_worst $placement] 0]} {
+      dict set placement_worst $placement $crossing
+    }
+  }
+  foreach placement $placements {
+    if {[dict exists $placement_worst $placement]} {
+      lassign [dict get $placement_worst $placement] slack startpoint endpoint
+      record placement_slack $placement $check [format %.2f $slack] $startpoint $endpoint
+    }
+  }
+}
+
+# Clock arrival at the port registers
+# Each register counts midway between its early and its late arrival. The
+# top's group holds the first registers of its inputs and the last of its
+# outputs, and each placement's group those of the tile's pins. In this mode
+# the resets are bounded to their synchronizers instead of budgeted, and
+# scan_en and test_mode are held by case analysis, so their registers are
+# left out.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  set unbudgeted {rst_n ring_rst_n scan_en test_mode}
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [name $source]
+    }
+  }
+  set clock_pin_of {}
+  foreach pin $clock_pins {
+    dict set clock_pin_of [name [get_property $pin instance]] $pin
+  }
+
+  proc port_registers {inputs outputs} {
+    set pins {}
+    if {[llength $inputs]} {
+      lappend pins {*}[get_fanout -from $inputs -endpoints_only -trace_arcs enabled]
+    }
+    if {[llength $outputs]} {
+      lappend pins {*}[get_fanin -to $outputs -startpoints_only -trace_arcs enabled]
+    }
+    set found {}
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin is_hierarchical]} continue
+      set cell [get_property $pin instance]
+      set cell_name [name $cell]
+      if {![dict exists $::clock_pin_of $cell_name] || [get_property $cell is_memory]} continue
+      dict set found $cell_name [dict get $::clock_pin_of $cell_name]
+    }
+    return $found
+  }
+
+  proc record_arrivals {group registers} {
+    dict for {cell_name pin} $registers {
+      set clock [lindex [get_property $pin clocks] 0]
+      if {$clock eq ""} {
+        record port_register $group none [name $pin] none
+        continue
+      }
+      set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      record port_register $group [name $clock] [name $pin] [format %.2f $arrival]
+    }
+  }
+
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[name $port] in $clock_sources || [name $port] in $unbudgeted} continue
+    lappend inputs $port
+  }
+  set top_registers {}
+  dict for {cell_name pin} [port_registers $inputs [all_outputs]] {
+    if {[in_placement $cell_name] eq ""} {
+      dict set top_registers $cell_name $pin
+    }
+  }
+  record_arrivals top $top_registers
+
+  foreach placement $placements {
+    set inputs {}
+    set outputs {}
+    dict for {key pins} $edge_pins {
+      lassign $key owner bus direction
+      if {$owner ne $placement || $bus eq "scan_en"} continue
+      if {$direction eq "input"} {
+        lappend inputs {*}$pins
+      } else {
+        lappend outputs {*}$pins
+      }
+    }
+    set registers {}
+    dict for {cell_name pin} [port_registers $inputs $outputs] {
+      if {[in_placement $cell_name] eq $placement} {
+        dict set registers $cell_name $pin
+      }
+    }
+    record_arrivals $placement $registers
+  }
+}
+
+# Mean arrival over the top's own registers, which the budgets count from,
+# and over every register of the flat design
+foreach clock [all_clocks] {
+  set own {}
+  set flat {}
+  foreach pin $clock_pins {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [name [lindex $clocks 0]] ne [name $clock]} continue
+    if {[get_property [get_property $pin instance] is_memory]} continue
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    lappend flat $arrival
+    if {[in_placement [name $pin]] eq ""} {
+      lappend own $arrival
+    }
+  }
+  foreach {label values} [list own $own flat $flat] {
+    if {[llength $values]} {
+      record mean_arrival [name $clock] $label [format %.2f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] \
+        [llength $values]
+    }
+  }
+}
+
+record end [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+close $report
+file rename -force $::env(REPORT).new $::env(REPORT)
