@@ -23,12 +23,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # Straps
 # M5 serves the rows of the strip, the channels and the hub, and stops at
 # every block. M6 and M7 are shared with the top's wires over the tiles, so
-# their straps take under 8% of the tracks. M8 and M9 carry supply alone.
-# The M6 pitch of 8.64 um crosses each tile's M5 straps every 8.64 um.
+# their straps take about 16% and 10% of the tracks. M8 and M9 carry supply
+# alone. Each tile draws about 18 mA, which the sign-off analysis takes in at
+# the middle of each of its M5 pin straps, so the M6 pitch of 4.32 um keeps a
+# crossing within 2.2 um of that point, and M7 and M8 at 10.8 um halve the
+# path from there to the M9 pins.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 4.32
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 4.32
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
 # Vias
