@@ -15,6 +15,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 04   abt_top, routed            73040af   sign-off, whole     -3,278   -509k   +11.8   0         0      155,913 box
 05   abt_tile, routed           cc9fda2   sign-off, whole     +28.2    0       +13.7   0         0      4,170 die
 06   abt_top, routed            bb6026e   sign-off, --only    +48.9    0       +12.0   0         n/a    155,913 box
+07   abt_top, routed            7d19cf0   sign-off, whole     +48.9    0       +12.0   0         0      155,913 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
