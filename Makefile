@@ -145,6 +145,14 @@ $(OUT)/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl
 	LEF_FILES="$(LEF_FILES)" DEF=$(OUT)/finish.def PICTURE_FILE=$@ \
 	  $(LAYOUT_VIEW) flow/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -10 $(OUT)/picture.log; exit 1; }
 
+# The small picture that runs/ keeps, five pixels a micron
+runs/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl
+	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
+	LEF_FILES="$(LEF_FILES)" DEF=$(OUT)/finish.def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 \
+	  $(LAYOUT_VIEW) flow/picture.tcl > $(OUT)/runs_picture.log 2>&1 || { tail -10 $(OUT)/runs_picture.log; exit 1; }
+
+runs-picture: runs/$(LEVEL).png
+
 # Checks
 check-floorplan: $(OUT)/place_detail.odb
 	python3 flow/check_floorplan.py --level $(LEVEL) --def $(OUT)/place_detail.def --lef $(TECH_LEF) $(CELL_LEFS)
@@ -228,7 +236,7 @@ tool-versions:
 
 FORCE:
 
-.PHONY: FORCE signoff checks handoff synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
+.PHONY: FORCE signoff checks handoff runs-picture synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
   route-detail eco finish gds views picture check-floorplan early tool-versions
 .DELETE_ON_ERROR:
 

@@ -6,7 +6,11 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF)
 
 # The supply straps and fill would hide the cells and wires at this scale.
-save_image -resolution 0.05 \
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Misc/Detailed view} true} \
