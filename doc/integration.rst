@@ -148,39 +148,61 @@ gives the budgets of both modes.
 Hand-off views
 ==============
 
+``make handoff`` builds both levels and copies their views into
+``build/handoff/``, one folder a level, with a ``SHA256SUMS`` file.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 20 56 24
 
    * - View
      - Content
-     - Status
+     - File
    * - GDS
-     - ``abt_top`` with the tiles merged in, and ``abt_tile`` alone
-     - To be produced by the flow
+     - ``abt_top`` with the sixteen tiles merged in, and ``abt_tile`` alone.
+       The SRAMs are empty cells of the kit's abstract.
+     - ``LEVEL.gds``
    * - LEF
-     - Abstracts of ``abt_top`` and ``abt_tile``, with pins and blockages
-     - To be produced by the flow
+     - Abstracts of both levels, with pins and blockages
+     - ``LEVEL.lef``
    * - Liberty
-     - Timing models of ``abt_top`` and ``abt_tile`` at the slow corner (SS,
-       0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C)
-     - To be produced by the flow
+     - Timing models of both levels at SS (0.63 V, 100 C), TT and FF
+       (0.77 V, 0 C), each written in a session with that corner alone, from
+       the constraints without their driving cells
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
    * - Netlist
-     - Routed Verilog netlists with scan, one per level
-     - To be produced by the flow
+     - Routed Verilog netlist with scan, without taps, fill and decaps
+     - ``LEVEL.v``
    * - SPEF
-     - Extracted parasitics of each level, per corner
-     - To be produced by the flow
+     - Extracted parasitics of each level. The kit has one set of extraction
+       rules, so one file serves every corner.
+     - ``LEVEL.spef``
    * - SDC
-     - Constraints of each level in the function and shift modes
-     - To be produced by the flow
+     - Constraints of each level, the function and shift modes selected by
+       ``SIGNOFF_MODE``
+     - ``LEVEL.sdc``
    * - Vt report
-     - Cells by threshold voltage, per tile and for the block
-     - To be produced by the flow
+     - Logic cells by threshold voltage, for the tile, the top's own cells
+       and the block
+     - ``vt_report.txt``
 
-The Makefile builds every view from a clean checkout. The kit's SRAMs have
-typical views only, so the timing of paths through them in the Liberty views
-is an estimate.
+The kit's SRAMs have typical views only, so the timing of paths through them
+in the Liberty views is an estimate. The top's timing models leave out
+exceptions with ``-through`` or ``-to`` (the crossing bounds), so they may be
+tighter than the block.
+
+Supply
+------
+
+Each tile draws about 12.4 mW at the workload (18 mA at 0.7 V). The top's
+grid ends in M9 straps of 1.6 µm on a 21.6 µm pitch, which are the block's
+supply pins. The sign-off's static analysis feeds every M9 pin and reads
+1.76% on VDD and 1.61% on VSS at the top, against the top's 2% share of the
+3% budget, and 0.15% inside the tile against its 1% share. It takes each
+tile's current in at the middle of its M5 pin straps, so its worst points
+are at the north tiles' mid-height. The chip's bumps must land on the M9
+straps at least as densely as the feed points that the analysis assumes for
+these figures to hold.
 
 Floorplan at the edges
 ======================

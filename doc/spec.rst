@@ -828,6 +828,31 @@ The bounding box is 155,913 µm². The notch starts at (367.200, 127.440) µm
 and is 244.512 x 127.440 µm, so the L itself is about 124,750 µm², and the
 sixteen tiles (66,700 µm²) fill 53% of it.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, and with it the outline that 58% tile utilization gives.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Tile die (core at 58.0%)
+     - 39.906 x 104.490 µm (core 37.746 x 102.330 µm)
+   * - Block W x H
+     - 611.712 x 254.880 µm
+   * - Bounding box
+     - 155,913 µm²
+   * - Notch (north-east)
+     - 244.512 x 127.440 µm, from (367.200, 127.440) µm
+   * - Channels between tile columns
+     - 11.934 µm
+   * - Spine between the tile rows
+     - 9.990 µm
+
 Regions
 -------
 
