@@ -650,6 +650,10 @@ than 44 ps (5% of the period, at least 30 ps) from the mean of its group. The
 top's own port registers form one group, and the port registers of each
 placement form another.
 
+The constraints set no slew limit on clock paths of their own. The
+sign-off's clock-pin limit (60 ps at the typical corner) applies, and the
+routed top reads 29.9 ps at its worst clock pin (run 08).
+
 Resets
 ======
 
@@ -939,6 +943,56 @@ Tiles route M1 to M5 and bring their supply pins out on M5. The top routes
 signals up to M7, over the tiles on M6 and M7 with its repeaters in the
 channels, and carries power on M8 and M9, with its supply pins on M9.
 Nothing is placed or routed in the notch.
+
+Power grid
+----------
+
+Each tile brings VDD and VSS out as thirteen M5 straps each, 0.12 µm wide
+and 2.976 µm apart, over its whole height. The top's grid lands on them with
+M6 straps and climbs to its M9 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width
+     - Pitch of a pair
+     - Use
+   * - M1, M2
+     - 0.018 µm
+     - every row
+     - Rails of the top's rows
+   * - M5
+     - 0.12 µm
+     - 5.4 µm
+     - Strip, channels and hub, stopping at every block
+   * - M6
+     - 0.288 µm
+     - 4.32 µm
+     - Across the tiles' M5 straps, about 16% of the M6 tracks
+   * - M7
+     - 0.544 µm
+     - 10.8 µm
+     - About 10% of the M7 tracks
+   * - M8
+     - 1.6 µm
+     - 10.8 µm
+     - Supply only
+   * - M9
+     - 1.6 µm
+     - 21.6 µm
+     - Supply only, the block's supply pins
+
+A tile draws about 12.4 mW at the workload, 18 mA at 0.7 V, and the block
+255 mW. The static analysis of the top takes a tile's current in at the
+middle of each of its M5 pin straps, so the drop along the thin strap to the
+nearest M6 crossing counts. With M6 at 8.64 µm and M7 and M8 at 21.6 µm the
+drop was 29 mV (4.15%), half of it on that strap and the rest shared by M6,
+M7, M8 and their vias, because a tile's whole current reached one M7 pair
+near its centre. Halving the M6 pitch keeps a crossing within 2.2 µm of that
+point, and doubling the M7 and M8 density halves the path above it, which
+gives 1.76% on VDD and 1.61% on VSS, within the top's 2%.
 
 Measured figures
 ----------------
