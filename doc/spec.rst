@@ -1042,13 +1042,13 @@ around it.
      - 93.2 x 131.8 µm
    * - Top cells after synthesis
      - 14,000
-     - 7,574
+     - 7,592
    * - Top cells after routing, without taps and fill
      - about 19,000
-     - 26,572
+     - 26,543
    * - Block cells
      - about 430,000
-     - about 306,000 placed, without taps and fill
+     - 305,839 placed, without taps, fill and decaps
 
 Budgets
 =======
@@ -1083,14 +1083,14 @@ Budgets
      - 2.0 mW for each active 256x64 and 1.0 mW for the 128x64.
 
 Synthesis came in well under the first estimate, with 15,052 cells in the
-tile and 7,574 of the top's own. The tile count is already at its maximum of
+tile and 7,592 of the top's own. The tile count is already at its maximum of
 16, so the smaller tile is not made up with more tiles, and the design is not
-padded toward the estimate. With 17,456 placed cells in each tile and about
-26,600 in the top, the block has about 306,000 placed cells besides taps and
-fill.
+padded toward the estimate. With 17,456 placed cells in each tile and 26,543
+in the top, the block has 305,839 placed cells besides taps, fill and decaps
+(run 08).
 
-Layout adds most of the top's cells. The routed top has these, against 7,574
-synthesized:
+Layout adds most of the top's cells. The routed top of run 08 has these,
+against 7,592 synthesized:
 
 .. list-table::
    :header-rows: 1
@@ -1099,25 +1099,26 @@ synthesized:
    * - Class
      - Placed
    * - Logic
-     - 4,321
+     - 4,364
    * - Flops
      - 3,152
    * - Clock gates
      - 46
    * - Clock buffers
-     - 297
+     - 273
    * - Port buffers
-     - 2,962
+     - 2,875
    * - Hold buffers
-     - 8,107
+     - 8,338
    * - Repeaters
-     - 7,687
+     - 7,495
    * - Total without taps and fill
-     - 26,572
+     - 26,543
    * - Taps
      - 9,444
 
-The Vt shares count every placed cell except taps and fill.
+The Vt shares count every placed cell except taps, fill and decaps
+(``make vt-shares``).
 
 .. list-table::
    :header-rows: 1
@@ -1132,12 +1133,12 @@ The Vt shares count every placed cell except taps and fill.
      - 43.7%
      - 0%
    * - Top's own cells, routed
-     - 84.9%
-     - 15.1%
+     - 87.7%
+     - 12.3%
      - 0%
    * - Block (16 tiles and the top)
-     - 58.8%
-     - 41.2%
+     - 59.0%
+     - 41.0%
      - 0%
 
 In one cycle at most three mask banks are active (w0, w1 and the buffered
