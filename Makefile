@@ -104,6 +104,9 @@ $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,finish,$(OUT)/eco.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 
+# Each stage writes its DEF and parasitics beside its database.
+$(OUT)/%.def $(OUT)/%.spef: $(OUT)/%.odb ;
+
 # Stream
 PYTHON_EXE ?= python3
 $(eval $(call inputs_sum,gds,$(OUT)/finish.def flow/gds.py $(LAYER_MAP) $(GDS_FILES),$(PYTHON_EXE)))
