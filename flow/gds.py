@@ -43,7 +43,10 @@ def main():
     if empty:
         sys.exit("gds: no layout for " + ", ".join(empty))
 
-    streamed.write(output)
+    # Without time stamps the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(output, options)
     print(f"gds: {output}, {streamed.cells()} cells")
 
 

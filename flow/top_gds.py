@@ -90,7 +90,10 @@ def main():
     if drawn:
         sys.exit("gds: cells meant to stay empty have shapes: " + ", ".join(drawn))
 
-    streamed.write(output)
+    # Without time stamps the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    streamed.write(output, options)
     print(f"gds: {output}, {streamed.cells()} cells")
 
 
