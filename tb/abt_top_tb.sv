@@ -95,12 +95,15 @@ module abt_top_tb;
   );
 
   // Clocks
+  real late_delay = 0.3;
+
   initial begin
     int total_ps;
     int high_ps;
     wait (options_ready);
     total_ps = int'(period_ns * 1000.0);
     high_ps = total_ps / 2;
+    late_delay = real'(total_ps - high_ps) * 0.75 / 1000.0;
     #0.3;
     forever begin
       #(real'(total_ps - high_ps) / 1000.0) clk = 1'b1;
@@ -353,6 +356,30 @@ module abt_top_tb;
     model_edge(score_hs, beat, mask_hs, write, stat_hs, load);
   end
 
+  // Check each gradient again late in its cycle. A slice register that loads on the falling edge still
+  // matches at the falling edge and only differs once the next beat has reached it.
+  expect_t late_item;
+  bit late_pending = 1'b0;
+  int late_checked = 0;
+
+  always @(negedge clk) begin
+    #(late_delay);
+    if (late_pending) begin
+      late_pending = 1'b0;
+      late_checked++;
+      if (grad_valid !== 1'b1) begin
+        fail("grad_valid fell within its cycle");
+      end else if (grad_data !== late_item.grad) begin
+        for (int i = 0; i < LANES; i++)
+          if (grad_data[16*i +: 16] !== late_item.grad[16*i +: 16])
+            $display("  lane %0d late in the cycle: expected %h, got %h", i, late_item.grad[16*i +: 16],
+                     grad_data[16*i +: 16]);
+        fail($sformatf("grad_data changed within the cycle of the beat accepted at edge %0d",
+                       late_item.accept_edge));
+      end
+    end
+  end
+
   task automatic check_outputs();
     expect_t item;
     if (!model_valid)
@@ -366,6 +393,8 @@ module abt_top_tb;
       end else begin
         item = expect_queue.pop_front();
         compare_gradient(item);
+        late_item = item;
+        late_pending = grad_data === item.grad;
         if (rst_n === 1'b1) begin
           if (credit_skip > 0)
             credit_skip--;
@@ -2117,6 +2146,7 @@ module abt_top_tb;
     wait_cycles(40);
 
     $display("  %s: %0d", "gradients checked", gradients_checked);
+    $display("  %s: %0d", "gradients checked late in their cycle", late_checked);
     $display("  %s: %0d", "mask writes", mask_writes);
     $display("  %s: %0d", "statistics loads", stat_loads);
     $display("  %s: %0d", "counter reads", cover_counter_reads);
