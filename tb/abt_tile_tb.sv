@@ -56,12 +56,15 @@ module abt_tile_tb;
     end
   endtask
 
+  real late_delay = 0.3;
+
   initial begin
     int total_ps;
     int high_ps;
     wait (options_ready);
     total_ps = int'(period_ns * 1000.0);
     high_ps = total_ps / 2;
+    late_delay = real'(total_ps - high_ps) * 0.75 / 1000.0;
     #0.3;
     forever begin
       #(real'(total_ps - high_ps) / 1000.0) clk = 1'b1;
@@ -109,6 +112,11 @@ module abt_tile_tb;
   int beats_uncertain = 0;
   int file_lanes_checked = 0;
 
+  // Value that grad matched at the falling edge, checked again late in the same cycle
+  logic [31:0] late_value;
+  bit late_pending = 1'b0;
+  int late_checked = 0;
+
   always @(negedge clk) begin
     bit present;
     beat_t beat;
@@ -154,9 +162,13 @@ module abt_tile_tb;
       if (grad !== output_value[0] && !(output_count == 2 && grad === output_value[1])) begin
         fail($sformatf("grad is %h, expected %h", grad, output_value[0]));
         output_known = 1'b0;
-      end else if (output_count == 2) begin
-        output_value[0] = grad;
-        output_count = 1;
+      end else begin
+        late_value = grad;
+        late_pending = 1'b1;
+        if (output_count == 2) begin
+          output_value[0] = grad;
+          output_count = 1;
+        end
       end
     end
 
@@ -209,6 +221,18 @@ module abt_tile_tb;
       stat_l = $urandom;
       stat_d = $urandom;
       keep = 2'($urandom);
+    end
+  end
+
+  // Late output check. An output stage that loads on the falling edge still matches at that edge
+  // and only differs once the next beat has reached it.
+  always @(negedge clk) begin
+    #(late_delay);
+    if (late_pending) begin
+      late_pending = 1'b0;
+      late_checked++;
+      if (grad !== late_value)
+        fail($sformatf("grad changed within its cycle to %h, expected %h", grad, late_value));
     end
   end
 
@@ -383,8 +407,11 @@ module abt_tile_tb;
     endcase
 
     $display("  beats checked %0d", beats_checked);
+    $display("  outputs checked late in their cycle %0d", late_checked);
     if (beats_checked == 0)
       fail("no beat was checked");
+    if (late_checked == 0)
+      fail("no output was checked late in its cycle");
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);
     else
