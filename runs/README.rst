@@ -17,6 +17,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 06   abt_top, routed            bb6026e   sign-off, --only    +48.9    0       +12.0   0         n/a    155,913 box
 07   abt_top, routed            7d19cf0   sign-off, whole     +48.9    0       +12.0   0         0      155,913 box
 08   abt_top, routed            7927e67   sign-off, whole     +51.2    0       +12.5   0         0      155,913 box
+09   both, clean checkout       c46f5aa   make signoff        +28.2    0       +12.5   0         0      both as 05, 08
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -26,6 +27,9 @@ functional setup was +25.6 ps.
 Run 07 failed only on static IR drop (4.15% against the top's 2% share);
 run 08, with the denser top grid, is the top's SIGNOFF PASS. The tile's
 SIGNOFF PASS is run 05, on the tile layout that the top of run 08 uses.
+Run 09 is one ``make signoff`` from a clean checkout: both levels give
+SIGNOFF PASS and the project's checks pass; its WNS is the tile's, its hold
+the top's.
 
 The RTL is frozen from run 07 on, at commit ``bb6026e``; the outline it fixes
 is in the specification, section Floorplan, Outline at RTL freeze.
