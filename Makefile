@@ -202,7 +202,7 @@ signoff:
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input
 CHECKS := scan-shift reset-x flat-timing vt-shares
-CHECK_SELFTESTS := scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest
+CHECK_SELFTESTS := scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest
 checks:
 	@failed=""; \
 	  for check in $(CHECKS) $(CHECK_SELFTESTS); do \

@@ -63,6 +63,7 @@ ci-floorplan-tile: ci-flow-tile
 
 ci-floorplan-top: ci-flow-top
 	$(MAKE) --no-print-directory LEVEL=abt_top top-check
+	$(MAKE) --no-print-directory floorplan-selftest
 
 ci-steps:
 	@echo $(CI_STEPS)
