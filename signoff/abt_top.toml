@@ -1,5 +1,5 @@
 # abt_top: the block, with sixteen placements of the hardened tile
-include = "signoff/abt_top.limits.toml"
+include = ["signoff/abt_top.limits.toml", "signoff/abt_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
