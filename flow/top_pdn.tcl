@@ -24,15 +24,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 serves the rows of the strip, the channels and the hub, and stops at
 # every block. M6 and M7 are shared with the top's wires over the tiles, so
 # their straps take about 16% and 10% of the tracks. M8 and M9 carry supply
-# alone. Each tile draws about 18 mA, which the sign-off analysis takes in at
-# the middle of each of its M5 pin straps, so the M6 pitch of 4.32 um keeps a
-# crossing within 2.2 um of that point, and M7 and M8 at 10.8 um halve the
-# path from there to the M9 pins.
+# alone, at the kit's widest 2 um with the 1 um spacing that wide metal needs.
+# Each tile draws about 18 mA, which the sign-off analysis takes in at the
+# middle of each of its M5 pin straps, so the M6 pitch of 4.32 um keeps a
+# crossing within 2.2 um of that point, and M7 at 10.8 um and M8 at 6 um
+# shorten the path from there up to the bumps on M9.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 4.32
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.2
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 5.2
 
 # Vias
 # Cut pitches on V6 and V8 keep the via arrays within the deck's spacing
