@@ -195,14 +195,16 @@ Supply
 ------
 
 Each tile draws about 12.4 mW at the workload (18 mA at 0.7 V). The top's
-grid ends in M9 straps of 1.6 µm on a 21.6 µm pitch, which are the block's
-supply pins. The sign-off's static analysis feeds every M9 pin and reads
-1.76% on VDD and 1.61% on VSS at the top, against the top's 2% share of the
-3% budget, and 0.15% inside the tile against its 1% share. It takes each
-tile's current in at the middle of its M5 pin straps, so its worst points
-are at the north tiles' mid-height. The chip's bumps must land on the M9
-straps at least as densely as the feed points that the analysis assumes for
-these figures to hold.
+grid ends in M9 straps of 2 µm on a 21.6 µm pitch, which are the block's
+supply pins. The package is planned to land on them through 16 µm bumps, one
+square array of 43.2 µm pitch for each rail, on every other strap of that
+rail, with the two arrays staggered by half a pitch both ways. The top's
+finish stage writes the plan, and the sign-off's static analysis is fed at
+the points under each bump. It reads 1.74% on VDD and 1.95% on VSS at the
+top, within the top's 2% share of the 3% budget, and 0.15% inside the tile
+against its 1% share. It takes each tile's current in at the middle of its
+M5 pin straps, so its worst points are at the tiles' mid-height. The chip's
+bumps must be at least as dense as this plan.
 
 Floorplan at the edges
 ======================

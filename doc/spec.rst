@@ -976,13 +976,13 @@ M6 straps and climbs to its M9 supply pins.
      - 10.8 µm
      - About 10% of the M7 tracks
    * - M8
-     - 1.6 µm
-     - 10.8 µm
+     - 2 µm
+     - 6 µm
      - Supply only
    * - M9
-     - 1.6 µm
+     - 2 µm
      - 21.6 µm
-     - Supply only, the block's supply pins
+     - Supply only, the block's supply pins, with the bumps
 
 A tile draws about 12.4 mW at the workload, 18 mA at 0.7 V, and the block
 255 mW. The static analysis of the top takes a tile's current in at the
@@ -992,7 +992,12 @@ drop was 29 mV (4.15%), half of it on that strap and the rest shared by M6,
 M7, M8 and their vias, because a tile's whole current reached one M7 pair
 near its centre. Halving the M6 pitch keeps a crossing within 2.2 µm of that
 point, and doubling the M7 and M8 density halves the path above it, which
-gives 1.76% on VDD and 1.61% on VSS, within the top's 2%.
+gives 1.76% on VDD and 1.61% on VSS, within the top's 2%, with the analysis
+fed at every M9 strap. Fed from the planned bumps (16 µm, one 43.2 µm array
+a rail, see the integration notes, section Supply), the current also spreads
+along M9 and M8 from each bump, and the drop rose to 2.56% on VDD and 2.39%
+on VSS. M8 and M9 are therefore at the kit's widest 2 µm, and M8 every 6 µm,
+which gives 1.74% on VDD and 1.95% on VSS from the bumps (run 10).
 
 Measured figures
 ----------------
