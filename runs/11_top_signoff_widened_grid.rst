@@ -2,7 +2,7 @@ Top sign-off pass with the widened M8 and M9
 ============================================
 
 The top was rebuilt with M8 and M9 at 2 um and M8 every 6 um (commit
-``3a1f09c``'s parent grid change, see run 10), and its bump sources renewed.
+``01f60e7``, see run 10), and its bump sources renewed.
 The whole run, ``signoff run signoff/abt_top.toml -j 8 --record``, fed from
 the bumps, passed::
 

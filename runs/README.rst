@@ -18,6 +18,8 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 07   abt_top, routed            7d19cf0   sign-off, whole     +48.9    0       +12.0   0         0      155,913 box
 08   abt_top, routed            7927e67   sign-off, whole     +51.2    0       +12.5   0         0      155,913 box
 09   both, clean checkout       c46f5aa   make signoff        +28.2    0       +12.5   0         0      both as 05, 08
+10   abt_top, bump-fed IR       0a61ac4   sign-off, whole     +51.2    0       +12.5   0         0      155,913 box
+11   abt_top, wider M8, M9      01f60e7   sign-off, whole     +33.1    0       +12.2   0         0      155,913 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -33,3 +35,7 @@ the top's.
 
 The RTL is frozen from run 07 on, at commit ``bb6026e``; the outline it fixes
 is in the specification, section Floorplan, Outline at RTL freeze.
+
+Run 10 feeds the top's IR analysis from the bump plan and fails IR only
+(2.56% VDD); run 11, with M8 and M9 widened, is the top's SIGNOFF PASS on
+that analysis. The tile passed its whole sign-off again in run 10.
