@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"        # the outline at RTL freeze: 39.906 x 104.490 um, 58% utilization
+max = 4170

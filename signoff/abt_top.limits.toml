@@ -87,3 +87,7 @@ max = 22
 [[goal]]
 figure = "elements_per_cycle"
 value = "131072 / bench_tile_cycles"
+
+[[goal]]
+figure = "die_area_um2"        # the outline's bounding box at RTL freeze: 611.712 x 254.880 um
+max = 155914
