@@ -25,5 +25,8 @@ TOOL_VERSIONS = $(SYNTH_EXE) --version; $(PNR_EXE) --version; $(SIM_EXE) --versi
 # Router-specific options of the clock tree stage
 export CTS_OPTIONS := tools/cts_options.tcl
 
+# Router-specific options of the repairs
+export REPAIR_OPTIONS := tools/repair_options.tcl
+
 # Tool options of the project's own checks, one include each
 include $(filter-out tools/tools.mk tools/equiv.mk,$(wildcard tools/*.mk))
