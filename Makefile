@@ -102,7 +102,11 @@ $(eval $(call pnr_stage,repair_timing,$(OUT)/cts.odb,$(CORNER_INPUTS),$(FAST_LIB
 $(eval $(call pnr_stage,route_global,$(OUT)/repair_timing.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
-$(eval $(call pnr_stage,finish,$(OUT)/eco.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
+# Leakage recovery: LVT cells go to their RVT twins wherever setup allows,
+# on the routed wires, at the levels named here.
+RECOVER_LEVELS ?= abt_top
+$(eval $(call pnr_stage,recover,$(OUT)/eco.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
+$(eval $(call pnr_stage,finish,$(OUT)/$(if $(filter $(LEVEL),$(RECOVER_LEVELS)),recover,eco).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 
 # Each stage writes its DEF and parasitics beside its database.
 $(OUT)/%.def $(OUT)/%.spef: $(OUT)/%.odb ;
@@ -142,6 +146,23 @@ $(eval $(call view_stage,ff,$(FAST_LIBS)))
 $(eval $(call view_stage,tt,$(TYPICAL_LIBS)))
 endif
 
+# Leakage
+# One session a corner, before and after the recovery. The tile's timing
+# views hold no leakage, so the top's figures leave the tiles out.
+LEAKAGE_BEFORE := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_eco.odb,$(OUT)/eco.odb)
+LEAKAGE_AFTER := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_finish.odb,$(OUT)/finish.odb)
+LEAKAGE_ENV = $(if $(filter abt_top,$(LEVEL)),LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB)")
+leakage: $(LEAKAGE_BEFORE) $(LEAKAGE_AFTER)
+	@mkdir -p $(REPORTS)
+	for corner in SS TT FF; do \
+	  for stage in before after; do \
+	    input=$$([ $$stage = before ] && echo $(LEAKAGE_BEFORE) || echo $(LEAKAGE_AFTER)); \
+	    LEAKAGE_CORNER=$$corner STAGE=leakage_$$stage INPUT=$$input $(LEAKAGE_ENV) \
+	      $(PNR) $(PNR_LOG) $(OUT)/leakage_$${stage}_$$corner.log flow/leakage.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/leakage_$${stage}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@for corner in ss tt ff; do cat $(REPORTS)/leakage_before_$$corner.txt $(REPORTS)/leakage_after_$$corner.txt; done
+
 # Picture
 $(OUT)/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
@@ -176,6 +197,7 @@ repair-timing: $(OUT)/repair_timing.odb
 route-global: $(OUT)/route_global.odb
 route-detail: $(OUT)/route_detail.odb
 eco: $(OUT)/eco.odb
+recover: $(OUT)/recover.odb
 finish: $(OUT)/finish.odb
 gds: $(OUT)/$(LEVEL).gds
 views: $(VIEWS)/$(LEVEL).lef $(foreach corner,ss ff tt,$(VIEWS)/$(LEVEL)_$(corner).lib)
@@ -216,8 +238,9 @@ signoff:
 
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input
-CHECKS := scan-shift reset-x flat-timing vt-shares
-CHECK_SELFTESTS := scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest
+CHECKS := scan-shift reset-x flat-timing vt-shares sdc-views
+CHECK_SELFTESTS := scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest \
+  sdc-views-selftest
 checks:
 	@failed=""; \
 	  for check in $(CHECKS) $(CHECK_SELFTESTS); do \
@@ -233,18 +256,18 @@ HANDOFF := build/handoff
 handoff:
 	$(MAKE) LEVEL=abt_tile gds views
 	$(MAKE) top-gds top-views
-	$(MAKE) vt-shares
+	$(MAKE) vt-shares $(SDC_VIEWS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/abt_tile $(HANDOFF)/abt_top
 	cp build/abt_tile/abt_tile.gds build/abt_tile/views/abt_tile.lef build/abt_tile/views/abt_tile_*.lib $(HANDOFF)/abt_tile/
 	cp build/abt_tile/finish.v $(HANDOFF)/abt_tile/abt_tile.v
 	cp build/abt_tile/finish.spef $(HANDOFF)/abt_tile/abt_tile.spef
-	cp sdc/abt_tile.sdc $(HANDOFF)/abt_tile/abt_tile.sdc
+	cp $(SDC_VIEWS_OUT)/abt_tile_func.sdc $(SDC_VIEWS_OUT)/abt_tile_shift.sdc $(HANDOFF)/abt_tile/
 	cp build/abt_top/top_final.gds $(HANDOFF)/abt_top/abt_top.gds
 	cp build/abt_top/views/abt_top.lef build/abt_top/views/abt_top_*.lib $(HANDOFF)/abt_top/
 	cp build/abt_top/top_finish.v $(HANDOFF)/abt_top/abt_top.v
 	cp build/abt_top/top_finish.spef $(HANDOFF)/abt_top/abt_top.spef
-	cp sdc/abt_top.sdc $(HANDOFF)/abt_top/abt_top.sdc
+	cp $(SDC_VIEWS_OUT)/abt_top_func.sdc $(SDC_VIEWS_OUT)/abt_top_shift.sdc $(HANDOFF)/abt_top/
 	cp $(VT_REPORT) $(HANDOFF)/vt_report.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
@@ -254,7 +277,7 @@ tool-versions:
 
 FORCE:
 
-.PHONY: FORCE signoff checks handoff runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
+.PHONY: FORCE signoff checks handoff leakage recover runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
   route-detail eco finish gds views picture check-floorplan early tool-versions
 .DELETE_ON_ERROR:
 
@@ -263,3 +286,6 @@ include ci.mk
 
 # The project's own checks, each with its make include
 include $(wildcard checks/*.mk)
+
+# Equivalence proofs of the surviving mutants, run outside CI
+include tests/proofs/proofs.mk

@@ -19,7 +19,7 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7
 ifeq ($(LEVEL),abt_top)
 
 TOP_LEFS := $(SRAM_LEFS) $(TILE_LEF)
-TOP_COMMON := flow/open.tcl $(SDC_FILES) tools/tools.mk tools/cts_options.tcl
+TOP_COMMON := flow/open.tcl $(SDC_FILES) tools/tools.mk tools/cts_options.tcl tools/repair_options.tcl
 
 $(TILE_STANDIN)/abt_tile.lef $(TILE_STANDIN)/abt_tile.lib &: flow/top_tile_placeholder.py
 	python3 flow/top_tile_placeholder.py $(TILE_STANDIN_SIZE) --out $(TILE_STANDIN)
@@ -60,7 +60,8 @@ $(eval $(call top_stage,top_route_detail,$(OUT)/top_route_global.odb,flow/top_ro
 # functional pass can take back the setup that its hold cells cost.
 $(eval $(call top_stage,top_eco_shift,$(OUT)/top_route_detail.odb,flow/top_eco.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS) SIGNOFF_MODE=shift))
 $(eval $(call top_stage,top_eco,$(OUT)/top_eco_shift.odb,flow/top_eco.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
-$(eval $(call top_stage,top_finish,$(OUT)/top_eco.odb,flow/top_finish.tcl,$(TOP_CORNER_INPUTS) $(OUT)/synth.v,$(TOP_CORNERS) SYNTH_NETLIST=$(OUT)/synth.v))
+$(eval $(call top_stage,top_recover,$(OUT)/top_eco.odb,flow/recover.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
+$(eval $(call top_stage,top_finish,$(OUT)/$(if $(filter abt_top,$(RECOVER_LEVELS)),top_recover,top_eco).odb,flow/top_finish.tcl,$(TOP_CORNER_INPUTS) $(OUT)/synth.v,$(TOP_CORNERS) SYNTH_NETLIST=$(OUT)/synth.v))
 
 # Stream
 # The tiles come from their own GDS. The SRAMs have no layout in the kit and
@@ -136,6 +137,7 @@ top-repair-timing: $(OUT)/top_repair_timing.odb
 top-route-global: $(OUT)/top_route_global.odb
 top-route-detail: $(OUT)/top_route_detail.odb
 top-eco: $(OUT)/top_eco.odb
+top-recover: $(OUT)/top_recover.odb
 top-finish: $(OUT)/top_finish.odb
 top-gds: $(OUT)/top_final.gds
 top-routed-picture: $(OUT)/abt_top_routed.png
@@ -144,10 +146,10 @@ top-views: $(TOP_VIEWS)/abt_top.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/abt_t
 else
 
 top-synth top-floorplan top-pdn top-place top-check top-picture top-runs-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-finish top-gds top-routed-picture top-views:
+  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-finish top-gds top-routed-picture top-views
+  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views

@@ -30,14 +30,23 @@ if {[string trim $violators] ne ""} {
 }
 
 # Setup repair here resizes every cell for area as well, which undoes part
-# of the hold repair, so it runs only where the margin is missed. Hold keeps
-# a smaller margin than at placement, since these routes are close to the
-# final wires and the routed repair takes the rest.
+# of the hold repair, so it runs only where the margin is missed.
 set setup_margin 10
-set hold_margin 10
 set setup_worst [worst_slack max]
 if {$setup_worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
+}
+
+# Hold is mended here only where it fails, and the routed repair then takes
+# every end under its margin on extracted wires. With a margin at this stage
+# the repair also padded every port register that met hold narrowly, 3,800
+# buffers that left the ports 40 to 70 ps over at the fast corner.
+set hold_margin 0
+if {[info exists ::env(REPAIR_OPTIONS)]} {
+  source $::env(REPAIR_OPTIONS)
+}
+if {[info exists ::hold_margin_without_padding]} {
+  set hold_margin $::hold_margin_without_padding
 }
 repair_hold $hold_margin
 detailed_placement
