@@ -1,0 +1,9 @@
+// Kit cells as empty boxes, ports only
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
