@@ -3,249 +3,85 @@ Integration notes
 =================
 
 The chip carries 32 kentledge-abt blocks, one per tensor cluster. Each block
-sits in an L-shaped outline whose north-east notch holds the cluster's
-dropout generator. Its score and gradient pins face the matmul engine on the
-south edge, and its mask write pins face the dropout generator on the notch
-edges, where ``clk`` and ``rst_n`` enter at the inner corner. Its statistics
-port, ring port, slow clock, ring reset and test ports are on the west edge.
-These notes list what the chip must provide and what it gets.
-The ports themselves are in the interface description.
+is one top level, ``abt_top``, around sixteen placements of one hardened
+two-lane tile, ``abt_tile``. The top holds the port registers, the nine
+SRAMs, the credit counter and one node of the register ring. The block takes one beat of 32 score
+lanes a cycle from the matmul engine and returns 32 BF16 gradients 16 cycles
+later (run 11). It closes at 889 ps (1.125 GHz) at the slow corner (SS,
+0.63 V, 100 C), with the top at +33.1 ps setup and +12.2 ps hold (run 11)
+and the tile at +28.2 ps and +13.7 ps (run 05). Timed flat, with the routed
+tile under every placement, the block reads +22.6 ps setup at SS and
++12.4 ps hold at FF (``make checks`` on the layouts of run 11).
 
-Clocks
-======
+These notes give what the chip must provide and what it gets. The ports
+and their cycle behaviour are in the interface description, and the
+reasons behind each rule are in the specification.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 16 46
+Outline
+=======
 
-   * - Clock
-     - Function mode
-     - Shift mode
-     - Entry
-   * - ``clk``
-     - 889 ps (1.125 GHz)
-     - 10 ns
-     - The inner corner of the notch. The block builds its own tree from
-       there.
-   * - ``ring_clk``
-     - 5 ns (200 MHz)
-     - 10 ns
-     - The west edge, next to the ring node.
+The outline is an L in a 2.4:1 bounding box of 611.712 x 254.880 µm
+(155,913 µm²). The notch, 244.512 x 127.440 µm, takes the north-east corner
+from (367.200, 127.440) µm and belongs to the cluster's dropout generator.
+The block places and routes nothing there. These sizes were set at the
+first placement (run 02) and fixed at the RTL freeze, and the specification,
+section Floorplan, derives them.
 
-The two clocks are asynchronous to each other, and the block needs no phase
-relation between them. Both must run whenever their reset is asserted,
-because every register resets synchronously.
+Sixteen tiles of 39.906 x 104.490 µm (run 05) stand in eleven columns at a
+pitch of 51.840 µm. The south row holds eleven tiles and the north row five,
+in the five western columns. The SRAM hub sits above the spine west of the
+notch, and the ring node at the west end.
 
-Resets
-======
-
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each may be
-asserted and released at any time, alone or together, in any order. Each is
-synchronized inside the block in its own domain. The chip must hold them low
-for at least:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - Reset
-     - Minimum low time
-     - Reason
-   * - ``rst_n``
-     - 32 ``clk`` cycles
-     - Must exceed four ``ring_clk`` cycles for the counter handshake
-       between the domains.
-   * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
-     - Flushes the ring's reset synchronizer and resets the node.
-
-The specification, section Resets, explains both figures. A core reset leaves
-the ring running, and a ring reset leaves the core running. Note that a ring
-reset clears the hold bit, so a stream held through the ring can start again
-when the ring is reset. In scan test ``test_mode`` is 1 and each reset port
-reaches its registers directly.
-
-Credits and the receiver's reset
-================================
-
-The receiver of the gradient stream owns 32 slots. After a core reset the
-block holds 32 credits and accepts beats only while one is free. The receiver
-returns one ``grad_credit`` pulse (one ``clk`` cycle high) for each gradient
-beat that it has consumed. To keep one beat a cycle it must raise
-``grad_credit`` no later than 14 cycles after the cycle in which
-``grad_valid`` showed the gradient, at a latency of 16, or 11 cycles if the
-block closes with all three spare stages. The specification, section Flow control
-and credits, derives these figures, and the block reports its latency in
-``CONFIG[15:8]``.
-
-The receiver's credit state must be reset by the same ``rst_n``. A core reset
-refills the block's counter and drops the beats in flight, so a receiver that
-kept its state would return credits that the block no longer owes. Those show
-up as ``credit_overflow`` (``STATUS[0]``). A receiver that returns a credit
-too many is found the same way. The block ignores ``grad_credit`` while it is
-in reset.
-
-Feeding the block
-=================
-
-Three rules of use follow from the design.
-
-* Load the statistics of a row before its first beat. A load to the row in
-  use only takes effect at that row's next row start.
-* Start a new pass over a row at a column offset not above the last beat of
-  the previous pass (column 0 always works). A pass that starts further right
-  is not taken as a row start and keeps the old statistics.
-* Write every mask word before it is read. The mask has no reset, and an
-  unwritten word reads as undefined bits.
-
-Register ring
-=============
-
-Each block holds one node of the chip's register ring, which passes flits of
-48 bits from ``ring_in`` to ``ring_out`` one ``ring_clk`` cycle later. The hop
-field of a request counts the nodes still to pass, so 5 bits reach all 32
-blocks of the chip.
-
-The ring cannot stall. The ring master must keep at most one request
-outstanding on the whole ring and send the next only after the response to
-the previous one has arrived. Under this rule no flit is lost outside a ring
-reset. A counter
-read takes several ring cycles, and it waits while the block's core is in
-reset. A master that gives up on a read must reset the ring before it sends
-another request, which drops the read.
-
-Scan
-====
-
-The block has 69 scan chains, each with its own ``scan_in`` and ``scan_out``
-pin on the west edge. Shift runs at 10 ns on both clocks with ``scan_en``
-high and ``test_mode`` high. No chain mixes the two clocks, and none holds
-more than 2,000 flops.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 50 20
-
-   * - Chain index k
-     - Chain
-     - Flops
-   * - 4t + j, for t = 0 to 15 and j = 0 to 3
-     - Chain j of tile ``u_tile_t``
-     - 599 or 600
-   * - 64 to 67
-     - Chains 0 to 3 of the top's ``clk`` domain
-     - 749 each
-   * - 68
-     - The top's ``ring_clk`` chain (the ring node)
-     - 156
-
-So ``scan_in[3:0]`` feed ``u_tile_0``, ``scan_in[7:4]`` feed ``u_tile_1`` and
-so on up to ``scan_in[63:60]`` for ``u_tile_15``. Each tile holds 2,397 scan
-flops in its four chains. The tester keeps 30% of the shift period (3 ns)
-outside on every scan port. The interface description, section Port timing,
-gives the budgets of both modes.
-
-Hand-off views
-==============
-
-``make handoff`` builds both levels and copies their views into
-``build/handoff/``, one folder a level, with a ``SHA256SUMS`` file.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 56 24
-
-   * - View
-     - Content
-     - File
-   * - GDS
-     - ``abt_top`` with the sixteen tiles merged in, and ``abt_tile`` alone.
-       The SRAMs are empty cells of the kit's abstract.
-     - ``LEVEL.gds``
-   * - LEF
-     - Abstracts of both levels, with pins and blockages
-     - ``LEVEL.lef``
-   * - Liberty
-     - Timing models of both levels at SS (0.63 V, 100 C), TT and FF
-       (0.77 V, 0 C), each written in a session with that corner alone, from
-       the constraints without their driving cells
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-   * - Netlist
-     - Routed Verilog netlist with scan, without taps, fill and decaps
-     - ``LEVEL.v``
-   * - SPEF
-     - Extracted parasitics of each level. The kit has one set of extraction
-       rules, so one file serves every corner.
-     - ``LEVEL.spef``
-   * - SDC
-     - Constraints of each level, the function and shift modes selected by
-       ``SIGNOFF_MODE``
-     - ``LEVEL.sdc``
-   * - Vt report
-     - Logic cells by threshold voltage, for the tile, the top's own cells
-       and the block
-     - ``vt_report.txt``
-
-The kit's SRAMs have typical views only, so the timing of paths through them
-in the Liberty views is an estimate. The top's timing models leave out
-exceptions with ``-through`` or ``-to`` (the crossing bounds), so they may be
-tighter than the block.
-
-Supply
-------
-
-Each tile draws about 12.4 mW at the workload (18 mA at 0.7 V). The top's
-grid ends in M9 straps of 2 µm on a 21.6 µm pitch, which are the block's
-supply pins. The package is planned to land on them through 16 µm bumps, one
-square array of 43.2 µm pitch for each rail, on every other strap of that
-rail, with the two arrays staggered by half a pitch both ways. The top's
-finish stage writes the plan, and the sign-off's static analysis is fed at
-the points under each bump. It reads 1.74% on VDD and 1.95% on VSS at the
-top, within the top's 2% share of the 3% budget, and 0.15% inside the tile
-against its 1% share. It takes each tile's current in at the middle of its
-M5 pin straps, so its worst points are at the tiles' mid-height. The chip's
-bumps must be at least as dense as this plan.
+Inside its outline the block routes signals on M1 to M7 and carries its
+power grid on M8 and M9, with its supply pins on M9. The chip therefore has
+no free layer for its own signals over the block.
 
 Floorplan at the edges
 ======================
 
-The outline is an L in a 2.4:1 bounding box of 611.712 x 254.880 µm. The
-notch, 244.512 x 127.440 µm, takes the north-east corner from
-(367.200, 127.440) µm. The specification, section Floorplan, derives these
-sizes.
-
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 40 45 15
 
-   * - Interface
-     - Edge
-   * - Scores and gradients
-     - South edge, in the matmul engine's lane order (below).
+   * - Pins
+     - Edge and place
+     - Layer
+   * - Scores and gradients (``score_s``, ``score_dp``, ``grad_data``)
+     - South edge, each lane under its tile's column (below)
+     - M5
    * - Stream control (``score_valid``, ``score_ready``, ``score_row``,
        ``score_col``, ``grad_valid``, ``grad_credit``)
-     - South edge, under the channel between columns 4 and 5 (x 274.05 to
-       285.98 µm).
+     - South edge, under the channel between columns 4 and 5 (x 274.050
+       to 285.984 µm)
+     - M5
    * - ``clk``, ``rst_n``
-     - The notch's horizontal edge, within 2 µm east of its inner corner.
-   * - Mask writes
-     - Handshake and address on the notch's horizontal edge, from 2 µm to
-       40 µm east of the inner corner. Data on the notch's vertical edge,
-       beside the mask banks, from y 129.44 µm up.
-   * - ``scan_en``, ``test_mode``, chains of the south-row tiles, chains 64
-       to 67
-     - West edge, beside the south row (y 8.64 to 113.13 µm).
+     - The notch's horizontal edge, within 2 µm east of its inner corner
+     - M5
+   * - Mask write handshake and address
+     - The notch's horizontal edge, from 2 to 40 µm east of its inner
+       corner
+     - M5
+   * - ``mask_wr_data``
+     - The notch's vertical edge, beside the mask banks, from y 129.44 µm
+       up
+     - M4
+   * - ``scan_en``, ``test_mode``, chains of the south-row tiles, chains
+       64 to 67
+     - West edge, beside the south row (y 8.64 to 113.13 µm)
+     - M4
    * - Register ring, ``ring_clk``, ``ring_rst_n``, chain 68, statistics
        loads, chains of the north-row tiles
      - West edge, beside the north row and the north trunk (y 123.12 µm
-       up).
-   * - Supplies
-     - Block pins on M9.
+       up)
+     - M4
+   * - ``VDD``, ``VSS``
+     - Straps over the whole block (section Supply)
+     - M9
 
-The lanes run from west to east along the south edge, and the pins of each
-lane (32 of S, 32 of dP and 16 of dS) stand under the column of the tile that
-computes it. Tiles are numbered by column, the south tile of a column first,
-and tile t computes lanes 2t and 2t+1.
+The lanes run from west to east along the south edge in the matmul
+engine's order. Each lane's 80 pins (32 of S, 32 of dP and 16 of dS) stand
+under the column of the tile that computes it. Tiles are numbered by column,
+the south tile of a column first, and tile t computes lanes 2t and 2t+1.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +136,518 @@ and tile t computes lanes 2t and 2t+1.
      - ``u_tile_15``
      - 30, 31
 
-The notch belongs to the dropout generator. The block places and routes
-nothing there, and the generator's mask write pins should meet the block's
-on the notch edges. Inside its outline the block uses M1 to M7 for signals
-and M8 and M9 for its power grid, so the chip has no free layer for signals
-over it. The block's IR budget (3% per rail) counts from its supply pins, so
-the chip's own drop up to those pins comes on top.
+Under columns 0 to 4 four lanes share the 39.9 µm below the column, on
+every second M5 track. The matmul engine's pins should meet them in the same
+order, and the dropout generator's mask write pins should meet the block's on
+the notch edges.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 50
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Entry
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - The inner corner of the notch. The block builds its own tree from
+       there.
+   * - ``ring_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - The west edge, next to the ring node.
+
+The two clocks are asynchronous, and the block needs no phase relation
+between them. Every crossing inside the block passes a two-flop synchronizer
+or is data held still by a synchronized handshake. The block closed with
+27 ps of setup and 8 ps of hold uncertainty on both clocks, and the jitter
+at its clock pins must stay within these.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at their pins and active low.
+Each is synchronized inside the block in its own domain, and the two may be
+asserted and released at any time, alone or together, in any order. Every
+register resets synchronously, so the clock of a domain must run while its
+reset is asserted. The chip must hold each reset low for at least the time
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - Must last longer than four ``ring_clk`` cycles (20 ns) for the
+       counter handshake between the domains. The rule is in time, so a
+       slower ``clk`` still meets it with 32 cycles.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Flushes the ring's reset synchronizer and resets the node.
+
+The specification, section Resets, explains both figures. A core reset
+leaves the ring running, and a ring reset leaves the core running. Note that
+a ring reset clears the hold bit, so a stream held through the ring can start
+again when the ring is reset. In function mode each reset pin is bounded
+inside the block by a maximum delay to the first flop of its synchronizer
+(889 ps for ``rst_n`` and 2.5 ns for ``ring_rst_n``) with no hold check.
+In scan test ``test_mode`` is 1 and each reset pin reaches its registers
+directly.
+
+Interfaces and budgets
+======================
+
+Port budgets
+------------
+
+The block's neighbours set the budgets below, in function mode. Each
+budget is the part of the clock period that lies outside the block, for the
+inputs and the outputs of its interface alike, with a minimum delay of 0.
+The block was closed with every input driven by a ``BUFx4_ASAP7_75t_R`` and
+every output driving 4 fF. What is left inside is given in the interface
+description, section Port timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 14 14
+
+   * - Interface
+     - Pins
+     - Clock
+     - Function mode
+     - Shift mode
+   * - Scores
+     - ``score_*``
+     - ``clk``
+     - 356 ps
+     - 3 ns
+   * - Gradients
+     - ``grad_*``
+     - ``clk``
+     - 400 ps
+     - 3 ns
+   * - Mask writes
+     - ``mask_wr_*``
+     - ``clk``
+     - 311 ps
+     - 3 ns
+   * - Statistics loads
+     - ``stat_wr_*``
+     - ``clk``
+     - 444 ps
+     - 3 ns
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.5 ns
+     - 3 ns
+   * - Scan chains 0 to 67
+     - ``scan_in[67:0]``, ``scan_out[67:0]``
+     - ``clk``
+     - 100 ps, nominal
+     - 3 ns
+   * - Scan chain 68
+     - ``scan_in[68]``, ``scan_out[68]``
+     - ``ring_clk``
+     - 1.5 ns
+     - 3 ns
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - asynchronous
+     - 3 ns
+   * - Scan enable
+     - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 3 ns
+
+Every budget counts from the mean clock arrival at the top's own registers
+(the tiles and SRAMs not counted), not from the clock pin. The clock tree
+holds every port register within 44 ps of the mean of its group at every
+corner, and the flat timing check passed this on the layouts of run 11. For
+the chip this means the following.
+
+* The clock insertion delay of the block, up to the mean arrival, belongs
+  to the chip's clock balancing. A neighbour whose clock arrives earlier or
+  later than that mean pays the difference out of its budget.
+* An input must be at its pin no later than its budget after the mean
+  arrival, and it must not change before the mean arrival. The minimum of
+  0 gives the block's hold checks no help from outside, so a neighbour whose
+  clock runs ahead of the block's must make up the difference with its own
+  clock to output delay and wire.
+* An output is only promised to hold its value up to the mean arrival. The
+  receiver's hold time, and any lateness of its clock against that mean,
+  must be covered by the wire between them.
+
+The standalone constraints of the hand-off carry the budgets with this
+reference resolved (section Hand-off files).
+
+Credits and the receiver's reset
+--------------------------------
+
+The receiver of the gradient stream owns 32 slots. After a core reset the
+block holds 32 credits and accepts a beat only while one is free. The
+receiver returns one ``grad_credit`` pulse (one ``clk`` cycle high) for each
+gradient beat that it has consumed. To keep one beat a cycle it must raise
+``grad_credit`` no later than 14 cycles after the cycle in which
+``grad_valid`` showed the gradient, at a latency of 16, or 11 cycles if the
+block closes with all three spare stages. A slower receiver costs throughput
+but never correctness. The specification, section Flow control and credits,
+derives these figures, and the block reports its latency in
+``CONFIG[15:8]``.
+
+The receiver's credit state must be reset by the same ``rst_n``. A core
+reset refills the block's counter and drops the beats in flight, so a
+receiver that kept its state would return credits that the block no longer
+owes. Those show up as ``credit_overflow`` (``STATUS[0]``), and so does a
+receiver that returns one credit too many. The block ignores ``grad_credit``
+while it is in reset.
+
+Feeding the block
+-----------------
+
+Three rules of use follow from the design.
+
+* Load the statistics of a row before its first beat. A load to the row in
+  use only takes effect at that row's next row start.
+* Start a new pass over a row at a column offset not above the last beat of
+  the previous pass (column 0 always works). A pass that starts further right
+  is not taken as a row start and keeps the old statistics.
+* Write every mask word before it is read. The mask has no reset, and an
+  unwritten word reads as undefined bits.
+
+Register ring
+=============
+
+Each block holds one node of the chip's register ring, which passes flits
+of 48 bits from ``ring_in`` to ``ring_out`` one ``ring_clk`` cycle later. The
+hop field of a request counts the nodes still to pass, so its 5 bits reach
+all 32 blocks of the chip. The flit format and the register map are in the
+interface description, section Register ring.
+
+The ring cannot stall. The ring master must keep at most one request
+outstanding on the whole ring and send the next only after the response to
+the previous one has arrived. Under this rule no flit is lost outside a ring
+reset. A counter read takes several ring cycles, and it waits while the
+block's core is in reset. A master that gives up on a read must reset the
+ring before it sends another request, which drops the read.
+
+Test
+====
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 26 26
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``ring_clk``
+   * - Function
+     - 0
+     - 0
+     - 889 ps
+     - 5 ns
+   * - Shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+``scan_en`` selects the scan inputs and is also the test enable of every
+clock gate, so it opens them all. ``test_mode`` stays at 1 for the whole of
+scan test and makes each reset synchronizer's output follow its pin, so the
+tester controls both resets. In shift mode the tester keeps 30% of the
+period (3 ns) outside on every pin, ``scan_en`` and the resets included, with
+a minimum of 0.
+
+Scan
+----
+
+The block has 69 scan chains, each with its own ``scan_in`` and
+``scan_out`` pin on the west edge. No chain mixes the two clocks. Every scan
+flop has only an inverting output, so a chain of odd length returns its
+input inverted. The lengths below come from the chain reports of the
+layouts of run 11, on which ``make checks`` shifted every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 12 20
+
+   * - Chain index k
+     - Chain
+     - Flops
+     - ``scan_out``
+   * - 4t, for t = 0 to 15
+     - Chain 0 of tile ``u_tile_t``
+     - 600
+     - as shifted in
+   * - 4t + j, for j = 1 to 3
+     - Chain j of tile ``u_tile_t``
+     - 599
+     - inverted
+   * - 64 to 67
+     - Chains 0 to 3 of the top's ``clk`` domain
+     - 749 each
+     - inverted
+   * - 68
+     - The top's ``ring_clk`` chain (the ring node)
+     - 156
+     - as shifted in
+
+So ``scan_in[3:0]`` feed ``u_tile_0``, ``scan_in[7:4]`` feed ``u_tile_1`` and
+so on up to ``scan_in[63:60]`` for ``u_tile_15``. Each tile holds 2,397 scan
+flops. The check simulates shift alone. Capture cycles and the switching of
+``scan_en`` have not been simulated, and no ATPG has been run on the block.
+
+Power and IR drop
+=================
+
+At the workload, the bench's full-rate pass over one 128 x 1,024 score tile,
+the block draws 255.1 mW (run 11), of which each tile draws 12.4 mW, about
+18 mA at 0.7 V (run 05). Leakage was 1.17 mW of the block's 254.8 mW in
+run 07. The SRAMs enter these figures at planned values (section Estimates).
+
+The static IR budget is 3% per rail, counted from the block's supply pins,
+of which 1% is the tile's and 2% the top's. The tile reads 0.15% (run 05)
+and the top 1.74% on VDD and 1.95% on VSS (run 11). The chip's own drop up
+to the supply pins comes on top of the 3%. The analysis takes each tile's
+current in at the middle of its M5 pin straps, and its worst points were
+at the mid-height of north-row tiles (runs 08 and 10).
+
+Supply
+------
+
+The IR figures of the top rest on the bump plan that the top's finish stage
+writes (``flow/top_finish.tcl``) and from which the sign-off's analysis is
+fed. The top's grid ends in M9 straps of 2 µm, one VDD and one VSS strap
+3 µm apart in each pair and the pairs 21.6 µm apart. The package is planned
+to land on them through 16 µm bumps, one square array of 43.2 µm pitch for
+each rail, on every other strap of that rail. The rows are centred on the
+die, and a bump whose pad would leave the die or enter the notch is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Rail
+     - Bump centres, x (µm)
+     - Bump centres, y (µm)
+     - Bumps
+   * - VDD
+     - 30.340 + 43.2 i, i = 0 to 13
+     - 8.640 + 43.2 j, j = 0 to 5
+     - 66 (the columns east of x 367.2 have the three southern rows only)
+   * - VSS
+     - 48.940 + 43.2 i, i = 0 to 12
+     - 30.240 + 43.2 j, j = 0 to 5
+     - 63 (as for VDD)
+
+The VSS array therefore sits 18.6 µm east and 21.6 µm north of the VDD
+array, and the nearest bumps of the two rails are 28.5 µm apart. The
+sign-off takes each bump as four points 4 µm apart along the strap under it.
+This is the plan of run 11. The chip's bumps must be at least as dense, and
+the IR figures above hold only for this plan.
+
+Vt report
+=========
+
+The flow maps to RVT and LVT cells only, so no level uses SLVT. The limits
+are SLVT at most 25% and RVT at least 35%, per tile and for the block. The
+report counts every placed cell except taps, fill and decaps, and leaves the
+SRAMs out. The figures below are those of ``make checks`` on the layouts of
+run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - ``abt_tile``
+     - 17,456
+     - 56.3%
+     - 43.7%
+     - 0%
+   * - ``abt_top``, own cells
+     - 26,625
+     - 87.7%
+     - 12.3%
+     - 0%
+   * - Block, the top and 16 tiles
+     - 305,921
+     - 59.1%
+     - 40.9%
+     - 0%
+
+Estimates
+=========
+
+The nine SRAMs are the kit's placeholder macros (``fakeram_256x64`` and
+``fakeram7_128x64``), with typical views only, so every figure through them
+is an estimate. The same typical view is read at every corner, with the
+macros' own delays derated by 10% either way. Their power enters at the
+planned 2.0 mW for each active 256 x 64 bank and 1.0 mW for the 128 x 64
+macro (the specification, section Budgets), and so does the IR drop that
+rests on it. The GDS holds them as empty cells, so the chip must bring in
+the layouts of the real macros, and their size, pins and timing may differ
+from the placeholders.
+
+The block is about 306,000 placed cells besides taps, fill and decaps
+(305,921 in the Vt count of run 11), against the first estimate of about
+430,000. The tile count is already at its maximum of sixteen, and the design
+is not padded toward the estimate.
+
+The flat timing reads the flow's extraction, not the sign-off's, and its
+setup figure depends on which registers the constraints take as the
+reference of the port budgets. The standalone constraints fix that
+reference.
+
+Hand-off files
+==============
+
+``make handoff`` builds both levels and copies their views into
+``build/handoff/``, one folder a level, with the Vt report and a
+``SHA256SUMS`` file of every other file. The tile's views serve every one
+of the sixteen placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 18 24
+
+   * - File
+     - Content
+     - Corner and mode
+     - Made by
+   * - ``abt_tile/abt_tile.gds``
+     - The tile's layout with the kit's cells merged in
+     - All
+     - ``make tile-gds``, ``flow/gds.py``
+   * - ``abt_tile/abt_tile.lef``
+     - Abstract with pins and blockages
+     - All
+     - ``make tile-views``, ``flow/views.tcl`` with the SS session
+   * - ``abt_tile/abt_tile_ss.lib``
+     - Timing model
+     - SS (0.63 V, 100 C), function mode, ``scan_en`` left free
+     - ``make tile-views``, ``flow/views.tcl``
+   * - ``abt_tile/abt_tile_tt.lib``
+     - Timing model
+     - TT (0.70 V, 25 C), as SS
+     - ``make tile-views``, ``flow/views.tcl``
+   * - ``abt_tile/abt_tile_ff.lib``
+     - Timing model
+     - FF (0.77 V, 0 C), as SS
+     - ``make tile-views``, ``flow/views.tcl``
+   * - ``abt_tile/abt_tile.v``
+     - Routed netlist with scan, without taps and fill
+     - All
+     - ``make tile-finish``, ``flow/finish.tcl``
+   * - ``abt_tile/abt_tile.spef``
+     - Extracted parasitics
+     - All corners (the kit has one set of extraction rules)
+     - ``make tile-finish``, ``flow/finish.tcl``
+   * - ``abt_tile/abt_tile.sdc``
+     - Copy of the tile's constraints
+     - Both modes, chosen by ``SIGNOFF_MODE`` (function by default)
+     - ``make handoff``
+   * - ``abt_tile/abt_tile_func.sdc``
+     - Standalone constraints, written from the final database with the
+       port budgets' reference resolved
+     - Function mode
+     - ``make handoff``, ``flow/write_sdc.tcl``
+   * - ``abt_tile/abt_tile_shift.sdc``
+     - As above
+     - Shift mode
+     - ``make handoff``, ``flow/write_sdc.tcl``
+   * - ``abt_top/abt_top.gds``
+     - The block's layout with the sixteen tiles merged in from their GDS
+       and the SRAMs as empty cells
+     - All
+     - ``make top-gds``, ``flow/top_gds.py``
+   * - ``abt_top/abt_top.lef``
+     - Abstract with pins and blockages
+     - All
+     - ``make top-views``, ``flow/views.tcl`` with the SS session
+   * - ``abt_top/abt_top_ss.lib``
+     - Timing model of the block, on the tile's SS model and the SRAMs'
+       typical views
+     - SS, function mode, ``scan_en`` left free
+     - ``make top-views``, ``flow/views.tcl``
+   * - ``abt_top/abt_top_tt.lib``
+     - As above, on the tile's TT model
+     - TT, as SS
+     - ``make top-views``, ``flow/views.tcl``
+   * - ``abt_top/abt_top_ff.lib``
+     - As above, on the tile's FF model
+     - FF, as SS
+     - ``make top-views``, ``flow/views.tcl``
+   * - ``abt_top/abt_top.v``
+     - Routed netlist of the top with scan, the tiles as instances, without
+       taps, fill and decaps
+     - All
+     - ``make top-finish``, ``flow/top_finish.tcl``
+   * - ``abt_top/abt_top.spef``
+     - Extracted parasitics of the top alone
+     - All corners
+     - ``make top-finish``, ``flow/top_finish.tcl``
+   * - ``abt_top/abt_top.sdc``
+     - Copy of the block's constraints
+     - Both modes, chosen by ``SIGNOFF_MODE`` (function by default)
+     - ``make handoff``
+   * - ``abt_top/abt_top_func.sdc``
+     - Standalone constraints, written from the final database with the
+       port budgets' reference resolved
+     - Function mode
+     - ``make handoff``, ``flow/write_sdc.tcl``
+   * - ``abt_top/abt_top_shift.sdc``
+     - As above
+     - Shift mode
+     - ``make handoff``, ``flow/write_sdc.tcl``
+   * - ``vt_report.txt``
+     - Placed cells by threshold voltage for the tile, the top's own cells
+       and the block (section Vt report)
+     - All
+     - ``make vt-shares``, ``checks/vt_shares.py``
+   * - ``SHA256SUMS``
+     - Sums of every other file in the folder
+     - All
+     - ``make handoff``
+
+Each timing model is written in a session of its own corner, from the
+function mode constraints without their driving cells. ``scan_en`` is left
+free in them, so the same models serve shift timing. To time the block flat,
+read ``abt_tile.spef`` once for each placement under the placement's name,
+beside ``abt_top.spef``.
+
+The copies of the constraints take the reference of the port budgets from a
+helper of the sign-off installation, so they read only where that is
+installed. The standalone constraints are written from each level's final
+database with that reference resolved, so they need nothing but the design.
+
+The top's timing models leave out every exception with ``-to`` or
+``-through``. These are the bounds on the resets (section Clocks and
+resets) and the bounds on the crossings between ``clk`` and
+``ring_clk`` (one ``clk`` period in function mode and one shift period in
+shift mode, each direction, with no hold check). The models may therefore
+time these paths tighter than the block does, and the chip should take the
+bounds from the block's constraints. Timed through the models, the slack at
+the tile pins also differs from the flat timing of the block, because the
+tile's model stands in for its clock tree and its registers. This difference
+will be stated from the run of record.
+
+Figure from the run of record:
