@@ -163,6 +163,17 @@ leakage: $(LEAKAGE_BEFORE) $(LEAKAGE_AFTER)
 	done
 	@for corner in ss tt ff; do cat $(REPORTS)/leakage_before_$$corner.txt $(REPORTS)/leakage_after_$$corner.txt; done
 
+# Clock trees
+# Latency and skew of each sink group, one session a corner, on the final
+# database.
+clock-report: $(LEAKAGE_AFTER)
+	@mkdir -p $(REPORTS)
+	for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner STAGE=clock_report INPUT=$(LEAKAGE_AFTER) REPORT=$(REPORTS)/clock_$$corner.txt $(LEAKAGE_ENV) \
+	    $(PNR) $(PNR_LOG) $(OUT)/clock_report_$$corner.log flow/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/clock_report_$$corner.log; exit 1; }; \
+	done
+	@cat $(REPORTS)/clock_SS.txt $(REPORTS)/clock_TT.txt $(REPORTS)/clock_FF.txt
+
 # Picture
 $(OUT)/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
@@ -277,7 +288,7 @@ tool-versions:
 
 FORCE:
 
-.PHONY: FORCE signoff checks handoff leakage recover runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
+.PHONY: FORCE signoff checks handoff leakage recover clock-report runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
   route-detail eco finish gds views picture check-floorplan early tool-versions
 .DELETE_ON_ERROR:
 
