@@ -51,7 +51,7 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
   set registers {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]} continue
     lappend registers $pin
   }
   dict set groups "$clock registers" [list $clock $registers]

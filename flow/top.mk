@@ -106,6 +106,12 @@ $(eval $(call top_view_stage,tt,$(TYPICAL_LIBS)))
 
 CELL_LEFS_ALL = $(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)
 
+# Hold buffers by chain and the input ports' hold slack, on the final layout
+top-hold-report: $(OUT)/top_finish.odb
+	$(TOP_CORNERS) SDC_FILES="$(SDC_FILES)" INPUT=$< REPORT=$(REPORTS)/top_hold_buffers.txt \
+	  $(PNR) $(PNR_LOG) $(OUT)/top_hold_report.log flow/top_hold_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/top_hold_report.log; exit 1; }
+	@cat $(REPORTS)/top_hold_buffers.txt
+
 top-check: $(OUT)/top_place_detail.odb
 	python3 flow/check_top_floorplan.py --def $(OUT)/top_place_detail.def --lef $(TOP_LEFS) $(CELL_LEFS)
 
@@ -146,7 +152,7 @@ top-views: $(TOP_VIEWS)/abt_top.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/abt_t
 else
 
 top-synth top-floorplan top-pdn top-place top-check top-picture top-runs-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views:
+  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views top-hold-report:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
