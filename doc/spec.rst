@@ -650,6 +650,64 @@ than 44 ps (5% of the period, at least 30 ps) from the mean of its group. The
 top's own port registers form one group, and the port registers of each
 placement form another.
 
+Clock trees
+-----------
+
+The tile builds its own tree from its ``clk`` pin. The top builds one tree
+from the ``clk`` port to its own registers and to the sixteen tile pins, and
+balances them against the tile's internal latency, which the tile's timing
+views state. The SRAMs come off the tree before it is built and are then
+hung on a buffer of their own beside the nearest free-running net, so they
+are clocked slightly after the registers around them. ``ring_clk`` has a
+small tree of its own. The table gives the mean of the early and late
+arrival over each group of sinks (``make clock-report``, one timing session
+a corner on the routed database with its extraction, on the layouts of run
+12). Skew is the spread of those means across the group, and OCV the mean
+gap between the late and the early arrival that the derates of ±5% open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks, latency / skew / OCV (ps)
+     - SS
+     - TT
+     - FF
+   * - Tile registers, from the tile's ``clk`` pin (2,397)
+     - 146.0 / 12.4 / 27.5
+     - 107.3 / 9.6 / 19.8
+     - 85.9 / 8.7 / 15.7
+   * - Top, tile ``clk`` pins (16)
+     - 230.4 / 9.9 / 28.2
+     - 174.4 / 7.8 / 21.6
+     - 142.8 / 8.0 / 17.7
+   * - Top, registers on ``clk`` (2,996)
+     - 384.3 / 29.5 / 51.9
+     - 286.0 / 21.7 / 38.3
+     - 230.6 / 18.3 / 30.6
+   * - Top, SRAM clock pins (9)
+     - 417.4 / 89.1 / 52.0
+     - 309.2 / 63.7 / 38.6
+     - 248.2 / 50.0 / 31.0
+   * - Top, registers on ``ring_clk`` (156)
+     - 131.7 / 3.0 / 20.3
+     - 96.5 / 2.7 / 14.5
+     - 76.8 / 2.1 / 11.2
+
+A tile's registers therefore see the clock at the tile pin plus the tile's
+own latency, 376 ps at SS and 229 ps at FF, within 8 ps of the top's
+registers. The balance costs latency. The top's registers wait 384 ps at
+SS, 43% of the period, because the tree to the farthest tile pin and the
+tile's own tree come one after the other, and every path that starts or
+ends at a port carries the OCV of that whole latency (52 ps at SS, 31 ps at
+FF), since the reference register of the port budgets shares no
+reconvergence credit with the port's register. At FF a port register's hold
+check asks for about 39 ps of data delay from the reference register's
+early arrival (run 11, ``score_s[5]``: the capture register 12.7 ps later
+than the reference, 23.8 ps of OCV, 8 ps of uncertainty and -5.2 ps of
+library hold time), of which the input buffer gives 14 ps and hold buffers
+the rest.
+
 The constraints set no slew limit on clock paths of their own. The
 sign-off's clock-pin limit (60 ps at the typical corner) applies, and the
 routed top reads 29.9 ps at its worst clock pin (run 08).
@@ -997,7 +1055,7 @@ fed at every M9 strap. Fed from the planned bumps (16 µm, one 43.2 µm array
 a rail, see the integration notes, section Supply), the current also spreads
 along M9 and M8 from each bump, and the drop rose to 2.56% on VDD and 2.39%
 on VSS. M8 and M9 are therefore at the kit's widest 2 µm, and M8 every 6 µm,
-which gives 1.74% on VDD and 1.95% on VSS from the bumps (run 10).
+which gives 1.74% on VDD and 1.95% on VSS from the bumps (runs 11 and 12).
 
 Measured figures
 ----------------
@@ -1050,10 +1108,10 @@ around it.
      - 7,592
    * - Top cells after routing, without taps and fill
      - about 19,000
-     - 26,543
+     - 23,517 (run 12), of which 5,130 hold buffers
    * - Block cells
      - about 430,000
-     - 305,839 placed, without taps, fill and decaps
+     - 302,813 placed, without taps, fill and decaps (run 12)
 
 Budgets
 =======
