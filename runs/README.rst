@@ -20,6 +20,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 09   both, clean checkout       c46f5aa   make signoff        +28.2    0       +12.5   0         0      both as 05, 08
 10   abt_top, bump-fed IR       0a61ac4   sign-off, whole     +51.2    0       +12.5   0         0      155,913 box
 11   abt_top, wider M8, M9      01f60e7   sign-off, whole     +33.1    0       +12.2   0         0      155,913 box
+12   both, clean checkout       675dade   make signoff        +5.9     0       +10.5   0         0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -39,3 +40,10 @@ is in the specification, section Floorplan, Outline at RTL freeze.
 Run 10 feeds the top's IR analysis from the bump plan and fails IR only
 (2.56% VDD); run 11, with M8 and M9 widened, is the top's SIGNOFF PASS on
 that analysis. The tile passed its whole sign-off again in run 10.
+
+Run 12 is one ``make signoff`` from a clean checkout with the top's hold
+repair mended and leakage recovery at the top: the tile passes, the top
+fails only its record item (its figures had moved from run 11's, and are
+renewed from run 12), and the flat timing check fails by 3.7 ps on the
+reset synchronizer's path to ``stat_wr_ready``. Its WNS and hold are the
+top's sign-off figures.
