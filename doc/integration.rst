@@ -647,9 +647,10 @@ shift mode, each direction, with no hold check). The models may therefore
 time these paths tighter than the block does, and the chip should take the
 bounds from the block's constraints. Timed through the models, the slack at
 the tile pins also differs from the flat timing of the block, because the
-tile's model stands in for its clock tree and its registers. In run 12 the
-top's sign-off, with the tiles as models, read +5.9 ps of setup at SS and
+tile's model stands in for its clock tree and its registers. In run 13 the
+top's sign-off, with the tiles as models, read +21.2 ps of setup at SS and
 +10.5 ps of hold at FF, and the flat timing of the same layouts read
--3.7 ps and +11.2 ps. The worst setup paths of both start at the core reset
-synchronizer, and the two differ by their extraction and by the register
-that each takes as the reference of the port budgets.
++4.4 ps and +11.2 ps. The flat timing's worst setup path starts at the core
+reset synchronizer and ends at ``stat_wr_ready``; the two differ by their
+extraction and by the register that each takes as the reference of the
+port budgets.

@@ -21,6 +21,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 10   abt_top, bump-fed IR       0a61ac4   sign-off, whole     +51.2    0       +12.5   0         0      155,913 box
 11   abt_top, wider M8, M9      01f60e7   sign-off, whole     +33.1    0       +12.2   0         0      155,913 box
 12   both, clean checkout       675dade   make signoff        +5.9     0       +10.5   0         0      4,170 and 155,913
+13   both, clean checkout       0855932   make signoff        +21.2    0       +10.5   0         0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -47,3 +48,9 @@ fails only its record item (its figures had moved from run 11's, and are
 renewed from run 12), and the flat timing check fails by 3.7 ps on the
 reset synchronizer's path to ``stat_wr_ready``. Its WNS and hold are the
 top's sign-off figures.
+
+Run 13 is the sign-off of record: one ``make signoff`` from a clean
+checkout of ``0855932``, with the top's recovery keeping 20 ps of setup,
+gives SIGNOFF PASS at both levels and passes every project check. Setup at
+SS is +28.2 ps at the tile and +21.2 ps at the top; the row shows the
+top's.
