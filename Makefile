@@ -104,7 +104,7 @@ $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 # Leakage recovery: LVT cells go to their RVT twins wherever setup allows,
 # on the routed wires, at the levels named here.
-RECOVER_LEVELS ?= abt_top
+RECOVER_LEVELS ?= abt_tile abt_top
 $(eval $(call pnr_stage,recover,$(OUT)/eco.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,finish,$(OUT)/$(if $(filter $(LEVEL),$(RECOVER_LEVELS)),recover,eco).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 

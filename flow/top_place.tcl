@@ -11,14 +11,20 @@ foreach inst [$block getInsts] {
 }
 
 # Anchors
-# Two groups of registers are placed where the data flow puts them and held
+# Three groups of registers are placed where the data flow puts them and held
 # there through global placement, so that the logic between them follows;
 # detailed placement may then move them a little.
-#   beat control  credits, score_ready, grad_valid, the core reset
-#                 synchronizer and the ring node's core-side counters, in the
-#                 strip and the channel foot under the control pins
+#   beat control  credits, score_ready, grad_valid and the ring node's
+#                 core-side counters, in the strip and the channel foot under
+#                 the control pins
+#   core reset    the core reset synchronizer, at the channel crossing in
+#                 the middle of the tile array
 #   ring side     the ring node's ring_clk registers, at the west end next
 #                 to the ring pins
+# The core reset reaches every tile, the SRAM enables and the ready ports of
+# all three edges within one cycle. Held in the south strip, its synchronizer
+# sat 114 um from the bypass mux at the root of that tree, which cost the
+# stat_wr_ready and tile reset paths about 60 ps.
 # Regions would not serve: the placer keeps every other cell out of them.
 proc registers_of {clock patterns} {
   set found {}
@@ -72,10 +78,14 @@ set core [$block getCoreArea]
 
 set beat_control [registers_of clk {
   u_score_in.score_ready* u_score_in.free_credits* u_score_in.credit_overflow* u_score_in.beat_stalled*
-  u_grad_out.grad_valid* u_core_reset_sync.* u_ring_node.*
+  u_grad_out.grad_valid* u_ring_node.*
 }]
 anchor beat_control [list [expr {[$column_4 xMax] - round(10 * $dbu)}] [$core yMin] \
   [expr {[$column_5 xMin] + round(10 * $dbu)}] [expr {[$column_5 yMin] + round(12 * $dbu)}]] $beat_control
+
+set north_column_4 [[$block findInst u_tile_9] getBBox]
+set core_reset [registers_of clk {u_core_reset_sync.*}]
+anchor core_reset [list [$column_4 xMax] [$column_4 yMax] [$column_5 xMin] [$north_column_4 yMin]] $core_reset
 
 set ring_side [registers_of ring_clk *]
 anchor ring_side [list [$core xMin] [$north_west yMin] [$north_west xMin] [$core yMax]] $ring_side
@@ -85,7 +95,7 @@ anchor ring_side [list [$core xMin] [$north_west yMin] [$north_west xMin] [$core
 # density keeps each group near the pins and blocks it serves instead of
 # spreading it over the strip and channels.
 global_placement -timing_driven -density 0.55
-foreach inst [concat $beat_control $ring_side] {
+foreach inst [concat $beat_control $core_reset $ring_side] {
   $inst setPlacementStatus PLACED
 }
 
