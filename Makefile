@@ -152,7 +152,8 @@ endif
 LEAKAGE_BEFORE := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_eco.odb,$(OUT)/eco.odb)
 LEAKAGE_AFTER := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_finish.odb,$(OUT)/finish.odb)
 LEAKAGE_ENV = $(if $(filter abt_top,$(LEVEL)),LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB)")
-leakage: $(LEAKAGE_BEFORE) $(LEAKAGE_AFTER)
+$(eval $(call inputs_sum,leakage,$(LEAKAGE_BEFORE) $(LEAKAGE_AFTER) flow/leakage.tcl flow/open.tcl tools/tools.mk,$(PNR)))
+$(REPORTS)/leakage.txt: $(OUT)/leakage.sum
 	@mkdir -p $(REPORTS)
 	for corner in SS TT FF; do \
 	  for stage in before after; do \
@@ -161,7 +162,10 @@ leakage: $(LEAKAGE_BEFORE) $(LEAKAGE_AFTER)
 	      $(PNR) $(PNR_LOG) $(OUT)/leakage_$${stage}_$$corner.log flow/leakage.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/leakage_$${stage}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@for corner in ss tt ff; do cat $(REPORTS)/leakage_before_$$corner.txt $(REPORTS)/leakage_after_$$corner.txt; done
+	for corner in ss tt ff; do cat $(REPORTS)/leakage_before_$$corner.txt $(REPORTS)/leakage_after_$$corner.txt; done > $@
+
+leakage: $(REPORTS)/leakage.txt
+	@cat $<
 
 # Clock trees
 # Latency and skew of each sink group, one session a corner, on the final

@@ -23,6 +23,77 @@ class DefError(Exception):
     pass
 
 
+class LeakageError(Exception):
+    pass
+
+
+CORNERS = ("SS", "TT", "FF")
+STAGES = ("before", "after")
+LEAKAGE_HEADER = re.compile(r"^(\S+) at (SS|TT|FF)$")
+LEAKAGE_ROW = re.compile(r"^(.+?)\s+(\d+)\s+(\d+\.\d+)$")
+LEAKAGE_TOTAL = re.compile(r"^(sum|power report)\s+(\d+\.\d+)$")
+
+
+def read_leakage(folder, stage, corner):
+    """Cell counts and leakage (uW) of each flavour in one leakage report."""
+    path = f"{folder}/leakage_{stage}_{corner.lower()}.txt"
+    counts = Counter()
+    leakage = Counter()
+    with open(path) as text:
+        lines = [line.rstrip("\n") for line in text if line.strip()]
+    if not lines:
+        raise LeakageError(f"{path}: empty")
+    header = LEAKAGE_HEADER.match(lines[0])
+    if not header or header.group(2) != corner:
+        raise LeakageError(f"{path}: first line is not '<database> at {corner}'")
+    totals = {}
+    for line in lines[1:]:
+        if line.startswith("class "):
+            continue
+        total = LEAKAGE_TOTAL.match(line)
+        if total:
+            totals[total.group(1)] = float(total.group(2))
+            continue
+        row = LEAKAGE_ROW.match(line)
+        if not row:
+            raise LeakageError(f"{path}: cannot read line '{line}'")
+        if row.group(1) in FLAVOURS:
+            counts[row.group(1)] = int(row.group(2))
+            leakage[row.group(1)] = float(row.group(3))
+    if "sum" not in totals:
+        raise LeakageError(f"{path}: no sum")
+    if not counts["RVT"] and not counts["LVT"]:
+        raise LeakageError(f"{path}: no RVT or LVT cells")
+    return counts, leakage
+
+
+def leakage_lines(tile_folder, top_folder, placements_of_tile):
+    """Leakage of the tile, the top's own cells and the block, before and after recovery."""
+    lines = ["", "Leakage of the logic cells before and after recovery, uW (SRAMs not counted)",
+             "Corner  Level                before     after   RVT before  RVT after"]
+    for corner in CORNERS:
+        figures = {}
+        for level, folder in (("abt_tile", tile_folder), ("abt_top own cells", top_folder)):
+            for stage in STAGES:
+                figures[level, stage] = read_leakage(folder, stage, corner)
+        for stage in STAGES:
+            tile_counts, tile_leakage = figures["abt_tile", stage]
+            top_counts, top_leakage = figures["abt_top own cells", stage]
+            figures["block", stage] = (
+                Counter({f: top_counts[f] + placements_of_tile * tile_counts[f] for f in FLAVOURS}),
+                Counter({f: top_leakage[f] + placements_of_tile * tile_leakage[f] for f in FLAVOURS}))
+        for level in ("abt_tile", "abt_top own cells", "block"):
+            row = f"{corner:6s}  {level:18s}"
+            for stage in STAGES:
+                row += f" {sum(figures[level, stage][1].values()):9.3f}"
+            for stage in STAGES:
+                row += f"  {shares(figures[level, stage][0])[1]['RVT']:9.1f}%"
+            lines.append(row)
+    lines.append(f"Block: the top's own cells and {placements_of_tile} placements of the tile. "
+                 "Each corner was read in a session of its own.")
+    return lines
+
+
 def read_masters(path):
     """Master name of every component in a DEF."""
     masters = []
@@ -82,6 +153,8 @@ def main():
     parser.add_argument("--tile-master", default="abt_tile")
     parser.add_argument("--memory", action="append", default=[], help="SRAM master, not counted")
     parser.add_argument("--report", help="file for the Vt report")
+    parser.add_argument("--tile-leakage", help="folder of the tile's leakage reports")
+    parser.add_argument("--top-leakage", help="folder of the top's leakage reports")
     args = parser.parse_args()
 
     try:
@@ -118,6 +191,13 @@ def main():
     lines.append(f"Block: the top's own cells and {placements_of_tile} placements of {args.tile_master}; "
                  "taps, fill and decaps are not counted.")
     lines.append(f"Limits: SLVT at most {MAX_SLVT_PCT:.0f}% and RVT at least {MIN_RVT_PCT:.0f}%, per tile and for the block.")
+    if bool(args.tile_leakage) != bool(args.top_leakage):
+        failures.append("leakage: both --tile-leakage and --top-leakage are needed")
+    elif args.tile_leakage:
+        try:
+            lines += leakage_lines(args.tile_leakage, args.top_leakage, placements_of_tile)
+        except (OSError, LeakageError) as error:
+            failures.append(f"leakage: {error}")
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if args.report:
