@@ -11,13 +11,14 @@ SDC_VIEWS_DB_abt_top := build/abt_top/top_finish.odb
 sdc_views_libs = $(if $(filter SS,$(2)),$(SLOW_LIBS),$(FAST_LIBS))
 sdc_views_macros = $($(1)_MACRO_LIBS) $(if $(filter abt_top,$(1)),build/abt_tile/views/abt_tile_$(if $(filter SS,$(2)),ss,ff).lib)
 
-# Each view is written with the slow corner alone, which picks the
-# reference register. The runs take seconds and always run again.
+# Each view is written with the slow and the fast corner, which together
+# pick the reference register. The runs take seconds and always run again.
 # Arguments: level, mode.
 define sdc_views_write
 $(SDC_VIEWS_OUT)/$(1)_$(2).sdc: flow/write_sdc.tcl $($(1)_SDC) $(SDC_VIEWS_DB_$(1)) FORCE
 	@mkdir -p $$(@D)
 	SIGNOFF_MODE=$(2) DESIGN=$(1) LIB_FILES="$(SLOW_LIBS)" MACRO_LIBS="$(call sdc_views_macros,$(1),SS)" \
+	  FAST_LIB_FILES="$(FAST_LIBS)" FAST_MACRO_LIBS="$(call sdc_views_macros,$(1),FF)" \
 	  SDC_FILES="$($(1)_SDC)" INPUT=$(SDC_VIEWS_DB_$(1)) OUTPUT=$$@ \
 	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/write_sdc.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 endef

@@ -1,14 +1,25 @@
 # Standalone constraints of one level and mode, from its final database
 
+# Corners
+# The reference register of the port budgets is the one nearest the mean
+# clock arrival at every corner loaded. Sign-off picks one a corner, so a
+# view written at the slow corner alone took a register 5 ps off the fast
+# corner's mean and read hold 5 ps apart there. With both corners loaded the
+# pick is the register that stays nearest the mean at both.
+define_corners slow fast
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+  read_liberty -corner fast $lib
 }
 read_db $::env(INPUT)
 
 # The port budgets count from the register nearest the mean clock arrival,
 # so the extracted wires and the built tree must be in place before the
 # constraints are read, as at sign-off.
-read_spef [file rootname $::env(INPUT)].spef
+read_spef -corner slow [file rootname $::env(INPUT)].spef
+read_spef -corner fast [file rootname $::env(INPUT)].spef
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   with_output_to_variable messages { read_sdc $sdc }
@@ -35,6 +46,9 @@ while {[gets $text line] >= 0} {
     set body 1
   }
   if {!$body} continue
+  # With two corners loaded the timer names the slow corner's library in
+  # each driving cell, which a session of another corner cannot find.
+  regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
   if {[regexp {^set_timing_derate (-early|-late) (\S+)$} $line -> side value]} {
     lappend lines "set_timing_derate $side $value -cell_delay" "set_timing_derate $side $value -net_delay"
     continue
