@@ -7,11 +7,12 @@ is one top level, ``abt_top``, around sixteen placements of one hardened
 two-lane tile, ``abt_tile``. The top holds the port registers, the nine
 SRAMs, the credit counter and one node of the register ring. The block takes one beat of 32 score
 lanes a cycle from the matmul engine and returns 32 BF16 gradients 16 cycles
-later (run 11). It closes at 889 ps (1.125 GHz) at the slow corner (SS,
-0.63 V, 100 C), with the top at +33.1 ps setup and +12.2 ps hold (run 11)
-and the tile at +28.2 ps and +13.7 ps (run 05). Timed flat, with the routed
-tile under every placement, the block reads +22.6 ps setup at SS and
-+12.4 ps hold at FF (``make checks`` on the layouts of run 11).
+later. It closes at 889 ps (1.125 GHz) at the slow corner (SS,
+0.63 V, 100 C), with the top at +7.9 ps setup and +8.8 ps hold and the
+tile at +24.2 ps and +13.6 ps (run 14), both leakage-recovered after
+routing. Timed flat, with the routed tile under every placement, the block
+reads +3.9 ps setup at SS and +9.0 ps hold at FF (``make checks`` on the
+layouts of run 14).
 
 These notes give what the chip must provide and what it gets. The ports
 and their cycle behaviour are in the interface description, and the
@@ -271,7 +272,7 @@ description, section Port timing.
 Every budget counts from the mean clock arrival at the top's own registers
 (the tiles and SRAMs not counted), not from the clock pin. The clock tree
 holds every port register within 44 ps of the mean of its group at every
-corner, and the flat timing check passed this on the layouts of run 11. For
+corner, and the flat timing check passed this on the layouts of run 14. For
 the chip this means the following.
 
 * The clock insertion delay of the block, up to the mean arrival, belongs
@@ -379,7 +380,7 @@ The block has 69 scan chains, each with its own ``scan_in`` and
 ``scan_out`` pin on the west edge. No chain mixes the two clocks. Every scan
 flop has only an inverting output, so a chain of odd length returns its
 input inverted. The lengths below come from the chain reports of the
-layouts of run 11, on which ``make checks`` shifted every chain.
+layouts of run 14, on which ``make checks`` shifted every chain.
 
 .. list-table::
    :header-rows: 1
@@ -415,13 +416,14 @@ Power and IR drop
 =================
 
 At the workload, the bench's full-rate pass over one 128 x 1,024 score tile,
-the block draws 255.1 mW (run 11), of which each tile draws 12.4 mW, about
-18 mA at 0.7 V (run 05). Leakage was 1.17 mW of the block's 254.8 mW in
-run 07. The SRAMs enter these figures at planned values (section Estimates).
+the block draws 252.9 mW, of which each tile draws 12.3 mW, about
+18 mA at 0.7 V (run 14). Leakage is 1.16 mW of it at the typical corner
+that the power check uses, almost all of it the SRAMs' planned figure
+(section Vt report gives the logic's leakage at each corner). The SRAMs enter these figures at planned values (section Estimates).
 
 The static IR budget is 3% per rail, counted from the block's supply pins,
-of which 1% is the tile's and 2% the top's. The tile reads 0.15% (run 05)
-and the top 1.74% on VDD and 1.95% on VSS (run 11). The chip's own drop up
+of which 1% is the tile's and 2% the top's. The tile reads 0.15% and the
+top 1.73% on VDD and 1.94% on VSS (run 14). The chip's own drop up
 to the supply pins comes on top of the 3%. The analysis takes each tile's
 current in at the middle of its M5 pin straps, and its worst points were
 at the mid-height of north-row tiles (runs 08 and 10).
@@ -457,21 +459,29 @@ die, and a bump whose pad would leave the die or enter the notch is left out.
 The VSS array therefore sits 18.6 µm east and 21.6 µm north of the VDD
 array, and the nearest bumps of the two rails are 28.5 µm apart. The
 sign-off takes each bump as four points 4 µm apart along the strap under it.
-This is the plan of run 11. The chip's bumps must be at least as dense, and
+This is the plan of runs 11 to 14. The chip's bumps must be at least as dense, and
 the IR figures above hold only for this plan.
 
 Vt report
 =========
 
-The flow maps to RVT and LVT cells only, so no level uses SLVT. The limits
-are SLVT at most 25% and RVT at least 35%, per tile and for the block. The
-report counts every placed cell except taps, fill and decaps, and leaves the
-SRAMs out. The figures below are those of ``make checks`` on the layouts of
-run 11.
+Synthesis and the repairs use RVT and LVT cells only, so no level uses
+SLVT. After routing, each level runs a recovery stage that swaps LVT cells
+for their RVT twins, which share footprint and pins, wherever 20 ps of
+setup slack at SS remains, and leaves the clock cells and the routing as
+they are. The tile is recovered against its own port budgets, so its
+single Vt assignment holds at all sixteen placements, and the flat timing
+check times it under each of them. The limits are SLVT at most 25% and RVT
+at least 35%, per tile and for the block.
+
+The report (``vt_report.txt`` in the hand-off, from ``make vt-shares``)
+counts every placed cell except taps, fill and decaps, and leaves the SRAMs
+out. Its leakage table reads each corner in a timing session of its own.
+The figures below are those of run 14.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 14 14 14 30
 
    * - Level
      - Cells
@@ -480,19 +490,45 @@ run 11.
      - SLVT
    * - ``abt_tile``
      - 17,456
-     - 56.3%
-     - 43.7%
+     - 81.3%
+     - 18.7%
      - 0%
    * - ``abt_top``, own cells
-     - 26,625
-     - 87.7%
-     - 12.3%
+     - 23,661
+     - 97.1%
+     - 2.9%
      - 0%
    * - Block, the top and 16 tiles
-     - 305,921
-     - 59.1%
-     - 40.9%
+     - 302,957
+     - 82.5%
+     - 17.5%
      - 0%
+
+Leakage of these cells, before and after recovery:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - SS (100 C)
+     - TT
+     - FF
+   * - ``abt_tile``
+     - 78.6 to 53.9 µW
+     - 7.57 to 4.88 µW
+     - 4.35 to 2.98 µW
+   * - ``abt_top``, own cells
+     - 86.0 to 53.1 µW
+     - 7.55 to 4.17 µW
+     - 4.20 to 2.45 µW
+   * - Block
+     - 1,344 to 915 µW
+     - 128.6 to 82.2 µW
+     - 73.8 to 50.1 µW
+
+The SRAMs add 1.16 mW at every corner, from their typical view (section
+Estimates).
 
 Estimates
 =========
@@ -507,8 +543,8 @@ rests on it. The GDS holds them as empty cells, so the chip must bring in
 the layouts of the real macros, and their size, pins and timing may differ
 from the placeholders.
 
-The block is about 306,000 placed cells besides taps, fill and decaps
-(305,921 in the Vt count of run 11), against the first estimate of about
+The block is about 303,000 placed cells besides taps, fill and decaps
+(302,957 in the Vt count of run 14), against the first estimate of about
 430,000. The tile count is already at its maximum of sixteen, and the design
 is not padded toward the estimate.
 
@@ -620,7 +656,8 @@ of the sixteen placements.
      - ``make handoff``, ``flow/write_sdc.tcl``
    * - ``vt_report.txt``
      - Placed cells by threshold voltage for the tile, the top's own cells
-       and the block (section Vt report)
+       and the block, and their leakage before and after recovery (section
+       Vt report)
      - All
      - ``make vt-shares``, ``checks/vt_shares.py``
    * - ``SHA256SUMS``
@@ -647,10 +684,12 @@ shift mode, each direction, with no hold check). The models may therefore
 time these paths tighter than the block does, and the chip should take the
 bounds from the block's constraints. Timed through the models, the slack at
 the tile pins also differs from the flat timing of the block, because the
-tile's model stands in for its clock tree and its registers. In run 13 the
-top's sign-off, with the tiles as models, read +21.2 ps of setup at SS and
-+10.5 ps of hold at FF, and the flat timing of the same layouts read
-+4.4 ps and +11.2 ps. The flat timing's worst setup path starts at the core
-reset synchronizer and ends at ``stat_wr_ready``; the two differ by their
-extraction and by the register that each takes as the reference of the
-port budgets.
+tile's model stands in for its clock tree and its registers. In run 14 the
+top's sign-off, with the tiles as models, read +7.9 ps of setup at SS and
++8.8 ps of hold at FF, and the flat timing of the same layouts read
++3.9 ps and +9.0 ps. At the tile pins the two differ most on the row
+statistics broadcast to ``u_tile_15``: the models read +7.9 ps on
+``stat_l[27]``, and the flat timing +21.5 ps on that bus. The flat timing's
+worst setup path starts at the core reset synchronizer and ends at
+``stat_wr_ready``; there the two differ by their extraction and by the
+register that each takes as the reference of the port budgets.

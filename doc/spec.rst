@@ -662,7 +662,7 @@ are clocked slightly after the registers around them. ``ring_clk`` has a
 small tree of its own. The table gives the mean of the early and late
 arrival over each group of sinks (``make clock-report``, one timing session
 a corner on the routed database with its extraction, on the layouts of run
-12). Skew is the spread of those means across the group, and OCV the mean
+14). Skew is the spread of those means across the group, and OCV the mean
 gap between the late and the early arrival that the derates of ±5% open.
 
 .. list-table::
@@ -678,25 +678,25 @@ gap between the late and the early arrival that the derates of ±5% open.
      - 107.3 / 9.6 / 19.8
      - 85.9 / 8.7 / 15.7
    * - Top, tile ``clk`` pins (16)
-     - 230.4 / 9.9 / 28.2
-     - 174.4 / 7.8 / 21.6
-     - 142.8 / 8.0 / 17.7
+     - 229.9 / 17.5 / 28.2
+     - 176.5 / 11.3 / 21.7
+     - 145.7 / 9.9 / 17.9
    * - Top, registers on ``clk`` (2,996)
-     - 384.3 / 29.5 / 51.9
-     - 286.0 / 21.7 / 38.3
-     - 230.6 / 18.3 / 30.6
+     - 381.0 / 27.9 / 51.9
+     - 286.4 / 21.0 / 38.5
+     - 232.1 / 17.6 / 30.8
    * - Top, SRAM clock pins (9)
-     - 417.4 / 89.1 / 52.0
-     - 309.2 / 63.7 / 38.6
-     - 248.2 / 50.0 / 31.0
+     - 421.0 / 90.2 / 55.7
+     - 314.7 / 64.7 / 41.3
+     - 253.9 / 51.0 / 33.2
    * - Top, registers on ``ring_clk`` (156)
-     - 131.7 / 3.0 / 20.3
-     - 96.5 / 2.7 / 14.5
-     - 76.8 / 2.1 / 11.2
+     - 91.5 / 1.9 / 17.9
+     - 67.0 / 1.9 / 12.5
+     - 53.3 / 2.0 / 9.8
 
 A tile's registers therefore see the clock at the tile pin plus the tile's
-own latency, 376 ps at SS and 229 ps at FF, within 8 ps of the top's
-registers. The balance costs latency. The top's registers wait 384 ps at
+own latency, 376 ps at SS and 232 ps at FF, within 6 ps of the top's
+registers. The balance costs latency. The top's registers wait 381 ps at
 SS, 43% of the period, because the tree to the farthest tile pin and the
 tile's own tree come one after the other, and every path that starts or
 ends at a port carries the OCV of that whole latency (52 ps at SS, 31 ps at
@@ -1148,11 +1148,11 @@ Budgets
 Synthesis came in well under the first estimate, with 15,052 cells in the
 tile and 7,592 of the top's own. The tile count is already at its maximum of
 16, so the smaller tile is not made up with more tiles, and the design is not
-padded toward the estimate. With 17,456 placed cells in each tile and 26,543
-in the top, the block has 305,839 placed cells besides taps, fill and decaps
-(run 08).
+padded toward the estimate. With 17,456 placed cells in each tile and 23,661
+in the top, the block has 302,957 placed cells besides taps, fill and decaps
+(run 14).
 
-Layout adds most of the top's cells. The routed top of run 08 has these,
+Layout adds most of the top's cells. The routed top of run 14 has these,
 against 7,592 synthesized:
 
 .. list-table::
@@ -1162,57 +1162,88 @@ against 7,592 synthesized:
    * - Class
      - Placed
    * - Logic
-     - 4,364
+     - 4,338
    * - Flops
      - 3,152
    * - Clock gates
      - 46
    * - Clock buffers
-     - 273
+     - 260
    * - Port buffers
-     - 2,875
+     - 2,935
    * - Hold buffers
-     - 8,338
+     - 5,132
    * - Repeaters
-     - 7,495
+     - 7,798
    * - Total without taps and fill
-     - 26,543
+     - 23,661
    * - Taps
      - 9,444
-
-The Vt shares count every placed cell except taps, fill and decaps
-(``make vt-shares``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Cells
-     - RVT
-     - LVT
-     - SLVT
-   * - Routed tile
-     - 56.3%
-     - 43.7%
-     - 0%
-   * - Top's own cells, routed
-     - 87.7%
-     - 12.3%
-     - 0%
-   * - Block (16 tiles and the top)
-     - 59.0%
-     - 41.0%
-     - 0%
 
 In one cycle at most three mask banks are active (w0, w1 and the buffered
 write) and the statistics macro is either read or written, so the SRAMs draw
 at most 3 x 2.0 + 1.0 = 7.0 mW. All nine at once would draw 17.0 mW.
 
-The flow maps to RVT and LVT cells only, so neither level uses SLVT, and the
-shares above meet the limits without a leakage recovery step. A single tile
-master serves all sixteen placements, so its Vt assignment must hold at every
-one of them, including the placement at the far end of the south row beyond
-the notch corner, where the broadcast arrives last.
+Vt mix and leakage recovery
+---------------------------
+
+Synthesis and the repairs use RVT and LVT cells only, so neither level uses
+SLVT. The repairs take LVT wherever a path is short of time, and leave LVT
+on many paths that end with slack to spare. After routing, a recovery
+stage at each level (``flow/recover.tcl``) swaps LVT cells for their RVT
+twins, which have the same footprint and pins, so the routing stays as it
+is. It works from the cells with the most setup slack at SS down, keeps
+20 ps of setup slack on every path, takes back any swap that breaks that
+margin or a hold, slew or capacitance limit, and leaves clock cells alone.
+
+A single tile master serves all sixteen placements, so its Vt assignment
+must hold at every one of them, including the placement at the far end of
+the south row beyond the notch corner, where the broadcast arrives last.
+The tile is therefore recovered against its own constraints, whose port
+budgets stand for every placement, and not against the slack that any one
+placement leaves. The flat timing check then times the recovered tile under
+all sixteen placements.
+
+The shares count every placed cell except taps, fill and decaps
+(``make vt-shares``), and the leakage counts the same cells, each corner in
+a session of its own (``make leakage``). The SRAMs add 1.16 mW at every
+corner, from their typical view, and are left out below. These are the
+figures of run 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Cells
+     - RVT before
+     - RVT after
+     - Leakage at SS, before and after
+     - Leakage at TT, before and after
+     - Leakage at FF, before and after
+   * - Tile
+     - 56.3%
+     - 81.3%
+     - 78.6 to 53.9 µW
+     - 7.57 to 4.88 µW
+     - 4.35 to 2.98 µW
+   * - Top's own cells
+     - 85.2%
+     - 97.1%
+     - 86.0 to 53.1 µW
+     - 7.55 to 4.17 µW
+     - 4.20 to 2.45 µW
+   * - Block (16 tiles and the top)
+     - 58.6%
+     - 82.5%
+     - 1,344 to 915 µW
+     - 128.6 to 82.2 µW
+     - 73.8 to 50.1 µW
+
+The rest of each level is LVT and no cell is SLVT, so the shares meet the
+limits with room both before and after recovery. Recovery takes a third of
+the logic's leakage away at every corner. At the tile it brings the
+worst setup slack from +22.5 ps to +20.0 ps in the flow, and at the top
+from +29.7 ps to +20.0 ps.
 
 Tile port budgets
 -----------------

@@ -22,6 +22,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 11   abt_top, wider M8, M9      01f60e7   sign-off, whole     +33.1    0       +12.2   0         0      155,913 box
 12   both, clean checkout       675dade   make signoff        +5.9     0       +10.5   0         0      4,170 and 155,913
 13   both, clean checkout       0855932   make signoff        +21.2    0       +10.5   0         0      4,170 and 155,913
+14   both, tile recovered       96cc000   sign-off, whole     +7.9     0       +8.8    0         0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -54,3 +55,8 @@ checkout of ``0855932``, with the top's recovery keeping 20 ps of setup,
 gives SIGNOFF PASS at both levels and passes every project check. Setup at
 SS is +28.2 ps at the tile and +21.2 ps at the top; the row shows the
 top's.
+
+Run 14 adds leakage recovery at the tile and anchors the core reset
+synchronizer at the middle channel crossing. It is a whole sign-off of
+each level with ``--record`` in the working checkout, on layouts made from
+the flow of ``96cc000``; both levels pass. Its WNS and hold are the top's.

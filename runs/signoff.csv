@@ -4,26 +4,26 @@ abt_tile,core_area_um2,3862.55
 abt_tile,die_area_um2,4169.78
 abt_tile,excepted_endpoints,0
 abt_tile,exceptions,1
-abt_tile,hold_slack_ns,0.013735
+abt_tile,hold_slack_ns,0.013587
 abt_tile,period_ns,0.889
-abt_tile,power_mw,12.4083
-abt_tile,setup_slack_ns,0.028242
+abt_tile,power_mw,12.3001
+abt_tile,setup_slack_ns,0.024243
 abt_tile,synth_cells,15052
 abt_tile,timed_endpoints,12098
 abt_tile,wire_length_um,64255.3
 abt_top,bench_latency_cycles,16
 abt_top,bench_tile_cycles,4096
-abt_top,cell_area_um2,2888.91
+abt_top,cell_area_um2,2881.4
 abt_top,core_area_um2,154978
 abt_top,die_area_um2,155913
 abt_top,elements_per_cycle,32
 abt_top,excepted_endpoints,592
 abt_top,exceptions,11
-abt_top,hold_slack_ns,0.010466
+abt_top,hold_slack_ns,0.008843
 abt_top,max_delays_ns,13.389
 abt_top,period_ns,0.889
-abt_top,power_mw,255.076
-abt_top,setup_slack_ns,0.005876
+abt_top,power_mw,252.893
+abt_top,setup_slack_ns,0.007881
 abt_top,synth_cells,7592
 abt_top,timed_endpoints,24900
-abt_top,wire_length_um,382721
+abt_top,wire_length_um,382881
