@@ -597,10 +597,6 @@ of the sixteen placements.
      - Extracted parasitics
      - All corners (the kit has one set of extraction rules)
      - ``make tile-finish``, ``flow/finish.tcl``
-   * - ``abt_tile/abt_tile.sdc``
-     - Copy of the tile's constraints
-     - Both modes, chosen by ``SIGNOFF_MODE`` (function by default)
-     - ``make handoff``
    * - ``abt_tile/abt_tile_func.sdc``
      - Standalone constraints, written from the final database with the
        port budgets' reference resolved
@@ -641,10 +637,6 @@ of the sixteen placements.
      - Extracted parasitics of the top alone
      - All corners
      - ``make top-finish``, ``flow/top_finish.tcl``
-   * - ``abt_top/abt_top.sdc``
-     - Copy of the block's constraints
-     - Both modes, chosen by ``SIGNOFF_MODE`` (function by default)
-     - ``make handoff``
    * - ``abt_top/abt_top_func.sdc``
      - Standalone constraints, written from the final database with the
        port budgets' reference resolved
@@ -671,10 +663,14 @@ free in them, so the same models serve shift timing. To time the block flat,
 read ``abt_tile.spef`` once for each placement under the placement's name,
 beside ``abt_top.spef``.
 
-The copies of the constraints take the reference of the port budgets from a
-helper of the sign-off installation, so they read only where that is
-installed. The standalone constraints are written from each level's final
-database with that reference resolved, so they need nothing but the design.
+The project's own constraints (``sdc/``) take the reference of the port
+budgets from a helper of the sign-off installation, so they are not handed
+off. The standalone constraints are written from each level's final
+database with that reference resolved, the register nearest the mean clock
+arrival at both the slow and the fast corner, so they need nothing but the
+design. ``make sdc-views`` reads each one back on the routed netlist and
+compares its worst slacks with sign-off's (run 15: within 4.3 ps on setup
+and 0.4 ps on hold in function mode).
 
 The top's timing models leave out every exception with ``-to`` or
 ``-through``. These are the bounds on the resets (section Clocks and

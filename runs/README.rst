@@ -23,6 +23,8 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 12   both, clean checkout       675dade   make signoff        +5.9     0       +10.5   0         0      4,170 and 155,913
 13   both, clean checkout       0855932   make signoff        +21.2    0       +10.5   0         0      4,170 and 155,913
 14   both, tile recovered       96cc000   sign-off, whole     +7.9     0       +8.8    0         0      4,170 and 155,913
+15   both, clean checkout       581de4d   make signoff        +7.9     0       +8.8    0         0      4,170 and 155,913
+16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -60,3 +62,9 @@ Run 14 adds leakage recovery at the tile and anchors the core reset
 synchronizer at the middle channel crossing. It is a whole sign-off of
 each level with ``--record`` in the working checkout, on layouts made from
 the flow of ``96cc000``; both levels pass. Its WNS and hold are the top's.
+
+Run 15 is the sign-off of record of release 1.0: one ``make signoff`` from a
+clean checkout of ``581de4d``, which gives SIGNOFF PASS at both levels and
+passes every project check, on layouts byte-identical to run 14's. Run 16
+is ``signoff run --release`` at both levels on run 15's build. Their WNS and
+hold are the top's.
