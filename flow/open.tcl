@@ -24,6 +24,14 @@ foreach sdc $::env(SDC_FILES) {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Via resistance
+# The extraction rules give the cut layers no resistance, and long top paths
+# then read about 11 ps faster than in sign-off. The cuts take the kit's via
+# resistances from its RC settings, V9 that of V8, which it leaves out.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
