@@ -653,17 +653,42 @@ placement form another.
 Clock trees
 -----------
 
-The tile builds its own tree from its ``clk`` pin. The top builds one tree
-from the ``clk`` port to its own registers and to the sixteen tile pins, and
-balances them against the tile's internal latency, which the tile's timing
-views state. The SRAMs come off the tree before it is built and are then
-hung on a buffer of their own beside the nearest free-running net, so they
-are clocked slightly after the registers around them. ``ring_clk`` has a
-small tree of its own. The table gives the mean of the early and late
-arrival over each group of sinks (``make clock-report``, one timing session
-a corner on the routed database with its extraction, on the layouts of run
-14). Skew is the spread of those means across the group, and OCV the mean
-gap between the late and the early arrival that the derates of ±5% open.
+The tile builds its own tree from its ``clk`` pin. The top drives three
+trees from its ``clk`` port, each with a root buffer at the port:
+
+* The register tree, which the tree builder makes for the top's own
+  registers and clock gates alone.
+* The tile spine. A trunk runs along the spine between the two rows of
+  tiles from the port to each end, with a repeater every 140 µm. Each column
+  of tiles has one stub driver on the trunk, in the channel west of the
+  column, which reaches the ``clk`` pins on the west edges of its tiles
+  (one in the south row and, in the five western columns, one in the north
+  row).
+* The SRAM tree, which the builder makes for the nine SRAMs of the hub.
+
+The tile pins and the SRAMs are kept out of the register tree because the
+builder balances every sink of a net against the rest. A tile pin stands
+about 140 ps ahead of the tile's registers, so on a shared tree the tile
+pins end on leaves as deep as the registers' and pull the registers late
+behind them, and the SRAMs get a macro tree clocked well ahead of the
+registers that feed them.
+
+The three trees are balanced at their roots. A tile's registers arrive at
+its pin's arrival plus the insertion delay of the tile's timing view. The
+tree that arrives early is padded with 20 ps buffers at its root, then each
+tile column and each SRAM alone, until its sinks arrive within half a
+buffer of the registers' mean. The pads are set at the fast corner, where
+hold is tight. The spine is mostly wire and the register tree mostly cells,
+so at the slow corner the tile's registers then arrive a little after the
+top's, which gives the paths from the top into the tiles, the statistics
+broadcast among them, that much more time.
+
+``ring_clk`` has a small tree of its own. The table gives the mean of the
+early and late arrival over each group of sinks (``make clock-report``, one
+timing session a corner on the routed database with its extraction, on the
+layouts of run 14). Skew is the spread of those means across the group, and
+OCV the mean gap between the late and the early arrival that the derates of
+±5% open.
 
 .. list-table::
    :header-rows: 1

@@ -27,13 +27,14 @@ foreach port [get_ports -quiet {scan_en test_mode}] {
 }
 
 # Clock wires
-# The kit's estimate for clock wires (51 ohm/um) is nearly three times M5's.
-set_wire_rc -clock -layer M5
+# The kit's estimate for clock wires (51 ohm/um) is four times that of M6.
+set_wire_rc -clock -layer M6
 
 # Routing layers
-# Signals take M2 to M7, over the tiles on M6 and M7. M8 and M9 carry the
-# supply alone.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals take M2 to M7, over the tiles on M6 and M7. Clocks take M6 and M7,
+# which have two thirds of the resistance of M4 and M5, for the long trunks
+# to the tile columns. M8 and M9 carry the supply alone.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Supply layers
 # The kit gives M8 and M9 no resistance; these are the extraction rules'.
@@ -46,12 +47,35 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # may take the RVT ones. Every clocked input has a minimum delay of 0 from
 # the mean arrival and needs 50 to 70 ps more at the fast corner, thousands
 # of cells in all, so the cap on added buffers is raised well past the
-# default 20% of the cells.
+# default 20% of the cells. Asked for a margin, the repair also pads every
+# end that meets hold by less than an allowance of its own (the repair
+# options), which took 2,300 buffers for 17 failing ends in one pass. The
+# margin is therefore added to the hold uncertainty for the repair, which
+# then mends only the ends that miss.
+if {[info exists ::env(REPAIR_OPTIONS)]} {
+  source $::env(REPAIR_OPTIONS)
+}
+set hold_uncertainty ""
+foreach sdc $::env(SDC_FILES) {
+  set file [open $sdc]
+  regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $file] -> hold_uncertainty
+  close $file
+}
+if {$hold_uncertainty eq ""} {
+  error "no hold uncertainty in $::env(SDC_FILES)"
+}
+
 proc repair_hold {margin} {
   set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
     */HB4xp67_ASAP7_75t_R}]
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+  if {[info exists ::hold_margin_without_padding]} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+    repair_timing -hold -hold_margin $::hold_margin_without_padding -max_buffer_percent 60
+    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  } else {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+  }
   set_dont_use $hold_buffers
 }
 
