@@ -17,7 +17,7 @@ report_corners routed
 # The hold margin covers the difference between this extraction and the
 # sign-off one.
 set setup_margin 0
-set hold_margin 8
+set hold_margin 3
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
 

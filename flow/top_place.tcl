@@ -102,7 +102,16 @@ foreach inst [concat $beat_control $core_reset $ring_side] {
 # Port buffers
 # scan_en and test_mode are held by case analysis in the functional mode,
 # which buffer_ports skips. repair_design -case_ports builds their trees.
-buffer_ports
+# Every clocked input needs about 45 ps from its port to its register at the
+# fast corner, because its minimum delay counts from the reference
+# register's early arrival and the OCV of the whole tree stands between the
+# two. The inputs' own buffers are therefore the kit's slowest hold cell,
+# which gives most of it in the cell that each port has anyway.
+set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+unset_dont_use $delay_cell
+buffer_ports -inputs -buffer_cell HB4xp67_ASAP7_75t_R
+set_dont_use $delay_cell
+buffer_ports -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 global_connect

@@ -17,7 +17,7 @@ repair_design
 # Hold repair works at the fast corner, mostly on the port inputs, the scan
 # hops and the SRAM inputs, whose own hold time is 50 ps.
 set setup_margin 15
-set hold_margin 15
+set hold_margin 4
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 

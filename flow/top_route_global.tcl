@@ -41,14 +41,7 @@ if {$setup_worst < $setup_margin} {
 # every end under its margin on extracted wires. With a margin at this stage
 # the repair also padded every port register that met hold narrowly, 3,800
 # buffers that left the ports 40 to 70 ps over at the fast corner.
-set hold_margin 0
-if {[info exists ::env(REPAIR_OPTIONS)]} {
-  source $::env(REPAIR_OPTIONS)
-}
-if {[info exists ::hold_margin_without_padding]} {
-  set hold_margin $::hold_margin_without_padding
-}
-repair_hold $hold_margin
+repair_hold 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/top_congestion_repair.rpt
 check_placement -verbose
