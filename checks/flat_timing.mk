@@ -7,6 +7,10 @@ FLAT_NETLISTS := build/abt_top/top_finish.v build/abt_tile/finish.v
 FLAT_PARASITICS := build/abt_top/top_finish.spef build/abt_tile/finish.spef
 FLAT_DEF := build/abt_top/top_finish.def
 FLAT_PLACEMENTS := 16
+# Sessions with another extraction or other corners picked their reference
+# of the port budgets up to 3.2 ps from the mean clock arrival that this one
+# measures (run 17), so every register within 3.5 ps could serve.
+FLAT_REFERENCE_TOLERANCE := 3.5
 corner_lib_files = $(or $(if $(filter SS,$(1)),$(SLOW_LIBS)),$(if $(filter FF,$(1)),$(FAST_LIBS)),$(TYPICAL_LIBS))
 
 # One corner a session, so that each reads its own cells' views alone. The
@@ -15,7 +19,7 @@ corner_lib_files = $(or $(if $(filter SS,$(1)),$(SLOW_LIBS)),$(if $(filter FF,$(
 define flat_run
 $(1): flow/flat_timing.tcl $(4) $(FLAT_NETLISTS) $(FLAT_PARASITICS) FORCE
 	@mkdir -p $$(@D)
-	SIGNOFF_MODE=$(2) CORNER=$(3) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
+	SIGNOFF_MODE=$(2) CORNER=$(3) REFERENCE_TOLERANCE=$(FLAT_REFERENCE_TOLERANCE) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
 	  SDC_FILES="$(4)" TOP_NETLIST=build/abt_top/top_finish.v TILE_NETLIST=build/abt_tile/finish.v \
 	  TOP_SPEF=build/abt_top/top_finish.spef TILE_SPEF=build/abt_tile/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
 	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
@@ -26,13 +30,16 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(eval FLAT_REPORTS += $(FLAT_OUT)/$(mode)_$(corner).txt)\
   $(eval $(call flat_run,$(FLAT_OUT)/$(mode)_$(corner).txt,$(mode),$(corner),$(abt_top_SDC)))))
 
-FLAT_JUDGE = python3 checks/flat_timing.py --placements $(FLAT_PLACEMENTS) --def $(FLAT_DEF)
+FLAT_JUDGE = python3 checks/flat_timing.py --placements $(FLAT_PLACEMENTS) --def $(FLAT_DEF) \
+  --reference-tolerance $(FLAT_REFERENCE_TOLERANCE)
 
 flat-timing: $(FLAT_REPORTS)
 	$(FLAT_JUDGE) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --reports $(FLAT_OUT) --summary $(FLAT_OUT)/summary.txt
 
-# The check must fail on a clock 200 ps short, on a report that lacks its
-# hold figures and on a line that it cannot read, each for that reason.
+# The check must fail on a clock 200 ps short, there also over the reference
+# picks, on a report that lacks its hold figures or its figures over the
+# picks, on one whose picks were taken within another tolerance and on a
+# line that it cannot read, each for that reason.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
 
@@ -43,6 +50,12 @@ flat_expect_failure = \
 
 flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/tight,a clock 200 ps short,func TT: setup WNS -)
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/tight,a clock 200 ps short,func TT: setup slack over the reference picks -)
+	@mkdir -p $(FLAT_SELFTEST)/no_picks $(FLAT_SELFTEST)/other_tolerance
+	@grep -v -P '^pick_slack\tsetup\t' $< > $(FLAT_SELFTEST)/no_picks/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_picks,a report without its figures over the picks,func TT: no setup slack over the reference picks)
+	@sed -E 's/^(reference\t[^\t]+\t[^\t]+\t[^\t]+\t)[^\t]+/\10.5/' $< > $(FLAT_SELFTEST)/other_tolerance/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/other_tolerance,picks within 0.5 ps,within 0.5 ps of the mean)
 	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
 	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)

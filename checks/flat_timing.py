@@ -37,9 +37,12 @@ RECORDS = {
     "placement_slack": ("placement", "check", "slack", "startpoint", "endpoint"),
     "port_register": ("group", "clock", "pin", "arrival"),
     "mean_arrival": ("clock", "scope", "arrival", "registers"),
+    "reference": ("clock", "pin", "mean", "tolerance", "candidates", "stand_ins", "earliest", "early", "latest", "late"),
+    "pick_slack": ("check", "slack", "startpoint", "endpoint"),
     "end": ("seconds",),
 }
-NUMBERS = {"period", "propagated", "count", "wns", "tns", "failing", "endpoints", "slack", "arrival", "registers", "seconds"}
+NUMBERS = {"period", "propagated", "count", "wns", "tns", "failing", "endpoints", "slack", "arrival", "registers", "seconds",
+           "mean", "tolerance", "candidates", "stand_ins", "early", "late"}
 CHECKS = ("setup", "hold")
 # The buses that the hub broadcasts to every tile
 BROADCAST = ("stat_l", "stat_d", "keep")
@@ -118,7 +121,36 @@ def check_derates(records, label, failures):
                             f"under {DERATE_TYPICAL_ONLY:.0%}")
 
 
-def judge_run(records, mode, corner, placements_expected, failures):
+def judge_picks(records, label, summary, tolerance, failures):
+    """Worst slack over the registers that could serve as the budgets' reference."""
+    references = {record["clock"]: record for record in records["reference"]}
+    if not references:
+        failures.append(f"{label}: no reference of the port budgets")
+    for clock, record in references.items():
+        if abs(record["tolerance"] - tolerance) > 1e-6:
+            failures.append(f"{label}: references of {clock} taken within {record['tolerance']:g} ps of the mean, "
+                            f"not {tolerance:g} ps")
+        if record["candidates"] < 1:
+            failures.append(f"{label}: no register of {clock} within {tolerance:g} ps of the mean")
+    picks = {}
+    for check in CHECKS:
+        found = [record for record in records["pick_slack"] if record["check"] == check]
+        if len(found) != 1:
+            failures.append(f"{label}: no {check} slack over the reference picks" if not found
+                            else f"{label}: {len(found)} {check} records over the reference picks")
+            continue
+        record = found[0]
+        picks[check] = record
+        if check in summary and record["slack"] > summary[check]["wns"] + 0.01:
+            failures.append(f"{label}: {check} slack over the reference picks {record['slack']:.2f} ps "
+                            f"reads above the WNS {summary[check]['wns']:.2f} ps")
+        if record["slack"] < 0:
+            failures.append(f"{label}: {check} slack over the reference picks {record['slack']:.2f} ps "
+                            f"({record['startpoint']} to {record['endpoint']})")
+    return picks, references
+
+
+def judge_run(records, mode, corner, placements_expected, tolerance, failures):
     """Figures of one run; failures are appended."""
     label = f"{mode} {corner}"
     for kind, expected in (("mode", mode), ("corner", corner)):
@@ -227,8 +259,9 @@ def judge_run(records, mode, corner, placements_expected, failures):
                                 f"{farthest['arrival']:.1f} ps")
 
     means = {(record["clock"], record["scope"]): record["arrival"] for record in records["mean_arrival"]}
+    picks = judge_picks(records, label, summary, tolerance, failures)
     seconds = records["end"][0]["seconds"]
-    return summary, per_placement, skew, means, seconds
+    return summary, per_placement, skew, means, seconds, picks
 
 
 def read_locations(path):
@@ -262,6 +295,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--placements", type=int, required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--reference-tolerance", type=float, required=True)
     parser.add_argument("--summary", type=Path)
     args = parser.parse_args()
 
@@ -279,13 +313,14 @@ def main():
             path = args.reports / f"{mode}_{corner}.txt"
             try:
                 records = read_report(path)
-                results[(mode, corner)] = judge_run(records, mode, corner, args.placements, failures)
+                results[(mode, corner)] = judge_run(records, mode, corner, args.placements,
+                                                    args.reference_tolerance, failures)
             except ReportError as error:
                 failures.append(f"{mode} {corner}: {error}")
 
     lines.append("Setup and hold, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS':>9} {'TNS':>10} {'failing':>8} {'endpoints':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, seconds) in results.items():
+    for (mode, corner), (summary, _, _, _, seconds, _) in results.items():
         for check in CHECKS:
             if check in summary:
                 record = summary[check]
@@ -293,7 +328,23 @@ def main():
                              f"{record['failing']:8.0f} {record['endpoints']:9.0f}  "
                              f"{record['startpoint']} -> {record['endpoint']}")
 
-    for (mode, corner), (_, per_placement, _, _, _) in results.items():
+    lines.append("")
+    lines.append(f"Over the registers within {args.reference_tolerance:g} ps of the mean clock arrival, each taken as "
+                 "the reference of the port budgets, ps")
+    lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'at pick':>9} {'worst':>9}  worst path")
+    for (mode, corner), (summary, _, _, _, _, (picks, references)) in results.items():
+        for check in CHECKS:
+            if check in picks and check in summary:
+                record = picks[check]
+                lines.append(f"{mode:<6} {corner:<6} {check:<6} {summary[check]['wns']:9.2f} {record['slack']:9.2f}  "
+                             f"{record['startpoint']} -> {record['endpoint']}")
+        for clock, record in references.items():
+            lines.append(f"{mode} {corner} {clock}: pick {record['pin']}, {record['candidates']:.0f} registers within "
+                         f"the tolerance of the mean {record['mean']:.2f} ps, earliest {record['early']:.2f} ps "
+                         f"({record['earliest']}), latest {record['late']:.2f} ps ({record['latest']}), "
+                         f"{record['stand_ins']:.0f} standing in for the outputs")
+
+    for (mode, corner), (_, per_placement, _, _, _, _) in results.items():
         placements = sorted({key[0] for key in per_placement}, key=placement_order)
         for check in CHECKS:
             buses = []
@@ -337,11 +388,11 @@ def main():
     lines.append("Clock arrival at the port registers, func mode, ps")
     lines.append(f"{'corner':<6} {'group':<10} {'clock':<9} {'registers':>9} {'mean':>8} {'min':>8} {'max':>8} "
                  f"{'apart':>7} {'limit':>7}")
-    for (mode, corner), (_, _, skew, means, _) in results.items():
+    for (mode, corner), (_, _, skew, means, _, _) in results.items():
         for group, clock, count, mean, low, high, apart, limit in skew:
             lines.append(f"{corner:<6} {group:<10} {clock:<9} {count:9d} {mean:8.1f} {low:8.1f} {high:8.1f} "
                          f"{apart:7.1f} {limit:7.1f}")
-    for (mode, corner), (_, _, _, means, seconds) in results.items():
+    for (mode, corner), (_, _, _, means, seconds, _) in results.items():
         for clock in sorted({key[0] for key in means}):
             own = means.get((clock, "own"))
             flat = means.get((clock, "flat"))

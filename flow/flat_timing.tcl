@@ -363,6 +363,100 @@ foreach clock [all_clocks] {
   }
 }
 
+# Over the reference picks
+# The budgets count from the register nearest the mean clock arrival, and a
+# session with another extraction or other corners picks another one close
+# to it, whose early and late arrivals differ by a few ps. So the budgets
+# are added again from the registers within the tolerance of the mean, and
+# the worst slack over all of them is taken. An input's arrival follows the
+# reference's arrival alone, so the earliest and the latest register stand
+# for every other. An output's required time also takes the common clock
+# path of the reference and the launching register, which is the same for
+# every register on one leaf clock net, so there the earliest and the latest
+# of each leaf net stand in. The delays are only added, never replaced,
+# because the timer fails some time after a referenced input delay is
+# removed.
+set tolerance $::env(REFERENCE_TOLERANCE)
+set budgets {}
+set references {}
+set text [open $effective]
+while {[gets $text line] >= 0} {
+  if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> direction clock reference]} continue
+  if {[dict exists $references $clock] && [dict get $references $clock] ne $reference} {
+    error "budgets on $clock count from two registers"
+  }
+  dict set references $clock $reference
+  if {![string match "* -add_delay *" $line]} {
+    regsub {^(set_\S+_delay \S+)} $line {\1 -add_delay} line
+  }
+  dict lappend budgets "$clock $direction" $line
+}
+close $text
+
+proc add_budgets {lines pins reference} {
+  foreach pin $pins {
+    if {$pin eq $reference} continue
+    set words [string map {\\ \\\\ & \\&} "-reference_pin \[get_pins \{$pin\}\]"]
+    foreach line $lines {
+      regsub -- {-reference_pin \[get_pins \{[^\}]+\}\]} $line $words line
+      eval $line
+    }
+  }
+}
+
+dict for {clock reference} $references {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[in_placement [name $pin]] ne "" || [get_property $cell is_memory]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    lappend sinks [list [name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+      [name [get_nets -of_objects $pin]]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { expr {([lindex $sink 1] + [lindex $sink 2]) / 2} }]] \
+    / [llength $sinks]}]
+
+  # Earliest and latest, over all and on each leaf net
+  set candidates 0
+  set earliest {}
+  set latest {}
+  foreach sink $sinks {
+    lassign $sink pin early late net
+    if {abs(($early + $late) / 2 - $mean) > $tolerance} continue
+    incr candidates
+    foreach key [list "" $net] {
+      if {![dict exists $earliest $key] || $early < [lindex [dict get $earliest $key] 1]} {
+        dict set earliest $key [list $pin $early]
+      }
+      if {![dict exists $latest $key] || $late > [lindex [dict get $latest $key] 1]} {
+        dict set latest $key [list $pin $late]
+      }
+    }
+  }
+  set for_inputs [lsort -unique [list [lindex [dict get $earliest ""] 0] [lindex [dict get $latest ""] 0]]]
+  set for_outputs [lsort -unique [concat [lmap {net found} $earliest { lindex $found 0 }] \
+    [lmap {net found} $latest { lindex $found 0 }]]]
+  if {[dict exists $budgets "$clock input"]} {
+    add_budgets [dict get $budgets "$clock input"] $for_inputs $reference
+  }
+  if {[dict exists $budgets "$clock output"]} {
+    add_budgets [dict get $budgets "$clock output"] $for_outputs $reference
+  }
+  record reference $clock $reference [format %.2f $mean] $tolerance $candidates [llength $for_outputs] \
+    [lindex [dict get $earliest ""] 0] [format %.2f [lindex [dict get $earliest ""] 1]] \
+    [lindex [dict get $latest ""] 0] [format %.2f [lindex [dict get $latest ""] 1]]
+}
+
+foreach {side check} {max setup min hold} {
+  set worst [worst_path [find_timing_paths -path_delay $side -group_path_count 1]]
+  if {$worst eq ""} {
+    error "no $check paths over the reference picks"
+  }
+  lassign $worst slack startpoint endpoint
+  record pick_slack $check [format %.2f $slack] $startpoint $endpoint
+}
+
 record end [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
 close $report
 file rename -force $::env(REPORT).new $::env(REPORT)
