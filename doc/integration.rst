@@ -12,7 +12,9 @@ later. It closes at 889 ps (1.125 GHz) at the slow corner (SS,
 tile at +24.2 ps and +13.6 ps (run 14), both leakage-recovered after
 routing. Timed flat, with the routed tile under every placement, the block
 reads +3.9 ps setup at SS and +9.0 ps hold at FF (``make checks`` on the
-layouts of run 14).
+layouts of run 14). Over every register that can serve as the reference of
+the port budgets it reads -2.1 ps setup at SS and +4.5 ps hold at FF
+(run 17).
 
 These notes give what the chip must provide and what it gets. The ports
 and their cycle behaviour are in the interface description, and the
@@ -548,10 +550,13 @@ The block is about 303,000 placed cells besides taps, fill and decaps
 430,000. The tile count is already at its maximum of sixteen, and the design
 is not padded toward the estimate.
 
-The flat timing reads the flow's extraction, not the sign-off's, and its
-setup figure depends on which registers the constraints take as the
-reference of the port budgets. The standalone constraints fix that
-reference.
+The flat timing reads the flow's extraction, which leaves out the
+resistance of the vias that the sign-off's extraction counts. On this
+layout it reads the long broadcast to ``u_tile_15`` 13 ps faster than the
+sign-off does (run 17). Its setup figure also depends on which register the
+constraints take as the reference of the port budgets, so the check takes
+the worst over every register within 3.5 ps of the mean clock arrival. The
+standalone constraints fix one reference.
 
 Hand-off files
 ==============
@@ -678,14 +683,18 @@ resets) and the bounds on the crossings between ``clk`` and
 ``ring_clk`` (one ``clk`` period in function mode and one shift period in
 shift mode, each direction, with no hold check). The models may therefore
 time these paths tighter than the block does, and the chip should take the
-bounds from the block's constraints. Timed through the models, the slack at
-the tile pins also differs from the flat timing of the block, because the
-tile's model stands in for its clock tree and its registers. In run 14 the
-top's sign-off, with the tiles as models, read +7.9 ps of setup at SS and
-+8.8 ps of hold at FF, and the flat timing of the same layouts read
-+3.9 ps and +9.0 ps. At the tile pins the two differ most on the row
-statistics broadcast to ``u_tile_15``: the models read +7.9 ps on
-``stat_l[27]``, and the flat timing +21.5 ps on that bus. The flat timing's
-worst setup path starts at the core reset synchronizer and ends at
-``stat_wr_ready``; there the two differ by their extraction and by the
-register that each takes as the reference of the port budgets.
+bounds from the block's constraints. On the same extraction the tile's
+models agree with the tile's netlist at its pins. Through the SS model,
+``u_tile_15/stat_l[27]`` reads +21.56 ps of setup against +21.52 ps flat,
+and through the FF model its hold reads +280.49 ps against +280.50 ps
+(run 17). In run 14 the top's sign-off, with the tiles as models, read
++7.9 ps of setup at SS and +8.8 ps of hold at FF, and the flat timing of the
+same layouts read +3.9 ps and +9.0 ps. The two differ by their extraction.
+Flat timing on the sign-off's own extraction of both levels reads +8.8 ps
+on ``stat_l`` into ``u_tile_15``, against the models' +7.9 ps. Over the
+registers that can serve as the reference of the port budgets, the flat
+timing reads -2.1 ps of setup at SS on the flow's extraction and +6.3 ps on
+the sign-off's, on the path from the core reset synchronizer to
+``stat_wr_ready``. The flat timing's worst path in ``u_tile_15`` ends at
+``scan_out[63]`` under the nominal budget of 100 ps, which binds nothing in
+function mode.

@@ -648,7 +648,10 @@ propagated clocks. The check fails on any negative setup or hold slack, on a
 loaded net without parasitics, and on a port register whose clock arrives more
 than 44 ps (5% of the period, at least 30 ps) from the mean of its group. The
 top's own port registers form one group, and the port registers of each
-placement form another.
+placement form another. The check also fails on negative slack when any
+register within 3.5 ps of the mean clock arrival is taken as the reference
+of the port budgets, because a session with another extraction or other
+corners picks another register that close to the mean (run 17).
 
 Clock trees
 -----------

@@ -25,6 +25,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 14   both, tile recovered       96cc000   sign-off, whole     +7.9     0       +8.8    0         0      4,170 and 155,913
 15   both, clean checkout       581de4d   make signoff        +7.9     0       +8.8    0         0      4,170 and 155,913
 16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
+17   block, flat over picks     run 15    flat timing         -2.1     -2.1    +4.5    n/a       n/a    as 15
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -68,3 +69,9 @@ clean checkout of ``581de4d``, which gives SIGNOFF PASS at both levels and
 passes every project check, on layouts byte-identical to run 14's. Run 16
 is ``signoff run --release`` at both levels on run 15's build. Their WNS and
 hold are the top's.
+
+Run 17 times run 15's layouts flat with every register within 3.5 ps of the
+mean clock arrival taken as the reference of the port budgets. The flat
+check fails by 2.1 ps at SS on the path from the core reset synchronizer to
+``stat_wr_ready``. The tile's views match its netlist within 0.1 ps at the
+tile pins, and the gap to the top's sign-off there is the flow's extraction.
