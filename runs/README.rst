@@ -25,7 +25,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 14   both, tile recovered       96cc000   sign-off, whole     +7.9     0       +8.8    0         0      4,170 and 155,913
 15   both, clean checkout       581de4d   make signoff        +7.9     0       +8.8    0         0      4,170 and 155,913
 16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
-17   block, flat over picks     run 15    flat timing         -2.1     -2.1    +4.5    n/a       n/a    as 15
+17   block, flat over picks     run 15    flat timing         -2.1     n/a     +4.5    n/a       n/a    as 15
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
