@@ -10,7 +10,8 @@ from pathlib import Path
 # Cells that the layout stages add, by instance name
 ADDED = [
     ("hold buffers", re.compile(r"^hold\d")),
-    ("repeaters", re.compile(r"^(rebuffer|split|wire|max_cap|max_length|input|output)\d")),
+    ("port buffers", re.compile(r"^(input|output)\d")),
+    ("repeaters", re.compile(r"^(rebuffer|split|wire|max_cap|max_length)\d")),
 ]
 
 

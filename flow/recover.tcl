@@ -82,12 +82,13 @@ report_corners input
 set before [snapshot]
 
 # Setup margin
-# Swapped cells keep 20 ps of setup slack at the slow corner. At 10 ps the
-# top's reset paths to stat_wr_ready and the score clock gates read +5.9 ps
-# at sign-off and -3.7 ps in the flat timing, whose extraction and
-# reference register differ from this session's. A design that comes in
+# Swapped cells keep 25 ps of setup slack at the slow corner, against
+# targets of +20 ps in the tile and +15 ps at the top. The flat timing takes
+# the worst over the reference registers that the port budgets may pick,
+# which moves an output path by up to 6 ps, and sign-off's extraction
+# differs from this session's by a few ps more. A design that comes in
 # under the margin is only kept from getting worse.
-set setup_margin 20.0
+set setup_margin 25.0
 set setup_bar [expr {min($setup_margin, [dict get $before setup])}]
 set hold_bar [dict get $before hold]
 puts [format "recover: setup %.1f ps, hold %.1f ps, setup bar %.1f ps" \
