@@ -722,19 +722,29 @@ OCV the mean gap between the late and the early arrival that the derates of
      - 67.0 / 1.9 / 12.5
      - 53.3 / 2.0 / 9.8
 
-A tile's registers therefore see the clock at the tile pin plus the tile's
-own latency, 376 ps at SS and 232 ps at FF, within 6 ps of the top's
-registers. The balance costs latency. The top's registers wait 381 ps at
-SS, 43% of the period, because the tree to the farthest tile pin and the
-tile's own tree come one after the other, and every path that starts or
-ends at a port carries the OCV of that whole latency (52 ps at SS, 31 ps at
-FF), since the reference register of the port budgets shares no
-reconvergence credit with the port's register. At FF a port register's hold
-check asks for about 39 ps of data delay from the reference register's
-early arrival (run 11, ``score_s[5]``: the capture register 12.7 ps later
-than the reference, 23.8 ps of OCV, 8 ps of uncertainty and -5.2 ps of
-library hold time), of which the input buffer gives 14 ps and hold buffers
-the rest.
+A tile's registers see the clock at the tile pin plus the tile's own
+latency, and the top's registers wait as long, because the tree to the
+farthest tile pin and the tile's own tree come one after the other. Every
+path that starts or ends at a port carries the OCV of that whole latency,
+since the reference register of the port budgets shares no reconvergence
+credit with the port's register. At FF a port register's hold check
+therefore asks for about 47 ps of data delay from the reference register's
+early arrival: the OCV of both clock paths, 8 ps of uncertainty, the
+library hold time of about 6 ps, and the capture register's offset from
+the reference. No single cell of the kit gives that much.
+
+Hold is mended in three places, each only where it misses:
+
+* After the clock tree, on placement estimates, with 4 ps of margin.
+* On the global routes, with none.
+* On the extracted wires after detailed routing, with 3 ps in the
+  functional mode and 2 ps in shift mode.
+
+Each margin is added to the hold uncertainty for the repair, because the
+repair pads every end under an allowance of its own whenever it is given a
+margin. The clocked inputs' own port buffers are the kit's slowest hold
+cell (HB4xp67), which gives 34 to 45 ps at FF, so most inputs need one
+hold buffer more and none needs two.
 
 The constraints set no slew limit on clock paths of their own. The
 sign-off's clock-pin limit (60 ps at the typical corner) applies, and the
@@ -1221,7 +1231,7 @@ on many paths that end with slack to spare. After routing, a recovery
 stage at each level (``flow/recover.tcl``) swaps LVT cells for their RVT
 twins, which have the same footprint and pins, so the routing stays as it
 is. It works from the cells with the most setup slack at SS down, keeps
-20 ps of setup slack on every path, takes back any swap that breaks that
+25 ps of setup slack on every path, takes back any swap that breaks that
 margin or a hold, slew or capacitance limit, and leaves clock cells alone.
 
 A single tile master serves all sixteen placements, so its Vt assignment
