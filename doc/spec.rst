@@ -1027,8 +1027,9 @@ M6 straps and climbs to its M9 supply pins.
      - Strip, channels and hub, stopping at every block
    * - M6
      - 0.288 µm
-     - 4.32 µm
-     - Across the tiles' M5 straps, about 16% of the M6 tracks
+     - 4.32 µm, 2.16 µm over the tiles
+     - Across the tiles' M5 straps, about 16% of the M6 tracks and 32% over
+       the tiles
    * - M7
      - 0.544 µm
      - 10.8 µm
@@ -1056,6 +1057,16 @@ a rail, see the integration notes, section Supply), the current also spreads
 along M9 and M8 from each bump, and the drop rose to 2.56% on VDD and 2.39%
 on VSS. M8 and M9 are therefore at the kit's widest 2 µm, and M8 every 6 µm,
 which gives 1.74% on VDD and 1.95% on VSS from the bumps (runs 11 and 12).
+
+The worst points were then the north row of tiles. There the middle of each
+pin strap lay 1.65 to 2.02 µm from the nearest M6 crossing, against 0.14 to
+0.51 µm in the south row, because the two rows stand 114.48 µm apart, which
+is 26.5 M6 pitches. That short run of 0.12 µm M5 took 4.0 mV on VDD and
+5.4 mV on VSS. Over the tiles M6 is now laid by each tile's own grid, at
+2.16 µm from the tile's origin, so no point of a strap lies more than
+1.08 µm from a crossing, each strap has twice the V5 cuts and every tile sees
+the same crossings. The top then reads 1.42% on VDD and 1.45% on VSS
+(run 17).
 
 Measured figures
 ----------------
