@@ -25,6 +25,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 14   both, tile recovered       96cc000   sign-off, whole     +7.9     0       +8.8    0         0      4,170 and 155,913
 15   both, clean checkout       581de4d   make signoff        +7.9     0       +8.8    0         0      4,170 and 155,913
 16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
+17   abt_top, M6 over tiles     68b2d44   sign-off, --only    +8.4     0       +11.2   1 track   0      155,913 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -68,3 +69,8 @@ clean checkout of ``581de4d``, which gives SIGNOFF PASS at both levels and
 passes every project check, on layouts byte-identical to run 14's. Run 16
 is ``signoff run --release`` at both levels on run 15's build. Their WNS and
 hold are the top's.
+
+Run 17 lays M6 at half pitch over the tiles, which takes the top's static IR
+from 1.73% and 1.94% to 1.42% on VDD and 1.45% on VSS, with the power, IR,
+slack, routing, grid and macros checks of the sign-off on the rebuilt top.
+Its overflow is one track on one M2 edge, and its DRC count is the router's.
