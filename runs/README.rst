@@ -26,6 +26,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 15   both, clean checkout       581de4d   make signoff        +7.9     0       +8.8    0         0      4,170 and 155,913
 16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
 17   block, flat over picks     run 15    flat timing         -2.1     n/a     +4.5    n/a       n/a    as 15
+18   abt_top, M6 over tiles     68b2d44   sign-off, --only    +8.4     0       +11.2   1 track   0      155,913 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -75,3 +76,8 @@ mean clock arrival taken as the reference of the port budgets. The flat
 check fails by 2.1 ps at SS on the path from the core reset synchronizer to
 ``stat_wr_ready``. The tile's views match its netlist within 0.1 ps at the
 tile pins, and the gap to the top's sign-off there is the flow's extraction.
+
+Run 18 lays M6 at half pitch over the tiles, which takes the top's static IR
+from 1.73% and 1.94% to 1.42% on VDD and 1.45% on VSS, with the power, IR,
+slack, routing, grid and macros checks of the sign-off on the rebuilt top.
+Its overflow is one track on one M2 edge, and its DRC count is the router's.
