@@ -138,3 +138,88 @@ the flow run that covers it.
        on the whole ring, and the master waits for each response before it
        sends the next request.
      - ``+test=ring``, which keeps to the rule and checks every response
+
+Release 1.1 review
+==================
+
+The plan of release 1.1 (the specification's sections Clock trees, Vt mix
+and leakage recovery, and the flat timing in Clocks) was reviewed in the
+same way before its first sign-off run, by a reviewer who had no part in it
+and was given the requirements and the plan. The plan then had three trees
+at the top, each with a root at the port: the registers' tree, a spine
+along the channel between the tile rows with a driver for each column of
+tiles, and the SRAMs' tree, padded to one another at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The spine is mostly wire and the trees of the registers and of the
+       tile mostly cells, which slow by 1.64 and 1.70 times from FF to SS.
+       Balanced at FF, the tile registers then arrive 11 to 25 ps before the
+       top's at SS, and those of ``u_tile_1`` 33 to 47 ps before, so the
+       broadcast to the farthest tiles meets the earliest capture.
+     - serious
+     - The spine is dropped. The tile pins stay on the builder's tree, which
+       balances them with the insertion delay of the tile views on cells of
+       the same kinds at every level.
+     - ``make clock-report`` and ``make flat-timing`` (run 19)
+   * - C2
+     - The three trees part at the port, so a path from a top register into
+       a tile or an SRAM shares no clock cell with its capture, and loses
+       the reconvergence credit of the upper levels (10.2 ps on
+       ``stat_l[27]`` into ``u_tile_15`` in run 16).
+     - serious
+     - As C1 for the tiles. The SRAM tree hangs on a net of the registers'
+       tree near the hub, moved up the tree until its own latency fits.
+     - Sign-off slack (run 19)
+   * - C3
+     - The routed ECO mends hold to 3 ps at the flow's reference register,
+       but over the registers that the port budgets may pick an input moves
+       by 4.5 ps, so an input mended to exactly 3 ps fails the flat check.
+     - moderate
+     - The ECO's margins are 6 ps in the functional mode and 5 ps in shift
+       mode, at both levels.
+     - ``make flat-timing``, hold over the picks (run 19)
+   * - C4
+     - The stages read the constraints before their parasitics, so the
+       reference register of the port budgets is picked on a database
+       without wires, anywhere in the 21 ps spread of the registers.
+     - moderate
+     - Every stage that reads an extraction reads the constraints again
+       after it, and the extraction once more.
+     - ``make sdc-views`` (run 19)
+   * - C5
+     - The balance of the trees is printed and never checked, and the tile's
+       insertion delay is read at the slow corner's slew.
+     - minor
+     - The tile pins are balanced by the builder (C1). The SRAM balance is
+       measured after each pad, and the stage stops if the SRAMs end more
+       than a pad from the registers' mean or more than 20 ps apart at FF.
+     - The clock tree stage
+   * - C6
+     - The scan ports start and end at tile flops, which the flat check puts
+       in the groups of their placements, so their distance from the top's
+       mean is never checked.
+     - minor
+     - No change to the check. The tile registers are balanced with the top's
+       (C1), and the scan ports carry data only in shift mode, with 3 ns
+       outside.
+     - ``make flat-timing`` port register lines (run 19)
+   * - C7
+     - The clock pin slew in the specification is from run 08, on the old
+       tree.
+     - minor
+     - Measured again on the new trees.
+     - Sign-off clocks check (run 19)
+   * - C8
+     - The recovery figures in the specification are those of a 20 ps bar.
+     - minor
+     - Renewed from the runs of this release.
+     - ``make vt-shares`` and ``make leakage`` (run 19)

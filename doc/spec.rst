@@ -656,35 +656,24 @@ corners picks another register that close to the mean (run 17).
 Clock trees
 -----------
 
-The tile builds its own tree from its ``clk`` pin. The top drives three
-trees from its ``clk`` port, each with a root buffer at the port:
+The tile builds its own tree from its ``clk`` pin. The top builds one tree
+from the ``clk`` port to its own registers and to the sixteen tile pins, and
+balances them against the tile's internal latency, which the tile's timing
+views state. The tile pins and the registers thus share the upper levels of
+one tree, and the paths between the top and the tiles keep the
+reconvergence credit of those levels. Both trees take the kit's fast
+buffers (BUFx12f and BUFx16f, with a BUFx24 root), which are 6 to 9 ps
+quicker a stage at SS than BUFx4, BUFx8 and BUFx12 at the loads of a tree.
 
-* The register tree, which the tree builder makes for the top's own
-  registers and clock gates alone.
-* The tile spine. A trunk runs along the spine between the two rows of
-  tiles from the port to each end, with a repeater every 140 µm. Each column
-  of tiles has one stub driver on the trunk, in the channel west of the
-  column, which reaches the ``clk`` pins on the west edges of its tiles
-  (one in the south row and, in the five western columns, one in the north
-  row).
-* The SRAM tree, which the builder makes for the nine SRAMs of the hub.
-
-The tile pins and the SRAMs are kept out of the register tree because the
-builder balances every sink of a net against the rest. A tile pin stands
-about 140 ps ahead of the tile's registers, so on a shared tree the tile
-pins end on leaves as deep as the registers' and pull the registers late
-behind them, and the SRAMs get a macro tree clocked well ahead of the
-registers that feed them.
-
-The three trees are balanced at their roots. A tile's registers arrive at
-its pin's arrival plus the insertion delay of the tile's timing view. The
-tree that arrives early is padded with 20 ps buffers at its root, then each
-tile column and each SRAM alone, until its sinks arrive within half a
-buffer of the registers' mean. The pads are set at the fast corner, where
-hold is tight. The spine is mostly wire and the register tree mostly cells,
-so at the slow corner the tile's registers then arrive a little after the
-top's, which gives the paths from the top into the tiles, the statistics
-broadcast among them, that much more time.
+The SRAMs come off the clock before the tree is built, because the builder
+would give them a macro tree clocked well ahead of the registers that feed
+them. Once the tree stands, their root buffer hangs on the free-running net
+of the tree nearest the SRAMs' centre, so they share the upper levels with
+the registers of the hub, and the builder gives the nine SRAMs a small tree
+of their own below it. The SRAMs' hold time is 50 ps, so this tree is
+padded at its root with 15 ps buffers until the SRAMs arrive within half a
+buffer of the registers' mean at the fast corner, and the stage stops if
+they end further off or more than 20 ps apart.
 
 ``ring_clk`` has a small tree of its own. The table gives the mean of the
 early and late arrival over each group of sinks (``make clock-report``, one
@@ -737,12 +726,15 @@ Hold is mended in three places, each only where it misses:
 
 * After the clock tree, on placement estimates, with 4 ps of margin.
 * On the global routes, with none.
-* On the extracted wires after detailed routing, with 3 ps in the
-  functional mode and 2 ps in shift mode.
+* On the extracted wires after detailed routing, with 6 ps in the
+  functional mode and 5 ps in shift mode, which covers the 4.5 ps by which
+  the reference registers that the port budgets may pick move an input.
 
-Each margin is added to the hold uncertainty for the repair, because the
-repair pads every end under an allowance of its own whenever it is given a
-margin. The clocked inputs' own port buffers are the kit's slowest hold
+The tile's stages do the same with 4, 0 and 6 ps. Each margin is added to
+the hold uncertainty for the repair, because the repair pads every end
+under an allowance of its own whenever it is given a margin. Every stage
+that reads an extraction reads the constraints again after it, so that the
+reference register is picked on the wires. The clocked inputs' own port buffers are the kit's slowest hold
 cell (HB4xp67), which gives 34 to 45 ps at FF, so most inputs need one
 hold buffer more and none needs two.
 

@@ -18,7 +18,8 @@ source flow/open.tcl
 # low, so that repairs give it a buffer tree and pad its shift-mode paths
 # for hold. Timing in these stages is then the functional mode's with the
 # scan paths added, scan_en itself at the functional period.
-foreach port [get_ports -quiet scan_en] {
+set free_ports scan_en
+foreach port [get_ports -quiet $free_ports] {
   unset_case_analysis $port
 }
 

@@ -30,22 +30,17 @@ detailed_placement
 # LVT buffers keep the insertion delay, and the part of it that the 5%
 # derates do not cancel, short. Skew is bounded well inside the 30 ps that
 # the port registers may stand from the mean arrival, so the tree spends none
-# of it on data paths. The skew bound comes with the tool options.
-# Every register sits four cells behind the clk pin: the root, a trunk buffer
-# or a clock gate, a clock gate or a branch buffer, and a leaf. The cells'
-# own delay therefore sets the latency, and the tree takes the fast buffers
-# (BUFx12f, BUFx16f and a BUFx24 root), which are 6 to 9 ps quicker a stage
-# at SS than BUFx4, BUFx8 and BUFx12 at these loads. Leaf clusters of 28
-# registers keep the slew at the clock pins near 35 ps at SS with fewer
-# leaves than clusters of 24.
+# of it on data paths. Leaf clusters of 24 registers keep the slew at the
+# clock pins near 35 ps at the slow corner. The skew bound comes with the
+# tool options.
 set cts_tool_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   source $::env(CTS_OPTIONS)
 }
 clock_tree_synthesis \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_size 28 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 24 \
   {*}$cts_tool_options
 
 detailed_placement

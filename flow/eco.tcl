@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
   write_spef $spef
-  read_spef $spef
+  read_extraction $spef
 }
 
 proc worst_slack {side} {
@@ -20,8 +20,9 @@ set spef [file rootname $::env(OUTPUT)].spef
 extract_and_read $spef
 report_corners routed
 
-# Hold is mended up to 8 ps, which leaves room for the sign-off extraction.
-set hold_margin 8
+# Hold is mended up to 6 ps, which leaves room for the sign-off extraction
+# and the reference registers that the port budgets may pick.
+set hold_margin 6
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
 if {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
@@ -53,7 +54,7 @@ if {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
   if {$setup_worst < 0} {
     repair_timing -setup -setup_margin 0
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_misses_of_hold $hold_margin
   detailed_placement
 
   set touched 0

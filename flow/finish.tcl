@@ -20,7 +20,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final.v
 # Timing on extracted wires
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $final.spef
-read_spef $final.spef
+read_extraction $final.spef
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/final_electrical.txt
 report_clock_latency -digits 1 > $::env(REPORTS)/final_clock.txt

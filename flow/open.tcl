@@ -46,3 +46,50 @@ proc write_stage {} {
   write_db $::env(OUTPUT)
   write_def [file rootname $::env(OUTPUT)].def
 }
+
+# Parasitics, then the constraints again
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read ahead of the wires, they
+# pick it on a database without parasitics, so they are read again once the
+# extraction is in, and the extraction once more after them, because a load
+# set after an arrival is timed wrongly until the parasitics are read again.
+proc read_extraction {spef} {
+  read_spef $spef
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  foreach port [get_ports -quiet $::free_ports] {
+    unset_case_analysis $port
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
+# Hold repair
+# Asked for a margin, the router's hold repair also pads every end that
+# meets hold by less than an allowance of its own (the repair options),
+# which took 2,300 buffers for 17 failing ends in one pass at the top. The
+# margin is therefore added to the hold uncertainty for the repair, which
+# then mends only the ends that miss.
+if {[info exists ::env(REPAIR_OPTIONS)]} {
+  source $::env(REPAIR_OPTIONS)
+}
+set hold_uncertainty ""
+foreach sdc $::env(SDC_FILES) {
+  set file [open $sdc]
+  regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $file] -> hold_uncertainty
+  close $file
+}
+if {$hold_uncertainty eq ""} {
+  error "no hold uncertainty in $::env(SDC_FILES)"
+}
+
+proc repair_misses_of_hold {margin args} {
+  if {[info exists ::hold_margin_without_padding]} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+    repair_timing -hold -hold_margin $::hold_margin_without_padding {*}$args
+    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  } else {
+    repair_timing -hold -hold_margin $margin {*}$args
+  }
+}

@@ -8,7 +8,7 @@ if {$::env(DESIGN) eq "abt_top"} {
   source flow/corners.tcl
 }
 set_propagated_clock [all_clocks]
-read_spef [file rootname $::env(INPUT)].spef
+read_extraction [file rootname $::env(INPUT)].spef
 
 # Worst slack at one corner over every path group, in ps
 proc corner_worst {side corner} {
@@ -256,7 +256,7 @@ write_stage
 set spef [file rootname $::env(OUTPUT)].spef
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $spef
-read_spef $spef
+read_extraction $spef
 report_corners recovered
 set after [snapshot]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/$::env(STAGE)_electrical.txt

@@ -16,10 +16,10 @@ repair_design
 # Both margins cover the step from placement estimates to extracted wires.
 # Hold repair takes the fast corner's early paths, mostly the port inputs and
 # the scan hops between neighbouring flops.
-set setup_margin 10
-set hold_margin 15
+set setup_margin 30
+set hold_margin 4
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_misses_of_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -18,8 +18,8 @@ report_corners routed
 # the incremental session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 25
+repair_misses_of_hold 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repair.rpt
 check_placement -verbose

@@ -22,7 +22,8 @@ source flow/open.tcl
 # test_mode is freed too: held low, it makes the reset bypass logic constant,
 # and the repairs then leave its nets out of the slew checks that sign-off
 # makes on them (a 260 um net behind an INVx1 reached 690 ps).
-foreach port [get_ports -quiet {scan_en test_mode}] {
+set free_ports {scan_en test_mode}
+foreach port [get_ports -quiet $free_ports] {
   unset_case_analysis $port
 }
 
@@ -45,37 +46,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The kit's hold buffers (HB*xp67) fall under the bar on weak cells, but
 # each gives two to four times a small buffer's delay, so hold repair alone
 # may take the RVT ones. Every clocked input has a minimum delay of 0 from
-# the mean arrival and needs 50 to 70 ps more at the fast corner, thousands
-# of cells in all, so the cap on added buffers is raised well past the
-# default 20% of the cells. Asked for a margin, the repair also pads every
-# end that meets hold by less than an allowance of its own (the repair
-# options), which took 2,300 buffers for 17 failing ends in one pass. The
-# margin is therefore added to the hold uncertainty for the repair, which
-# then mends only the ends that miss.
-if {[info exists ::env(REPAIR_OPTIONS)]} {
-  source $::env(REPAIR_OPTIONS)
-}
-set hold_uncertainty ""
-foreach sdc $::env(SDC_FILES) {
-  set file [open $sdc]
-  regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $file] -> hold_uncertainty
-  close $file
-}
-if {$hold_uncertainty eq ""} {
-  error "no hold uncertainty in $::env(SDC_FILES)"
-}
-
+# the mean arrival and needs about 47 ps at the fast corner, thousands of
+# cells in all, so the cap on added buffers is raised well past the default
+# 20% of the cells.
 proc repair_hold {margin} {
   set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R \
     */HB4xp67_ASAP7_75t_R}]
   unset_dont_use $hold_buffers
-  if {[info exists ::hold_margin_without_padding]} {
-    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
-    repair_timing -hold -hold_margin $::hold_margin_without_padding -max_buffer_percent 60
-    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
-  } else {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent 60
-  }
+  repair_misses_of_hold $margin -max_buffer_percent 60
   set_dont_use $hold_buffers
 }
 

@@ -7,17 +7,18 @@ set_propagated_clock [all_clocks]
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
   write_spef $spef
-  read_spef $spef
+  read_extraction $spef
 }
 
 set spef [file rootname $::env(OUTPUT)].spef
 extract_and_read $spef
 report_corners routed
 
-# The hold margin covers the difference between this extraction and the
-# sign-off one.
+# The hold margin covers the move of an input's hold slack over the
+# reference registers that the port budgets may pick (4.5 ps in the flat
+# timing) and the difference between this extraction and the sign-off one.
 set setup_margin 0
-set hold_margin 3
+set hold_margin 6
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
 
@@ -25,13 +26,11 @@ set hold_worst [worst_slack min]
 # synchronizers with a hold check, which the functional mode waives, while
 # its paths have ten times the functional period for setup.
 # This session cannot see the functional setup that its hold cells may
-# cost, so only the ends that miss get a small margin (at 8 ps, 2,700 nets
-# changed and functional setup fell from +13 to -36 ps), and the functional
-# pass comes after it.
+# cost, so the functional pass comes after it and takes back what they cost.
 set shift [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"}]
 if {$shift} {
   set setup_worst $setup_margin
-  set hold_margin 2
+  set hold_margin 5
 }
 set mend [expr {$setup_worst < $setup_margin || $hold_worst < $hold_margin}]
 puts [format "eco: setup %.1f ps, hold %.1f ps against margins of %d and %d ps%s" \

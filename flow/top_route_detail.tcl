@@ -28,7 +28,7 @@ write_stage
 extract_parasitics -ext_model_file $::env(RC_RULES)
 set spef [file rootname $::env(OUTPUT)].spef
 write_spef $spef
-read_spef $spef
+read_extraction $spef
 report_corners extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/top_route_detail_electrical.txt
 report_tree $::env(REPORTS)/top_route_detail_tree.txt
