@@ -13,11 +13,14 @@ report_corners tree
 repair_design
 
 # Setup, then hold
-# Both margins cover the step from placement estimates to extracted wires.
-# Hold repair works at the fast corner, mostly on the port inputs, the scan
-# hops and the SRAM inputs, whose own hold time is 50 ps.
+# The setup margin covers the step from placement estimates to extracted
+# wires. Hold repair works at the fast corner, mostly on the port inputs,
+# the scan hops and the SRAM inputs, whose own hold time is 50 ps. Here it
+# mends only the ends that miss on the estimates, with no margin, and leaves
+# the rest to the global routes, whose wires are closer to the final ones,
+# so that no input gets more delay than it needs.
 set setup_margin 15
-set hold_margin 4
+set hold_margin 0
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 

@@ -42,6 +42,12 @@ if {$setup_worst < $setup_margin} {
 # the repair also padded every port register that met hold narrowly, 3,800
 # buffers that left the ports 40 to 70 ps over at the fast corner.
 repair_hold 0
+
+# The hold cells can cost the paths beside them some setup, which a second
+# pass takes back where the margin is missed.
+if {[worst_slack max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/top_congestion_repair.rpt
 check_placement -verbose

@@ -1,16 +1,16 @@
 name,figure,value
-abt_tile,cell_area_um2,2439.44
+abt_tile,cell_area_um2,2396.3
 abt_tile,core_area_um2,3862.55
 abt_tile,die_area_um2,4169.78
 abt_tile,excepted_endpoints,0
 abt_tile,exceptions,1
-abt_tile,hold_slack_ns,0.013587
+abt_tile,hold_slack_ns,0.008316
 abt_tile,period_ns,0.889
-abt_tile,power_mw,12.3001
-abt_tile,setup_slack_ns,0.024243
+abt_tile,power_mw,12.2624
+abt_tile,setup_slack_ns,0.028302
 abt_tile,synth_cells,15052
 abt_tile,timed_endpoints,12098
-abt_tile,wire_length_um,64255.3
+abt_tile,wire_length_um,65396.1
 abt_top,bench_latency_cycles,16
 abt_top,bench_tile_cycles,4096
 abt_top,cell_area_um2,2881.4
