@@ -13,17 +13,17 @@ abt_tile,timed_endpoints,12098
 abt_tile,wire_length_um,65396.1
 abt_top,bench_latency_cycles,16
 abt_top,bench_tile_cycles,4096
-abt_top,cell_area_um2,2881.4
+abt_top,cell_area_um2,2732.31
 abt_top,core_area_um2,154978
 abt_top,die_area_um2,155913
 abt_top,elements_per_cycle,32
 abt_top,excepted_endpoints,592
 abt_top,exceptions,11
-abt_top,hold_slack_ns,0.008843
+abt_top,hold_slack_ns,0.003716
 abt_top,max_delays_ns,13.389
 abt_top,period_ns,0.889
-abt_top,power_mw,252.893
-abt_top,setup_slack_ns,0.007881
+abt_top,power_mw,252.164
+abt_top,setup_slack_ns,0.027881
 abt_top,synth_cells,7592
 abt_top,timed_endpoints,24900
-abt_top,wire_length_um,382881
+abt_top,wire_length_um,378986
