@@ -8,13 +8,12 @@ two-lane tile, ``abt_tile``. The top holds the port registers, the nine
 SRAMs, the credit counter and one node of the register ring. The block takes one beat of 32 score
 lanes a cycle from the matmul engine and returns 32 BF16 gradients 16 cycles
 later. It closes at 889 ps (1.125 GHz) at the slow corner (SS,
-0.63 V, 100 C), with the top at +7.9 ps setup and +8.8 ps hold and the
-tile at +24.2 ps and +13.6 ps (run 14), both leakage-recovered after
+0.63 V, 100 C), with the top at +27.9 ps setup and +3.7 ps hold and the
+tile at +28.3 ps and +8.3 ps (run 19), both leakage-recovered after
 routing. Timed flat, with the routed tile under every placement, the block
-reads +3.9 ps setup at SS and +9.0 ps hold at FF (``make checks`` on the
-layouts of run 14). Over every register that can serve as the reference of
-the port budgets it reads -2.1 ps setup at SS and +4.5 ps hold at FF
-(run 17).
+reads +25.0 ps setup at SS and +7.5 ps hold at FF, and over every register
+that can serve as the reference of the port budgets +19.2 ps and +4.2 ps
+(``make flat-timing`` on the layouts of run 19).
 
 These notes give what the chip must provide and what it gets. The ports
 and their cycle behaviour are in the interface description, and the
@@ -274,7 +273,7 @@ description, section Port timing.
 Every budget counts from the mean clock arrival at the top's own registers
 (the tiles and SRAMs not counted), not from the clock pin. The clock tree
 holds every port register within 44 ps of the mean of its group at every
-corner, and the flat timing check passed this on the layouts of run 14. For
+corner, and the flat timing check passed this on the layouts of run 19. For
 the chip this means the following.
 
 * The clock insertion delay of the block, up to the mean arrival, belongs
@@ -418,17 +417,19 @@ Power and IR drop
 =================
 
 At the workload, the bench's full-rate pass over one 128 x 1,024 score tile,
-the block draws 252.9 mW, of which each tile draws 12.3 mW, about
-18 mA at 0.7 V (run 14). Leakage is 1.16 mW of it at the typical corner
+the block draws 252.2 mW, of which each tile draws 12.3 mW, about
+18 mA at 0.7 V (run 19). Leakage is 1.16 mW of it at the typical corner
 that the power check uses, almost all of it the SRAMs' planned figure
 (section Vt report gives the logic's leakage at each corner). The SRAMs enter these figures at planned values (section Estimates).
 
 The static IR budget is 3% per rail, counted from the block's supply pins,
 of which 1% is the tile's and 2% the top's. The tile reads 0.15% and the
-top 1.73% on VDD and 1.94% on VSS (run 14). The chip's own drop up
-to the supply pins comes on top of the 3%. The analysis takes each tile's
-current in at the middle of its M5 pin straps, and its worst points were
-at the mid-height of north-row tiles (runs 08 and 10).
+top 1.42% on VDD and 1.45% on VSS (run 19, 1.73% and 1.94% in release 1.0).
+The chip's own drop up to the supply pins comes on top of the 3%. The
+analysis takes each tile's current in at the middle of its M5 pin straps.
+In release 1.0 the worst points were at the mid-height of the north-row
+tiles, where the straps met M6 furthest from that point. The top now lays
+M6 at 2.16 µm over every tile from the tile's own origin (run 18).
 
 Supply
 ------
@@ -479,7 +480,7 @@ at least 35%, per tile and for the block.
 The report (``vt_report.txt`` in the hand-off, from ``make vt-shares``)
 counts every placed cell except taps, fill and decaps, and leaves the SRAMs
 out. Its leakage table reads each corner in a timing session of its own.
-The figures below are those of run 14.
+The figures below are those of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -491,19 +492,19 @@ The figures below are those of run 14.
      - LVT
      - SLVT
    * - ``abt_tile``
-     - 17,456
-     - 81.3%
-     - 18.7%
+     - 16,590
+     - 78.9%
+     - 21.1%
      - 0%
    * - ``abt_top``, own cells
-     - 23,661
-     - 97.1%
-     - 2.9%
+     - 20,872
+     - 97.3%
+     - 2.7%
      - 0%
    * - Block, the top and 16 tiles
-     - 302,957
-     - 82.5%
-     - 17.5%
+     - 286,312
+     - 80.2%
+     - 19.8%
      - 0%
 
 Leakage of these cells, before and after recovery:
@@ -517,17 +518,17 @@ Leakage of these cells, before and after recovery:
      - TT
      - FF
    * - ``abt_tile``
-     - 78.6 to 53.9 µW
-     - 7.57 to 4.88 µW
-     - 4.35 to 2.98 µW
+     - 75.5 to 55.6 µW
+     - 7.24 to 5.08 µW
+     - 4.18 to 3.08 µW
    * - ``abt_top``, own cells
-     - 86.0 to 53.1 µW
-     - 7.55 to 4.17 µW
-     - 4.20 to 2.45 µW
+     - 86.5 to 56.2 µW
+     - 7.65 to 4.51 µW
+     - 4.26 to 2.62 µW
    * - Block
-     - 1,344 to 915 µW
-     - 128.6 to 82.2 µW
-     - 73.8 to 50.1 µW
+     - 1,295 to 946 µW
+     - 123.6 to 85.9 µW
+     - 71.1 to 51.9 µW
 
 The SRAMs add 1.16 mW at every corner, from their typical view (section
 Estimates).
@@ -545,15 +546,16 @@ rests on it. The GDS holds them as empty cells, so the chip must bring in
 the layouts of the real macros, and their size, pins and timing may differ
 from the placeholders.
 
-The block is about 303,000 placed cells besides taps, fill and decaps
-(302,957 in the Vt count of run 14), against the first estimate of about
+The block is about 286,000 placed cells besides taps, fill and decaps
+(286,312 in the Vt count of run 19), against the first estimate of about
 430,000. The tile count is already at its maximum of sixteen, and the design
 is not padded toward the estimate.
 
-The flat timing reads the flow's extraction, which leaves out the
-resistance of the vias that the sign-off's extraction counts. On this
-layout it reads the long broadcast to ``u_tile_15`` 13 ps faster than the
-sign-off does (run 17). Its setup figure also depends on which register the
+The flat timing reads the flow's extraction. Up to release 1.0 that left
+out the resistance of the vias that the sign-off's extraction counts, and
+read the long broadcast to ``u_tile_15`` 13 ps faster than the sign-off did
+(run 17); the flow now sets the kit's via resistances as sign-off does.
+Its setup figure also depends on which register the
 constraints take as the reference of the port budgets, so the check takes
 the worst over every register within 3.5 ps of the mean clock arrival. The
 standalone constraints fix one reference.
@@ -685,16 +687,17 @@ shift mode, each direction, with no hold check). The models may therefore
 time these paths tighter than the block does, and the chip should take the
 bounds from the block's constraints. On the same extraction the tile's
 models agree with the tile's netlist at its pins. Through the SS model,
-``u_tile_15/stat_l[27]`` reads +21.56 ps of setup against +21.52 ps flat,
-and through the FF model its hold reads +280.49 ps against +280.50 ps
-(run 17). In run 14 the top's sign-off, with the tiles as models, read
-+7.9 ps of setup at SS and +8.8 ps of hold at FF, and the flat timing of the
-same layouts read +3.9 ps and +9.0 ps. The two differ by their extraction.
-Flat timing on the sign-off's own extraction of both levels reads +8.8 ps
-on ``stat_l`` into ``u_tile_15``, against the models' +7.9 ps. Over the
-registers that can serve as the reference of the port budgets, the flat
-timing reads -2.1 ps of setup at SS on the flow's extraction and +6.3 ps on
-the sign-off's, on the path from the core reset synchronizer to
-``stat_wr_ready``. The flat timing's worst path in ``u_tile_15`` ends at
-``scan_out[63]`` under the nominal budget of 100 ps, which binds nothing in
-function mode.
+``u_tile_15/stat_l[27]`` read +21.56 ps of setup against +21.52 ps flat,
+and through the FF model its hold read +280.49 ps against +280.50 ps
+(run 17, release 1.0's layouts). In release 1.0 the top's sign-off, with
+the tiles as models, read 13.6 ps less at the tile pins than the flat
+timing, because the flow's extraction had no via resistance. With the via
+resistance in the flow (run 19), the sign-off reads +27.9 ps on
+``stat_d[4]`` into ``u_tile_15`` through the models and the flat timing
++34.9 ps on the same bus, +26.7 ps on ``stat_l``. The 7.0 ps left on
+``stat_d`` is the sign-off's own extraction of the top against the flow's;
+it was not brought within 5 ps. Over the registers that can serve as the
+reference of the port budgets, the flat timing reads +19.2 ps of setup at
+SS, on ``scan_out[56]`` from ``u_tile_14`` under the nominal budget of
+100 ps, which binds nothing in function mode because ``scan_en`` is held
+low and the chain carries nothing that a receiver samples.

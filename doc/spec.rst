@@ -661,9 +661,13 @@ from the ``clk`` port to its own registers and to the sixteen tile pins, and
 balances them against the tile's internal latency, which the tile's timing
 views state. The tile pins and the registers thus share the upper levels of
 one tree, and the paths between the top and the tiles keep the
-reconvergence credit of those levels. Both trees take the kit's fast
+reconvergence credit of those levels. The top's tree takes the kit's fast
 buffers (BUFx12f and BUFx16f, with a BUFx24 root), which are 6 to 9 ps
 quicker a stage at SS than BUFx4, BUFx8 and BUFx12 at the loads of a tree.
+The tile keeps BUFx4, BUFx8 and BUFx12. With the fast buffers its tree took
+135 ps instead of 146 ps at SS, but its clock network drew 1.93 mW instead
+of 1.60 mW, 5.3 mW over the sixteen tiles, which the block's power budget
+does not allow.
 
 The SRAMs come off the clock before the tree is built, because the builder
 would give them a macro tree clocked well ahead of the registers that feed
@@ -678,7 +682,7 @@ they end further off or more than 20 ps apart.
 ``ring_clk`` has a small tree of its own. The table gives the mean of the
 early and late arrival over each group of sinks (``make clock-report``, one
 timing session a corner on the routed database with its extraction, on the
-layouts of run 14). Skew is the spread of those means across the group, and
+layouts of run 19). Skew is the spread of those means across the group, and
 OCV the mean gap between the late and the early arrival that the derates of
 ±5% open.
 
@@ -691,25 +695,41 @@ OCV the mean gap between the late and the early arrival that the derates of
      - TT
      - FF
    * - Tile registers, from the tile's ``clk`` pin (2,397)
-     - 146.0 / 12.4 / 27.5
-     - 107.3 / 9.6 / 19.8
-     - 85.9 / 8.7 / 15.7
+     - 147.0 / 12.1 / 27.5
+     - 107.7 / 9.2 / 19.8
+     - 85.9 / 7.8 / 15.6
    * - Top, tile ``clk`` pins (16)
-     - 229.9 / 17.5 / 28.2
-     - 176.5 / 11.3 / 21.7
-     - 145.7 / 9.9 / 17.9
+     - 207.8 / 20.1 / 29.1
+     - 159.0 / 18.0 / 21.9
+     - 132.0 / 16.7 / 17.8
    * - Top, registers on ``clk`` (2,996)
-     - 381.0 / 27.9 / 51.9
-     - 286.4 / 21.0 / 38.5
-     - 232.1 / 17.6 / 30.8
+     - 351.8 / 24.5 / 54.3
+     - 267.8 / 21.7 / 40.5
+     - 221.2 / 19.4 / 32.8
    * - Top, SRAM clock pins (9)
-     - 421.0 / 90.2 / 55.7
-     - 314.7 / 64.7 / 41.3
-     - 253.9 / 51.0 / 33.2
+     - 353.8 / 3.4 / 49.2
+     - 269.6 / 2.7 / 37.0
+     - 222.2 / 2.6 / 30.0
    * - Top, registers on ``ring_clk`` (156)
-     - 91.5 / 1.9 / 17.9
-     - 67.0 / 1.9 / 12.5
-     - 53.3 / 2.0 / 9.8
+     - 87.3 / 2.3 / 17.5
+     - 64.5 / 2.1 / 12.4
+     - 52.0 / 2.8 / 9.8
+
+Release 1.0 (run 14) read 381.0 ps at the top's registers, 229.9 ps at the
+tile pins and 421.0 ps with 90.2 ps of skew at the SRAMs, at SS. The SRAMs
+now arrive 2 ps after the mean of the registers at SS and 1 ps after it at
+FF. The registers that write them (address, data and enables in the hub)
+and those that take their read data stand in the same hub subtree, so the
+SRAM paths see no more skew than any other path of the hub. The top's
+registers still wait 352 ps at SS, against 300 ps asked for release 1.1,
+because they are balanced with the tile's registers behind the 208 ps tree
+to the farthest tile pin and the tile's own 147 ps. The tree to the tile
+pins has five levels of 35 to 50 ps at SS over about 400 µm of wire from
+the port at the notch corner to the tile at the far west end, and the
+tile's tree four of 30 to 37 ps. A spine of long wires from the port to
+every column was tried and dropped (design review C1 and C2), and the
+tile's fast buffers cost more power than the budget allows. SLVT clock
+buffers, at about 15% less delay a stage, would be the next step.
 
 A tile's registers see the clock at the tile pin plus the tile's own
 latency, and the top's registers wait as long, because the tree to the
@@ -724,7 +744,7 @@ the reference. No single cell of the kit gives that much.
 
 Hold is mended in three places, each only where it misses:
 
-* After the clock tree, on placement estimates, with 4 ps of margin.
+* After the clock tree, on placement estimates, with no margin.
 * On the global routes, with none.
 * On the extracted wires after detailed routing, with 6 ps in the
   functional mode and 5 ps in shift mode, which covers the 4.5 ps by which
@@ -734,13 +754,15 @@ The tile's stages do the same with 4, 0 and 6 ps. Each margin is added to
 the hold uncertainty for the repair, because the repair pads every end
 under an allowance of its own whenever it is given a margin. Every stage
 that reads an extraction reads the constraints again after it, so that the
-reference register is picked on the wires. The clocked inputs' own port buffers are the kit's slowest hold
-cell (HB4xp67), which gives 34 to 45 ps at FF, so most inputs need one
-hold buffer more and none needs two.
+reference register is picked on the wires. The clocked inputs' own port
+buffers are the kit's slowest hold cell (HB4xp67), which gives 34 to 45 ps
+at FF, so most inputs need one hold buffer more and none needs two. The top
+holds 2,219 hold buffers (run 19), of which 1,926 sit on chains from an
+input port to a register, against 5,132 in release 1.0.
 
 The constraints set no slew limit on clock paths of their own. The
 sign-off's clock-pin limit (60 ps at the typical corner) applies, and the
-routed top reads 29.9 ps at its worst clock pin (run 08).
+routed top reads 31.6 ps at its worst clock pin at TT (run 19).
 
 Resets
 ======
@@ -1116,7 +1138,7 @@ around it.
      - 15,052
    * - Tile cells after routing, without taps and fill
      -
-     - 17,456
+     - 16,590 (run 19)
    * - Tile cell area after synthesis
      - 3,900 µm²
      - 2,064 µm², 2,239 µm² with scan flops
@@ -1125,7 +1147,7 @@ around it.
      - 39.906 x 104.490 µm
    * - Tile utilization
      - 58%
-     - 58.0% at floorplan, 63.9% routed
+     - 58.0% at floorplan, 62.8% routed (run 19)
    * - Column pitch p
      - 61 µm
      - 51.840 µm
@@ -1149,10 +1171,10 @@ around it.
      - 7,592
    * - Top cells after routing, without taps and fill
      - about 19,000
-     - 23,517 (run 12), of which 5,130 hold buffers
+     - 20,872 (run 19), of which 2,219 hold buffers
    * - Block cells
      - about 430,000
-     - 302,813 placed, without taps, fill and decaps (run 12)
+     - 286,312 placed, without taps, fill and decaps (run 19)
 
 Budgets
 =======
@@ -1189,11 +1211,11 @@ Budgets
 Synthesis came in well under the first estimate, with 15,052 cells in the
 tile and 7,592 of the top's own. The tile count is already at its maximum of
 16, so the smaller tile is not made up with more tiles, and the design is not
-padded toward the estimate. With 17,456 placed cells in each tile and 23,661
-in the top, the block has 302,957 placed cells besides taps, fill and decaps
-(run 14).
+padded toward the estimate. With 16,590 placed cells in each tile and 20,872
+in the top, the block has 286,312 placed cells besides taps, fill and decaps
+(run 19).
 
-Layout adds most of the top's cells. The routed top of run 14 has these,
+Layout adds most of the top's cells. The routed top of run 19 has these,
 against 7,592 synthesized:
 
 .. list-table::
@@ -1203,21 +1225,21 @@ against 7,592 synthesized:
    * - Class
      - Placed
    * - Logic
-     - 4,338
+     - 4,370
    * - Flops
      - 3,152
    * - Clock gates
      - 46
    * - Clock buffers
-     - 260
+     - 235
    * - Port buffers
-     - 2,935
+     - 2,843
    * - Hold buffers
-     - 5,132
+     - 2,219
    * - Repeaters
-     - 7,798
+     - 8,007
    * - Total without taps and fill
-     - 23,661
+     - 20,872
    * - Taps
      - 9,444
 
@@ -1249,7 +1271,7 @@ The shares count every placed cell except taps, fill and decaps
 (``make vt-shares``), and the leakage counts the same cells, each corner in
 a session of its own (``make leakage``). The SRAMs add 1.16 mW at every
 corner, from their typical view, and are left out below. These are the
-figures of run 14.
+figures of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -1262,29 +1284,31 @@ figures of run 14.
      - Leakage at TT, before and after
      - Leakage at FF, before and after
    * - Tile
-     - 56.3%
-     - 81.3%
-     - 78.6 to 53.9 µW
-     - 7.57 to 4.88 µW
-     - 4.35 to 2.98 µW
+     - 59.2%
+     - 78.9%
+     - 75.5 to 55.6 µW
+     - 7.24 to 5.08 µW
+     - 4.18 to 3.08 µW
    * - Top's own cells
-     - 85.2%
-     - 97.1%
-     - 86.0 to 53.1 µW
-     - 7.55 to 4.17 µW
-     - 4.20 to 2.45 µW
+     - 84.2%
+     - 97.3%
+     - 86.5 to 56.2 µW
+     - 7.65 to 4.51 µW
+     - 4.26 to 2.62 µW
    * - Block (16 tiles and the top)
-     - 58.6%
-     - 82.5%
-     - 1,344 to 915 µW
-     - 128.6 to 82.2 µW
-     - 73.8 to 50.1 µW
+     - 61.0%
+     - 80.2%
+     - 1,295 to 946 µW
+     - 123.6 to 85.9 µW
+     - 71.1 to 51.9 µW
 
 The rest of each level is LVT and no cell is SLVT, so the shares meet the
-limits with room both before and after recovery. Recovery takes a third of
-the logic's leakage away at every corner. At the tile it brings the
-worst setup slack from +22.5 ps to +20.0 ps in the flow, and at the top
-from +29.7 ps to +20.0 ps.
+limits with room both before and after recovery. Recovery takes more than a
+quarter of the logic's leakage away at every corner. At the tile it brings
+the worst setup slack from +28.5 ps to +25.0 ps in the flow, and at the top
+from +31.4 ps to +25.0 ps. The 25 ps bar keeps about 30 µW more of the
+block's leakage at SS than release 1.0's 20 ps bar did (946 against
+915 µW after recovery).
 
 Tile port budgets
 -----------------

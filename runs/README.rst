@@ -27,6 +27,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 16   both, release bars         581de4d   sign-off, release   +7.9     0       +8.8    0         0      4,170 and 155,913
 17   block, flat over picks     run 15    flat timing         -2.1     n/a     +4.5    n/a       n/a    as 15
 18   abt_top, M6 over tiles     68b2d44   sign-off, --only    +8.4     0       +11.2   1 track   0      155,913 box
+19   both, margin recovery      45947d8   sign-off, mixed     +27.9    0       +3.7    1 track   0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -81,3 +82,9 @@ Run 18 lays M6 at half pitch over the tiles, which takes the top's static IR
 from 1.73% and 1.94% to 1.42% on VDD and 1.45% on VSS, with the power, IR,
 slack, routing, grid and macros checks of the sign-off on the rebuilt top.
 Its overflow is one track on one M2 edge, and its DRC count is the router's.
+
+Run 19 rebuilds both levels with the release 1.1 flow: one builder tree for
+the registers and tile pins with the SRAMs on a subtree, hold repair that
+mends only the misses, via resistance in the flow's extraction, recovery at
+25 ps and run 18's grid. The tile passed a whole sign-off and the top the
+twelve checks that its record figures come from; the row gives the top's.
