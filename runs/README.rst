@@ -29,6 +29,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 18   abt_top, M6 over tiles     68b2d44   sign-off, --only    +8.4     0       +11.2   1 track   0      155,913 box
 19   both, margin recovery      45947d8   sign-off, mixed     +27.9    0       +3.7    1 track   0      4,170 and 155,913
 20   both, clean checkout       227733d   make signoff        +27.9    0       +3.7    1 track   0      4,170 and 155,913
+21   both, release bars         227733d   sign-off, release   +27.9    0       +3.7    1 track   0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -94,3 +95,6 @@ Run 20 is the sign-off of record of release 1.1: one ``make signoff`` from a
 clean checkout of ``227733d`` gives SIGNOFF PASS at both levels. Of the
 project's checks only ``make sdc-views`` fails, by 0.77 ps over its 3 ps on
 the top's functional hold, and the miss is listed as open.
+
+Run 21 passes the release bars of release 1.1 at both levels on run 20's
+build (``signoff run --release``, release true, nothing left unrun).
