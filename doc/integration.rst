@@ -676,8 +676,11 @@ off. The standalone constraints are written from each level's final
 database with that reference resolved, the register nearest the mean clock
 arrival at both the slow and the fast corner, so they need nothing but the
 design. ``make sdc-views`` reads each one back on the routed netlist and
-compares its worst slacks with sign-off's (run 15: within 4.3 ps on setup
-and 0.4 ps on hold in function mode).
+compares its worst slacks with sign-off's. On release 1.1 (run 20) they
+agree within 3.3 ps on functional setup at both levels and 0.3 ps on the
+tile's hold, but the top's functional hold reads back 3.77 ps over
+sign-off, against the check's 3 ps, on a scan hop that no port budget
+touches, so the gap is the flow's extraction against the sign-off's.
 
 The top's timing models leave out every exception with ``-to`` or
 ``-through``. These are the bounds on the resets (section Clocks and
