@@ -144,8 +144,8 @@ Release 1.1 review
 
 The plan of release 1.1 (the specification's sections Clock trees, Vt mix
 and leakage recovery, and the flat timing in Clocks) was reviewed in the
-same way before its first sign-off run, by a reviewer who had no part in it
-and was given the requirements and the plan. The plan then had three trees
+same way before its first sign-off run: a review with no part in the plan
+read the requirements and the plan alone and worked cases through them. The plan then had three trees
 at the top, each with a root at the port: the registers' tree, a spine
 along the channel between the tile rows with a driver for each column of
 tiles, and the SRAMs' tree, padded to one another at the fast corner.
