@@ -302,5 +302,8 @@ include ci.mk
 # The project's own checks, each with its make include
 include $(wildcard checks/*.mk)
 
+# ECOs on the frozen layouts, each with its make include
+include $(wildcard eco/*.mk)
+
 # Equivalence proofs of the surviving mutants, run outside CI
 include tests/proofs/proofs.mk

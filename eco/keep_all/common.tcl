@@ -1,0 +1,129 @@
+# Lookups and records shared by the keep_all ECO stages
+
+# The database keeps the brackets of flattened names escaped.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc find_iterm {pin_path} {
+  if {![regexp {^(.+)/([^/]+)$} $pin_path -> name pin]} {
+    error "'$pin_path' is not INSTANCE/PIN"
+  }
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_path"
+  }
+  return $iterm
+}
+
+# Each net by its pins, with the places and masters of their cells, so that
+# a net whose pins or cells changed is found by comparison
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc is_fill {master_name} {
+  regexp {^(FILLER|DECAP)} $master_name
+}
+
+# Fill in a window of 4 um each side and two rows up and down round each
+# target point, taken out to open sites for new cells. Gives the count of
+# fill cells taken out by cell.
+proc clear_fill_near {targets} {
+  set window_x [expr {round(4.0 * $::dbu)}]
+  set window_y [expr {round(0.6 * $::dbu)}]
+  set removed {}
+  foreach inst [$::block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![is_fill $master_name]} continue
+    set box [$inst getBBox]
+    dict for {name target} $targets {
+      lassign $target tx ty
+      if {[$box xMax] > $tx - $window_x && [$box xMin] < $tx + $window_x &&
+          [$box yMax] > $ty - $window_y && [$box yMin] < $ty + $window_y} {
+        dict incr removed $master_name
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# Scan chains of the top's own flops
+# Each chain is followed from its scan_in port through scan inputs to its
+# scan_out port, past the port buffers and the hold buffers on the way, and
+# written in the form of the stitching stage's report.
+proc follow_chain {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        return $flops
+      }
+    }
+    set flop ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
+        set flop $inst
+      } elseif {[regexp {^(hold|input|scan_out_buffer)} [$inst getName]] && $pin eq "A"} {
+        set buffer $inst
+      }
+    }
+    if {$flop ne ""} {
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    } elseif {$buffer ne ""} {
+      set net [[$buffer findITerm Y] getNet]
+    } else {
+      error "chain $chain ends at net [$net getName] without reaching scan_out\[$chain\]"
+    }
+  }
+  error "chain $chain does not end"
+}
+
+proc write_chains {file chains_of_clock} {
+  set report [open $file w]
+  dict for {clock chains} $chains_of_clock {
+    foreach chain $chains {
+      set flops [follow_chain $chain]
+      set length 0.0
+      lassign [[lindex $flops 0] getLocation] px py
+      foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+        lassign [list $x $y] px py
+      }
+      puts $report [format "chain %d (%s): %d flops, %.0f um, from %s to %s" $chain $clock \
+        [llength $flops] [microns $length] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    }
+  }
+  close $report
+}
