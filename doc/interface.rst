@@ -690,8 +690,9 @@ Registers
      - ``CONTROL``
      - RW
      - 0 (ring reset)
-     - [0] hold. While it is 1, ``score_ready`` is low. Other bits read 0 and
-       ignore writes.
+     - [0] hold. While it is 1, ``score_ready`` is low. [1] keep_all. While
+       the core's copy of it is 1, every element is computed as kept (see
+       section Keep all). Other bits read 0 and ignore writes.
    * - 0x10
      - ``BEATS``
      - RO
@@ -752,6 +753,83 @@ leaves the node, so once the master has the response no further beat is
 accepted. Beats offered before that can still be accepted. After a write of 0,
 ``score_ready`` can rise again a few ``clk`` cycles later.
 
+Keep all
+--------
+
+For a layer with dropout off, the ring master sets ``CONTROL[1]`` instead of
+writing all-ones masks. While the core's copy of the bit is 1, every element
+is computed as kept, u = dP - D', whatever its mask bit. Mask writes, the
+mask banks' contents and the flow control are unchanged, so the masks in the
+banks apply again once the bit is cleared. The bit reaches the core through
+a two-flop synchronizer of its own, and each beat uses one value of it for
+all 32 lanes.
+
+A write flit registered at ``ring_clk`` edge e changes ``CONTROL`` at edge
+e+1. Let T be the ``ring_clk`` edge at which ``CONTROL[1]`` changes, c1 the
+first ``clk`` edge after T, and c0 the last ``clk`` edge at or before T, all
+taken at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Beat accepted at
+     - keep_all used
+   * - c1 or later
+     - The new value
+   * - c0, or the ``clk`` edge before it
+     - Either value, the same for all 32 lanes of the beat
+   * - Any earlier edge
+     - The old value
+
+A beat accepted at edge k meets the synchronizer's output at the tiles' keep
+registers at edge k+3. The window of doubt is two edges wide because the
+crossing is bounded by the ``clk`` period without the clock trees'
+latencies, and the core's tree is the slower one (about 170 ps later than
+the ring's at FF), so the first stage can take the change at c0 as seen at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - hold and keep_all written in one write
+     - The order is free. Each bit has its own synchronizer and follows its
+       own bound, so either can take effect up to two ``clk`` cycles before
+       the other. To change keep_all with no beat in doubt, the master sets
+       hold and waits for the response, writes the new keep_all with hold
+       still set, and then clears hold.
+   * - A ring reset alone, during traffic, with keep_all set
+     - ``CONTROL`` is 0 from edge A\ :sub:`r`\ +2, so hold and keep_all
+       clear together. Beats keep flowing, and the table above applies with
+       T = A\ :sub:`r`\ +2.
+   * - A write of ``CONTROL`` registered at edge A\ :sub:`r`
+     - ``CONTROL`` takes the write at A\ :sub:`r`\ +1 and is cleared at
+       A\ :sub:`r`\ +2, and the response is lost. A keep_all written then is 1
+       for one ``ring_clk`` cycle, and the beats around it follow the table
+       at each of the two changes. Ring masters set no ``CONTROL`` bit in the
+       last two ``ring_clk`` cycles before a ring reset.
+   * - A core reset alone with keep_all set
+     - ``CONTROL`` is not touched. The core's copy is 0 while the core's
+       registers are reset (edges A+2 to B+1), follows ``CONTROL`` again from
+       B+2 and is 1 from B+3 on. The first beat can be accepted at edge B+5,
+       so every beat after the reset uses keep_all = 1.
+   * - Both resets at once
+     - ``CONTROL`` is 0 from A\ :sub:`r`\ +2 until the first write after
+       B\ :sub:`r`\ +1, and the core's copy follows it from B+2. Each change
+       of either follows the table above. Unless keep_all is written after
+       the ring reset, no beat after both resets uses it.
+   * - A ``CONTROL`` write with bit 1 set
+     - Sets keep_all, a write of all ones included. In release 1.1 bit 1
+       was ignored, so a master that wrote all ones (or any value with bit 1
+       set) to set hold must now write 1.
+   * - A read of ``CONTROL``
+     - Returns the register, {30'b0, keep_all, hold}. The core's copy can
+       differ from it for up to three ``clk`` edges after a change and while
+       the core is in reset.
+
 Ring access during a reset
 --------------------------
 
@@ -762,8 +840,8 @@ Ring access during a reset
    * - Case
      - Outcome
    * - A read or write of ``CONFIG`` or ``CONTROL`` during a core reset
-     - Answered as usual. A hold written then takes effect in the core once
-       its synchronizer follows ``CONTROL`` again after the reset.
+     - Answered as usual. A hold or keep_all written then takes effect in the
+       core once its synchronizer follows ``CONTROL`` again after the reset.
    * - A counter read during a core reset
      - Waits until the core leaves reset, then returns a value taken after
        the reset (the reset value plus what has been counted since).
