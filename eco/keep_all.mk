@@ -119,7 +119,33 @@ runs/22_keep_all_eco.png: $(ECO_OUT)/top_finish.odb $(ECO_DIR)/picture.tcl
 # What the ECO changed against release 1.1: instances, nets and wires
 $(ECO_REPORTS)/keep_all_compare.txt: $(ECO_OUT)/top_finish.odb $(ECO_BASE) $(ECO_DIR)/compare.py $(ECO_REPORTS)/keep_all_nets.txt
 	python3 $(ECO_DIR)/compare.py --base build/abt_top/top_finish.def --eco $(ECO_OUT)/top_finish.def \
-	  --rerouted $(ECO_REPORTS)/keep_all_nets.txt --changes $(ECO_DIR)/changes.txt --report $@
+	  --rerouted $(ECO_REPORTS)/keep_all_nets.txt $(wildcard $(ECO_REPORTS)/keep_all_timing*_nets.txt) --report $@
+
+# Equivalence, with scan_en and test_mode low: the ECO's routed netlist
+# against the new RTL, and, with keep_all tied to 0 at both of its
+# registers' outputs, against release 1.1's routed netlist
+ECO_EQUIV = EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_CLOCKS="clk ring_clk" EQUIV_OPTIONS="control_rule: off" EQUIV_WALL_S=3600
+eco-equiv-rtl: $(ECO_OUT)/top_finish.odb $(ECO_RTL)
+	$(MAKE) --no-print-directory LEVEL=abt_top equiv EQUIV_INPUT=$(ECO_OUT)/top_finish.odb EQUIV_RTL="$(ECO_RTL)" \
+	  EQUIV_DIR=$(ECO_OUT)/equiv_rtl $(ECO_EQUIV)
+
+$(ECO_OUT)/keep_all_tied.odb: $(ECO_OUT)/top_finish.odb $(ECO_DIR)/tie_keep_all.tcl
+	STAGE=keep_all_tied INPUT=$< OUTPUT=$@ $(ECO_LAYOUT_ENV) \
+	  $(PNR) $(PNR_LOG) $(ECO_OUT)/keep_all_tied.log $(ECO_DIR)/tie_keep_all.tcl > /dev/null 2>&1 || { tail -30 $(ECO_OUT)/keep_all_tied.log; exit 1; }
+
+eco-equiv-base: $(ECO_OUT)/keep_all_tied.odb $(ECO_BASE)
+	$(MAKE) --no-print-directory LEVEL=abt_top equiv-netlists EQUIV_REFERENCE_INPUT=$(ECO_BASE) EQUIV_INPUT=$(ECO_OUT)/keep_all_tied.odb \
+	  EQUIV_DIR=$(ECO_OUT)/equiv_base $(ECO_EQUIV)
+
+# Each proof must fail where the designs differ: the ECO's netlist against
+# release 1.1's RTL, and the ECO's netlist without the ties against release
+# 1.1's netlist.
+eco-equiv-selftest: $(ECO_OUT)/top_finish.odb $(ECO_BASE)
+	$(MAKE) --no-print-directory LEVEL=abt_top equiv EQUIV_INPUT=$(ECO_OUT)/top_finish.odb \
+	  EQUIV_DIR=$(ECO_OUT)/equiv_selftest_rtl EQUIV_EXPECT=different $(ECO_EQUIV)
+	$(MAKE) --no-print-directory LEVEL=abt_top equiv-netlists EQUIV_REFERENCE_INPUT=$(ECO_BASE) EQUIV_INPUT=$(ECO_OUT)/top_finish.odb \
+	  EQUIV_DIR=$(ECO_OUT)/equiv_selftest_base EQUIV_EXPECT=different $(ECO_EQUIV)
+	@echo "eco-equiv-selftest: both proofs failed where the designs differ"
 
 eco-synth: $(ECO_OUT)/synth.v
 eco-layout: $(ECO_OUT)/keep_all_eco.odb
@@ -134,9 +160,9 @@ eco-compare: $(ECO_REPORTS)/keep_all_compare.txt
 
 else
 
-eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare:
+eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare eco-equiv-rtl eco-equiv-base eco-equiv-selftest:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
 
-.PHONY: eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare
+.PHONY: eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare

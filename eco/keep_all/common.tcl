@@ -73,38 +73,53 @@ proc clear_fill_near {targets} {
 }
 
 # Scan chains of the top's own flops
-# Each chain is followed from its scan_in port through scan inputs to its
-# scan_out port, past the port buffers and the hold buffers on the way, and
-# written in the form of the stitching stage's report.
+# Each chain is followed from its scan_in port to its scan_out port. From a
+# flop's output the next link is the one scan input, or the port, that the
+# net reaches directly or through buffers and inverters, which the repairs
+# may have put on the way.
+proc next_link {net chain} {
+  set found {}
+  set nets [list $net]
+  set last $net
+  for {set depth 0} {$depth < 64 && [llength $nets] && ![llength $found]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      set last $net
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          lappend found port
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  if {[llength $found] != 1} {
+    error "chain $chain: net [$last getName] leads to [llength $found] scan links"
+  }
+  return [lindex $found 0]
+}
+
 proc follow_chain {chain} {
   set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
-  for {set step 0} {$step < 100000} {incr step} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        return $flops
-      }
+  while {[llength $flops] < 100000} {
+    set link [next_link $net $chain]
+    if {$link eq "port"} {
+      return $flops
     }
-    set flop ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
-        set flop $inst
-      } elseif {[regexp {^(hold|input|scan_out_buffer)} [$inst getName]] && $pin eq "A"} {
-        set buffer $inst
-      }
-    }
-    if {$flop ne ""} {
-      lappend flops $flop
-      set net [[$flop findITerm QN] getNet]
-    } elseif {$buffer ne ""} {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
-      error "chain $chain ends at net [$net getName] without reaching scan_out\[$chain\]"
-    }
+    lappend flops $link
+    set net [[$link findITerm QN] getNet]
   }
   error "chain $chain does not end"
 }
@@ -115,7 +130,8 @@ proc write_chains {file chains_of_clock} {
     foreach chain $chains {
       set flops [follow_chain $chain]
       set length 0.0
-      lassign [[lindex $flops 0] getLocation] px py
+      set px 0
+      set py [lindex [[lindex $flops 0] getLocation] 1]
       foreach flop $flops {
         lassign [$flop getLocation] x y
         set length [expr {$length + abs($x - $px) + abs($y - $py)}]

@@ -20,6 +20,45 @@ set before [net_signatures]
 global_route -start_incremental
 
 # Change list
+# The net where a register's output splits into its scan path and its other
+# loads, below any buffers that carry both
+proc branch_net {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+}
+
+# A scan input, or a buffer that leads to one through buffers alone
+proc on_scan_path {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+  }
+  if {![regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [on_scan_path $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc change_net {name} {
   if {[string match */* $name]} {
     set net [[find_iterm $name] getNet]
@@ -81,18 +120,19 @@ while {[gets $file line] >= 0} {
       $iterm connect [change_net $net]
     }
     take {
-      lassign $words - pin register_pin
-      set output [find_iterm $pin]
-      set register [find_iterm $register_pin]
-      set net [$register getNet]
-      set kept [odb::dbNet_create $block "[[$output getInst] getName]_register"]
+      lassign $words - output_pin input_pin register_pin
+      set output [find_iterm $output_pin]
+      set input [find_iterm $input_pin]
+      set net [branch_net [[find_iterm $register_pin] getNet]]
+      set loads [odb::dbNet_create $block "[[$output getInst] getName]_loads"]
       foreach iterm [$net getITerms] {
-        if {$iterm eq $register || [[$iterm getMTerm] getName] eq "SI"} {
+        if {[$iterm isInputSignal] && ![on_scan_path $iterm]} {
           $iterm disconnect
-          $iterm connect $kept
+          $iterm connect $loads
         }
       }
-      $output connect $net
+      $input connect $net
+      $output connect $loads
     }
     default {
       error "change list line $number: cannot read '$line'"

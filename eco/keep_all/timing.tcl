@@ -67,12 +67,38 @@ if {$mend} {
   set before [net_signatures]
   set existing {}
   foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [[$inst getMaster] getName]
   }
   set_dont_touch [get_cells *]
   unset_dont_touch $new_cells
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets $touched_nets]
+
+  # The release 1.1 cells and nets of the paths that miss are open to the
+  # repair too, since they are paths of the change.
+  set opened {}
+  foreach {side corner margin} [list max slow $setup_margin min fast $hold_margin] {
+    foreach path [find_timing_paths -path_delay $side -corner $corner -through $through \
+        -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        foreach cell [get_cells -quiet -of_objects $pin] {
+          dict set opened [get_full_name $cell] 1
+        }
+        foreach net [get_nets -quiet -of_objects $pin] {
+          unset_dont_touch $net
+        }
+      }
+    }
+  }
+  foreach name [dict keys $opened] {
+    set cell [get_cells $name]
+    if {![string match {*abt_tile*} [get_property $cell ref_name]] &&
+        ![string match {fakeram*} [get_property $cell ref_name]]} {
+      unset_dont_touch $cell
+    }
+  }
+  puts "eco timing: [dict size $opened] cells on the paths that miss are open to the repair"
   global_route -start_incremental
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
@@ -80,19 +106,22 @@ if {$mend} {
   if {$hold_worst < $hold_margin} {
     repair_hold $hold_margin
   }
-  # Only the cells that the repair added are legalized, in sites opened
-  # beside them.
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  # Only the cells that the repair added or resized are legalized, in sites
+  # opened beside them.
   set targets {}
   foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-      dict set targets [$inst getName] [$inst getLocation]
+    set name [$inst getName]
+    if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+      dict set targets $name [$inst getLocation]
     }
   }
   set fill_removed [clear_fill_near $targets]
-  puts "eco timing: [dict size $targets] cells added, fill taken out: $fill_removed"
+  puts "eco timing: [dict size $targets] cells added or resized, fill taken out: $fill_removed"
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
+    if {![dict exists $targets [$inst getName]]} {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
