@@ -14,14 +14,16 @@ from pathlib import Path
 CORNER_OF = {"setup": "SS", "hold": "FF"}
 
 # Allowed gap between the read-back worst slack and sign-off's, in ps. The
-# read-back times the flow's own extraction, sign-off its own, so the paths
-# agree and their delays do not. Measured on the layouts of record: hold
-# within 0.5 ps at both levels, functional setup within 8.3 ps (the top's
-# output path to stat_wr_ready). In shift mode the top's worst setup path
-# runs port to port (rst_n to score_ready) through both 3000 ps budgets and
-# carries the reference register's whole early-to-late latency spread (51 ps
-# at SS) on top of 577 ps of derated data path, and there sign-off gives
-# 76 ps more.
+# read-back times the routed netlist on the sign-off run's own extraction of
+# each corner, so the wires are sign-off's and the gap comes from the
+# constraints and how they are timed. Measured on release 1.1: within 1 ps
+# at the tile and on the top's hold, and 6.6 ps under on the top's
+# functional setup (a scan output of u_tile_14). A port budget in the view
+# counts from its reference register, at the late arrival for launch and
+# the early one for capture, and a port to port path loses that spread
+# against sign-off. The top's worst shift setup path (rst_n to
+# mask_wr_ready, through both 3000 ps budgets) reads back 55.4 ps under
+# sign-off, with the reference register 55.5 ps apart early to late at SS.
 TOLERANCE_PS = {
     ("func", "setup"): 10.0,
     ("func", "hold"): 3.0,
@@ -34,9 +36,13 @@ RECORDS = {
     "mode": ("name",),
     "corner": ("name",),
     "sdc": ("file",),
+    "netlist": ("file",),
+    "spef": ("file",),
+    "spef_message": ("text",),
     "sdc_message": ("text",),
     "clock": ("name", "period", "propagated"),
     "unannotated": ("count",),
+    "unannotated_driver": ("pin",),
     "derate": ("command",),
     "case": ("command",),
     "slack": ("check", "slack", "startpoint", "endpoint"),
@@ -138,13 +144,25 @@ def check_sdc(path, level, mode, failures):
     return derates, cases
 
 
-def judge_report(records, level, mode, corner, written, failures):
+def judge_report(records, level, mode, corner, written, extraction, failures):
     """One read-back session; returns its worst slack by check."""
     label = f"{level} {mode} {corner}"
     for kind, expected in (("level", level), ("mode", mode), ("corner", corner)):
         names = [record["name"] for record in records[kind]]
         if names != [expected]:
             failures.append(f"{label}: report says {kind} {names}")
+    timed = [record["file"] for record in records["spef"]]
+    if len(timed) != 1 or Path(timed[0]).resolve() != extraction.resolve():
+        failures.append(f"{label}: timed on {' '.join(timed) or 'no extraction'}, not on the sign-off's extraction {extraction}")
+    for record in records["spef_message"]:
+        failures.append(f"{label}: reading the extraction: {record['text']}")
+    counts = [record["count"] for record in records["unannotated"]]
+    drivers = [record["pin"] for record in records["unannotated_driver"]]
+    if len(counts) != 1:
+        failures.append(f"{label}: {len(counts)} annotation counts")
+    elif counts[0] or drivers:
+        failures.append(f"{label}: loaded nets without parasitics: {counts[0]:g} (first driven by "
+                        f"{', '.join(drivers[:3])}), so the netlist and the extraction are of different layouts")
     for record in records["sdc_message"]:
         if "not found" in record["text"] or record["text"].startswith("[ERROR"):
             failures.append(f"{label}: reading the constraints: {record['text']}")
@@ -192,6 +210,18 @@ def signoff_figures(path):
     return figures, inputs
 
 
+def check_netlist(records, inputs, label, failures):
+    """The netlist read back must be the one that the finish stage wrote beside the DEF that sign-off extracted."""
+    netlists = [record["file"] for record in records["netlist"]]
+    if len(netlists) != 1:
+        failures.append(f"{label}: report names netlists {netlists}")
+        return
+    layout = str(Path(netlists[0]).with_suffix(".def"))
+    extracted = sorted(name for name in inputs if name.endswith(".def"))
+    if extracted != [layout]:
+        failures.append(f"{label}: netlist {netlists[0]} goes with {layout}, and sign-off extracted {extracted or 'no DEF'}")
+
+
 def check_inputs(inputs, level, failures):
     """The layouts, views and constraints that sign-off timed must be the ones read back."""
     timed = [name for name in inputs if name.endswith((".def", ".lib", ".sdc"))]
@@ -208,6 +238,7 @@ def check_inputs(inputs, level, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--runs", nargs="+", help="sign-off run of each level, by default its own name")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--reports", required=True, type=Path, help="folder of LEVEL_MODE_CORNER.txt")
     parser.add_argument("--sdc", required=True, type=Path, help="folder of LEVEL_MODE.sdc")
@@ -215,15 +246,19 @@ def main():
     parser.add_argument("--summary", type=Path)
     args = parser.parse_args()
 
+    runs = args.runs or args.levels
+    if len(runs) != len(args.levels):
+        parser.error("--runs needs one sign-off run for each level")
+
     failures = []
     rows = []
-    for level in args.levels:
+    for level, run in zip(args.levels, runs):
         try:
-            figures, inputs = signoff_figures(args.signoff / level / "report.json")
+            figures, inputs = signoff_figures(args.signoff / run / "report.json")
             check_inputs(inputs, level, failures)
         except ReportError as error:
             failures.append(f"{level}: sign-off report {error}")
-            figures = None
+            figures = inputs = None
         for mode in args.modes:
             written = check_sdc(args.sdc / f"{level}_{mode}.sdc", level, mode, failures)
             for check, corner in CORNER_OF.items():
@@ -233,7 +268,10 @@ def main():
                 except ReportError as error:
                     failures.append(f"{label}: {error}")
                     continue
-                worst = judge_report(records, level, mode, corner, written, failures).get(check)
+                extraction = args.signoff / run / "parasitics" / f"{corner}.spef"
+                worst = judge_report(records, level, mode, corner, written, extraction, failures).get(check)
+                if inputs is not None:
+                    check_netlist(records, inputs, label, failures)
                 if worst is None or figures is None:
                     continue
                 key = f"{check}_slack_{mode}_{corner}_ns"

@@ -7,6 +7,15 @@ proc record {args} {
   puts $::report [join $args \t]
 }
 
+proc record_messages {kind text} {
+  puts -nonewline $text
+  foreach line [split $text \n] {
+    if {[regexp {^\[(WARNING|ERROR) } $line]} {
+      record $kind $line
+    }
+  }
+}
+
 record level $::env(DESIGN)
 record mode $::env(SIGNOFF_MODE)
 record corner $::env(CORNER)
@@ -18,28 +27,52 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
-read_spef $::env(SPEF)
+record netlist $::env(NETLIST)
+record spef $::env(SPEF)
+with_output_to_variable messages { read_spef $::env(SPEF) }
+record_messages spef_message $messages
 
 # Constraints
 # The file is read as an integrator would, with no flow variable set, so a
 # constraint that leans on one shows up here.
 foreach sdc $::env(SDC_FILES) {
   with_output_to_variable messages { read_sdc $sdc }
-  puts -nonewline $messages
-  foreach line [split $messages \n] {
-    if {[regexp {^\[(WARNING|ERROR) } $line]} {
-      record sdc_message $line
-    }
-  }
+  record_messages sdc_message $messages
 }
 foreach clock [all_clocks] {
   record clock [get_full_name $clock] [get_property $clock period] [get_property $clock is_propagated]
 }
 
 # Annotation
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# A driver counts only where its net has loads, because the extraction
+# leaves out the nets of unused outputs (a full adder's CON, for example).
+# A loaded net without parasitics means that the netlist and the extraction
+# are of different layouts.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> whole]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "cannot read the parasitic annotation report"
+}
+set listed 0
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  incr listed
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    incr unannotated
+    record unannotated_driver $name
+  }
+}
+if {$listed != $whole + $partial} {
+  error "the parasitic annotation report lists $listed drivers, not [expr {$whole + $partial}]"
 }
 record unannotated $unannotated
 
