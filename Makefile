@@ -251,6 +251,14 @@ signoff:
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	  echo "make signoff: both levels and the project's checks passed"
 
+# Top build of the checks and the hand-off
+# An ECO of the top is built into a folder of its own, with its own RTL copy
+# and sign-off run. Setting these three on the command line points the
+# checks and the hand-off at it, and the frozen top is left as it is.
+TOP_BUILD ?= build/abt_top
+TOP_RTL ?= $(abt_top_RTL)
+TOP_SIGNOFF_NAME ?= abt_top
+
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input
 CHECKS := scan-shift reset-x flat-timing vt-shares sdc-views
@@ -267,10 +275,13 @@ checks:
 # Hand-off
 # GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
 # both levels, with the Vt report, copied into one folder with their sums.
+# The top's files are asked for by name in its build folder, so make builds
+# them only where that folder is the top flow's own.
 HANDOFF := build/handoff
+TOP_HANDOFF_BUILT := $(TOP_BUILD)/top_final.gds $(TOP_BUILD)/views/abt_top.lef $(foreach corner,ss ff tt,$(TOP_BUILD)/views/abt_top_$(corner).lib)
 handoff:
 	$(MAKE) LEVEL=abt_tile gds views
-	$(MAKE) top-gds top-views
+	$(MAKE) LEVEL=abt_top $(TOP_HANDOFF_BUILT)
 	$(MAKE) vt-shares $(SDC_VIEWS)
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/abt_tile $(HANDOFF)/abt_top
@@ -278,10 +289,10 @@ handoff:
 	cp build/abt_tile/finish.v $(HANDOFF)/abt_tile/abt_tile.v
 	cp build/abt_tile/finish.spef $(HANDOFF)/abt_tile/abt_tile.spef
 	cp $(SDC_VIEWS_OUT)/abt_tile_func.sdc $(SDC_VIEWS_OUT)/abt_tile_shift.sdc $(HANDOFF)/abt_tile/
-	cp build/abt_top/top_final.gds $(HANDOFF)/abt_top/abt_top.gds
-	cp build/abt_top/views/abt_top.lef build/abt_top/views/abt_top_*.lib $(HANDOFF)/abt_top/
-	cp build/abt_top/top_finish.v $(HANDOFF)/abt_top/abt_top.v
-	cp build/abt_top/top_finish.spef $(HANDOFF)/abt_top/abt_top.spef
+	cp $(TOP_BUILD)/top_final.gds $(HANDOFF)/abt_top/abt_top.gds
+	cp $(TOP_BUILD)/views/abt_top.lef $(TOP_BUILD)/views/abt_top_*.lib $(HANDOFF)/abt_top/
+	cp $(TOP_BUILD)/top_finish.v $(HANDOFF)/abt_top/abt_top.v
+	cp $(TOP_BUILD)/top_finish.spef $(HANDOFF)/abt_top/abt_top.spef
 	cp $(SDC_VIEWS_OUT)/abt_top_func.sdc $(SDC_VIEWS_OUT)/abt_top_shift.sdc $(HANDOFF)/abt_top/
 	cp $(VT_REPORT) $(HANDOFF)/vt_report.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -8,12 +8,14 @@ RESET_X_WALL_S ?= 1200
 RESET_X_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 RESET_X_MEMORY_MODELS := $(foreach memory,$(MEMORIES),tb/models/$(memory).v)
-RESET_X_TOP_NETLIST := build/abt_top/top_finish.v
+RESET_X_TOP_NETLIST := $(TOP_BUILD)/top_finish.v
 RESET_X_TILE_NETLIST := build/abt_tile/finish.v
 RESET_X_FAULT_RTL := $(RESET_X_OUT)/fault_copy
 
-# The top's synthesis list leaves the tile out, because the tile is hardened
-RESET_X_TOP_RTL := $(sort $(abt_top_RTL) $(abt_tile_RTL))
+# The top's synthesis list leaves the tile's units out, because the tile is
+# hardened. A file of the top's list wins over the tile's file of that name,
+# so that an RTL copy elsewhere is read once.
+RESET_X_TOP_RTL := $(sort $(TOP_RTL) $(filter-out $(addprefix %/,$(notdir $(TOP_RTL))),$(abt_tile_RTL)))
 
 RESET_X_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -v -o $(1))
 
@@ -67,7 +69,7 @@ reset-x-selftest:
 	@mkdir -p $(RESET_X_FAULT_RTL)/rtl
 	@cp $(RESET_X_TOP_RTL) $(RESET_X_FAULT_RTL)/rtl/
 	@patch -s -p1 -d $(RESET_X_FAULT_RTL) < tests/cases/reset_x_fault.patch
-	$(call reset_x_run,fault,abt_reset_x_tb,$(addprefix $(RESET_X_FAULT_RTL)/,$(RESET_X_TOP_RTL)) $(RESET_X_MEMORY_MODELS),)
+	$(call reset_x_run,fault,abt_reset_x_tb,$(addprefix $(RESET_X_FAULT_RTL)/rtl/,$(notdir $(RESET_X_TOP_RTL))) $(RESET_X_MEMORY_MODELS),)
 	@if [ "$$(cat $(RESET_X_OUT)/fault/status)" = 0 ]; then \
 	  echo "reset-x-selftest: the check passed the RTL without the load buffer's reset"; exit 1; fi
 	@grep -qx 'reset_x: unknown on: stat_wr_ready' $(RESET_X_OUT)/fault/sim.log || \

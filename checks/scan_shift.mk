@@ -5,8 +5,8 @@ SCAN_SHIFT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_SHIFT_MEMORIES := tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v
 SCAN_SHIFT_TILE_NETLIST := build/abt_tile/finish.v
 SCAN_SHIFT_TILE_CHAINS := build/abt_tile/reports/scan_chains.txt
-SCAN_SHIFT_TOP_NETLIST := build/abt_top/top_finish.v
-SCAN_SHIFT_TOP_CHAINS := build/abt_top/reports/scan_chains.txt
+SCAN_SHIFT_TOP_NETLIST := $(TOP_BUILD)/top_finish.v
+SCAN_SHIFT_TOP_CHAINS := $(TOP_BUILD)/reports/scan_chains.txt
 
 # The clock gate wrapper's cell is checked too, although the router resizes
 # every instance of it.

@@ -5,9 +5,9 @@ SDC_VIEWS_LEVELS := abt_tile abt_top
 SDC_VIEWS_MODES := func shift
 SDC_VIEWS_SIGNOFF := build/signoff
 SDC_VIEWS_DB_abt_tile := build/abt_tile/finish.odb
-SDC_VIEWS_DB_abt_top := build/abt_top/top_finish.odb
+SDC_VIEWS_DB_abt_top := $(TOP_BUILD)/top_finish.odb
 SDC_VIEWS_RUN_abt_tile := abt_tile
-SDC_VIEWS_RUN_abt_top := abt_top
+SDC_VIEWS_RUN_abt_top := $(TOP_SIGNOFF_NAME)
 
 # Arguments: level, corner (SS or FF).
 sdc_views_libs = $(if $(filter SS,$(2)),$(SLOW_LIBS),$(FAST_LIBS))

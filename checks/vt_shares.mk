@@ -1,17 +1,20 @@
 # Vt shares of the tile and the block, and the Vt report for hand-off
 
 VT_REPORT := build/checks/vt_report.txt
-VT_ARGS := --tile build/abt_tile/finish.def --top build/abt_top/top_finish.def \
+VT_ARGS := --tile build/abt_tile/finish.def --top $(TOP_BUILD)/top_finish.def \
   $(foreach memory,$(MEMORIES),--memory $(memory))
 
 # Reads the routed DEFs as built; a missing one fails the check. The report
-# also gives each level's leakage before and after recovery.
+# also gives each level's leakage before and after recovery. The top flow
+# has rules for its own folder alone, so the leakage of a top built
+# elsewhere (an ECO) must come with that build, and the frozen top's stages
+# are not run for it.
 vt-shares:
 	@mkdir -p $(dir $(VT_REPORT))
 	$(MAKE) --no-print-directory LEVEL=abt_tile build/abt_tile/reports/leakage.txt
-	$(MAKE) --no-print-directory LEVEL=abt_top build/abt_top/reports/leakage.txt
+	$(MAKE) --no-print-directory LEVEL=abt_top $(TOP_BUILD)/reports/leakage.txt
 	python3 checks/vt_shares.py $(VT_ARGS) --tile-leakage build/abt_tile/reports \
-	  --top-leakage build/abt_top/reports --report $(VT_REPORT)
+	  --top-leakage $(TOP_BUILD)/reports --report $(VT_REPORT)
 
 # The tile case is half SLVT once taps and fill are left out, so the check
 # must fail on both limits, for the tile and for a block of two placements.
