@@ -675,12 +675,18 @@ budgets from a helper of the sign-off installation, so they are not handed
 off. The standalone constraints are written from each level's final
 database with that reference resolved, the register nearest the mean clock
 arrival at both the slow and the fast corner, so they need nothing but the
-design. ``make sdc-views`` reads each one back on the routed netlist and
-compares its worst slacks with sign-off's. On release 1.1 (run 20) they
-agree within 3.3 ps on functional setup at both levels and 0.3 ps on the
-tile's hold, but the top's functional hold reads back 3.77 ps over
-sign-off, against the check's 3 ps, on a scan hop that no port budget
-touches, so the gap is the flow's extraction against the sign-off's.
+design. ``make sdc-views`` reads each one back on the routed netlist with
+the sign-off's own extraction of each corner and compares its worst slacks
+with sign-off's. On release 1.1's layouts they agree within 1 ps on hold at
+both levels and on the tile's setup, and the top's functional setup reads
+back 6.6 ps under sign-off, on ``scan_out[56]`` from ``u_tile_14``. A port
+budget counts from its reference register at the late clock arrival for
+launch and the early one for capture, so a port to port path reads back
+the register's spread under sign-off. In shift mode the top's path from
+``rst_n`` to ``mask_wr_ready`` reads back 55.4 ps under, against a spread
+of 55.5 ps at SS. On the flow's extraction (run 20) the top's functional
+hold read back 3.77 ps over sign-off, on a scan hop that no port budget
+touches, which was the difference between the two extractions.
 
 The top's timing models leave out every exception with ``-to`` or
 ``-through``. These are the bounds on the resets (section Clocks and
