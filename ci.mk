@@ -29,8 +29,11 @@ CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 ci-function-tile:
 	$(call signoff_step,signoff/abt_tile.toml,$(CI_OUT)/tile_function,--only $(CI_FUNCTION))
 
+# The top's function is release 1.2's: the frozen sources with the ECO's
+# patches, as make eco-sources copies them.
 ci-function-top:
-	$(call signoff_step,signoff/abt_top.toml,$(CI_OUT)/top_function,--only $(CI_FUNCTION))
+	$(MAKE) --no-print-directory eco-sources
+	$(call signoff_step,signoff/abt_top_eco.toml,$(CI_OUT)/top_function,--only $(CI_FUNCTION))
 
 # The project's checks that need no layout: the reset check at RTL, and the
 # self-tests of the reset and Vt checks

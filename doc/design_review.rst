@@ -223,3 +223,96 @@ tiles, and the SRAMs' tree, padded to one another at the fast corner.
      - minor
      - Renewed from the runs of this release.
      - ``make vt-shares`` and ``make leakage`` (run 19)
+
+Release 1.2 review
+==================
+
+The change plan of release 1.2 (the interface text of ``CONTROL[1]``, the
+RTL change and the ECO method) was reviewed before its RTL was written, by
+a review with no part in the plan that read the requirements, the plan and
+the release 1.1 RTL, constraints and layout, and worked the edges through by
+hand. The plan then gave a one-edge window of doubt, and its change list had
+no stated tie for the second proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The crossing is bounded without the clock trees' latencies and has no
+       minimum delay. At FF the core's registers see their clock about
+       170 ps after the ring's, so with the change 50 ps after a ``clk`` port
+       edge c0 and a crossing under 119 ps the first stage takes it at c0,
+       and the beat accepted at the edge before c0 sees the new value, where
+       the plan said the old one. hold and keep_all in one write can then
+       take effect up to two ``clk`` cycles apart, not one.
+     - moderate
+     - The window of doubt is c0 and the edge before it, and the two bits of
+       one write are up to two cycles apart (interface description, section
+       Keep all).
+     - Top bench, keep_all phases of the mask, ring and random tests
+   * - K2
+     - Release 1.1 ignored ``CONTROL[1]``, so a write of 0xFFFF_FFFE (or
+       all ones) to set hold now also sets keep_all, and beats skip dropout
+       silently. The bench itself wrote both values.
+     - moderate
+     - ``CONTROL[1]`` stays keep_all, as the change asks. The interface and
+       the integration notes say that any write with bit 1 set changes the
+       function, and the bench's expectations for those writes were
+       changed (listed in the test patch's commit).
+     - Top bench, ring test
+   * - K3
+     - A write registered at ring edge A\ :sub:`r` sets ``CONTROL`` at
+       A\ :sub:`r`\ +1 and the ring reset clears it at A\ :sub:`r`\ +2, with
+       its response lost, so keep_all is 1 for one ``ring_clk`` cycle.
+     - minor
+     - Stated as a case in the interface description, with the bound at each
+       change, and a rule for ring masters in the integration notes.
+     - Top bench, resets test
+   * - K4
+     - The plan's context gave u = 0 for a dropped element. The RTL and the
+       specification give u = -D'.
+     - minor
+     - Plan text corrected. The specification was already right.
+     - Model and top bench, which compute dropped lanes as -D'
+   * - K5
+     - The plan's read term named the core's copy of keep_all, which would
+       be an unsynchronized crossing into the response register.
+     - minor
+     - The read returns the ring-side register, and the interface says so
+       and that the core's copy can differ from it for a few edges.
+     - Top bench, ring test; sign-off crossings check
+   * - K6
+     - "Both resets together" left open a write after the ring reset ends
+       but before the core reset does, and a ring reset that takes effect
+       after the core's release.
+     - minor
+     - The outcome is stated through the edges: ``CONTROL`` is 0 from
+       A\ :sub:`r`\ +2 until the next write, the core's copy follows it from
+       B+2, and the window applies at each change.
+     - Top bench, resets test
+   * - K7
+     - Both new registers give only QN, so tying their output pins to 0, as
+       the plan could be read, sets keep_all to 1 in the second proof.
+     - minor
+     - The second proof ties the QN nets of ``control_keep_all`` and of the
+       synchronizer's second stage to 1.
+     - ``make eco-equiv-base`` and ``make eco-equiv-selftest``
+   * - K8
+     - The path from the synchronizer's second stage through the 32 keep
+       gates to the farthest tile pin had no slack derived, and follows the
+       worst keep route (u_tile_14/keep[1], +61.4 ps) with one more stage.
+       The flat timing and Vt shares were not planned to run on the ECO.
+     - minor
+     - The ECO's timing stages report every path through the change and
+       repair those alone. The first run missed by 24.6 ps on that path
+       with an SDFHx1 and a fanout buffer, so the second stage is an
+       SDFHx4 that drives the gates itself. The project's checks run on the
+       ECO's top.
+     - ECO timing stage reports, ``make flat-timing`` and
+       ``make vt-shares`` (run 22)

@@ -262,6 +262,10 @@ Keep select
 
 ``u = dP - D'`` when k is 1 and ``u = -D'`` when k is 0. To form -D' the lane
 first flushes a denormal D' to zero of its sign and then inverts the sign bit.
+From release 1.2, k is the mask bit ORed with the core's copy of
+``CONTROL[1]`` (keep_all), so with keep_all set every lane takes
+``u = dP - D'``. The OR sits in the top, between the keep register and the
+tiles' keep pins, so the tile sees only its two keep bits.
 So D' = +0 gives u = -0, and a NaN D' gives NaN. Note that a dropped lane
 ignores dP entirely, so a NaN dP in a dropped lane gives no NaN.
 
@@ -578,6 +582,21 @@ which keeps ``score_ready`` low while it is set. The bit reaches the core
 through a two-flop synchronizer that resets to 1, so a core reset alone never
 lets a beat in while the ring still holds the stream.
 
+From release 1.2, ``CONTROL[1]`` is keep_all, for layers with dropout off.
+It reaches the core through a second two-flop synchronizer, which resets to
+0 and sits in the hub beside the keep register. Its output is ORed into all
+32 keep bits after the keep register, so one beat sees one value. A beat
+accepted at edge k meets it at the tiles' keep registers at edge k+3, which
+gives the window of the interface description, section Keep all: beats from
+the first ``clk`` edge after the register changes use the new value, and the
+two edges before may use either. The crossing wire runs from the west end
+along the channel between the tile rows, under the same one-period bound as
+the hold bit's. The synchronizer's reset value never reaches a beat, because
+after a core reset it has settled two edges before ``score_ready`` can rise.
+
+keep_all was added to release 1.1's routed layout as an ECO (section
+Release 1.2 ECO below).
+
 The counters ``BEATS``, ``STALLS`` and ``STATUS`` are core-domain registers.
 The ring reads them through a four-phase request and acknowledge handshake.
 
@@ -803,7 +822,9 @@ Core reset
 * The row-start state is cleared, so the first beat after reset is a row
   start.
 * ``BEATS`` and ``STALLS`` return to 0, the core side of the counter
-  handshake returns to idle, and the hold synchronizer returns to 1.
+  handshake returns to idle, the hold synchronizer returns to 1 and the
+  keep_all synchronizer to 0. ``CONTROL`` is not touched, and the keep_all
+  synchronizer follows it again from the second edge after the release.
 * Each tile re-registers the synchronized reset once, to keep its fanout
   local, and clears its valid bits one edge after the top.
 
@@ -828,7 +849,7 @@ Ring reset
 ----------
 
 ``ring_rst_n`` alone resets the ring node. ``CONTROL`` returns to 0, which
-clears the hold bit (the core sees this two ``clk`` edges later),
+clears the hold bit and keep_all (the core sees this two ``clk`` edges later),
 ``ring_out_valid`` goes low, ``ring_in`` is ignored and the ring side of the
 counter handshake returns to idle. A counter read in progress is dropped and
 gives no response, and the master retries after the reset. The core keeps

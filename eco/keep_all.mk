@@ -25,6 +25,10 @@ $(ECO_DESIGN) $(ECO_RTL) &: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.j
 
 eco-sources: $(ECO_DESIGN)
 
+# The ECO's own checks, which make checks runs with the others
+ECO_CHECKS := eco-equiv-rtl eco-equiv-base eco-compare
+ECO_CHECK_SELFTESTS := eco-equiv-selftest
+
 ifeq ($(LEVEL),abt_top)
 
 ECO_REPORTS := $(ECO_OUT)/reports
@@ -105,16 +109,15 @@ $(ECO_REPORTS)/leakage.txt: $(ECO_OUT)/top_finish.odb build/abt_top/top_eco.odb 
 	done
 	for corner in ss tt ff; do cat $(ECO_REPORTS)/leakage_before_$$corner.txt $(ECO_REPORTS)/leakage_after_$$corner.txt; done > $@
 
-# Pictures: the whole top, and the ECO's cells marked
+# Pictures: the whole top, and the ECO's cells marked on its GDS
 $(ECO_OUT)/abt_top_routed.png: $(ECO_OUT)/top_finish.odb flow/top_picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
 	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(ECO_OUT)/top_finish.def PICTURE_FILE=$@ \
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(ECO_OUT)/top_routed_picture.log 2>&1 || { tail -10 $(ECO_OUT)/top_routed_picture.log; exit 1; }
 
-runs/22_keep_all_eco.png: $(ECO_OUT)/top_finish.odb $(ECO_DIR)/picture.tcl
-	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
-	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(ECO_OUT)/top_finish.def PICTURE_FILE=$@ \
-	  $(LAYOUT_VIEW) $(ECO_DIR)/picture.tcl > $(ECO_OUT)/eco_picture.log 2>&1 || { tail -10 $(ECO_OUT)/eco_picture.log; exit 1; }
+runs/22_keep_all_eco.png: $(ECO_OUT)/top_final.gds $(ECO_DIR)/picture.py
+	$(PYTHON_EXE) $(ECO_DIR)/picture.py --gds $(ECO_OUT)/top_final.gds --def $(ECO_OUT)/top_finish.def \
+	  --expect $$(grep -c '^cell ' $(ECO_DIR)/changes.txt) --out $@
 
 # What the ECO changed against release 1.1: instances, nets and wires
 $(ECO_REPORTS)/keep_all_compare.txt: $(ECO_OUT)/top_finish.odb $(ECO_BASE) $(ECO_DIR)/compare.py $(ECO_REPORTS)/keep_all_nets.txt
