@@ -341,6 +341,16 @@ reset. A counter read takes several ring cycles, and it waits while the
 block's core is in reset. A master that gives up on a read must reset the
 ring before it sends another request, which drops the read.
 
+From release 1.2, ``CONTROL[1]`` is keep_all, which makes the block compute
+every element as kept, for a layer with dropout off. Release 1.1 ignored
+that bit, so a master that set hold with a write of all ones, or of any
+value with bit 1 set, now also turns dropout off. Such a master must write
+1 to set hold and 0 to clear it, and write bit 1 only to choose keep_all.
+To change keep_all between layers with no beat in doubt, set hold, wait for
+the response, write the new keep_all with hold still set, and then clear
+hold. No ``CONTROL`` bit should be written in the last two ``ring_clk``
+cycles before a ring reset, whose edge would clear it again a cycle later.
+
 Test
 ====
 

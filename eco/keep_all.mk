@@ -150,6 +150,21 @@ eco-equiv-selftest: $(ECO_OUT)/top_finish.odb $(ECO_BASE)
 	  EQUIV_DIR=$(ECO_OUT)/equiv_selftest_base EQUIV_EXPECT=different $(ECO_EQUIV)
 	@echo "eco-equiv-selftest: both proofs failed where the designs differ"
 
+# The paths of the change, on release 1.1's layout and on the ECO's, each
+# session in one mode on the flow's extraction of its own layout
+eco-paths: $(ECO_OUT)/top_finish.odb $(ECO_BASE)
+	@mkdir -p $(ECO_REPORTS)
+	for mode in func shift; do \
+	  for build in build/abt_top $(ECO_OUT); do \
+	    label=$$([ $$build = build/abt_top ] && echo release_1.1 || echo eco); \
+	    SIGNOFF_MODE=$$mode STAGE=keep_all_paths INPUT=$$build/top_finish.odb SPEF=$$build/top_finish.spef \
+	      LABEL="$$label, $$mode mode" REPORT=$(ECO_REPORTS)/keep_all_paths_$${label}_$$mode.txt $(ECO_LAYOUT_ENV) $(TOP_CORNERS) \
+	      $(PNR) $(PNR_LOG) $(ECO_OUT)/keep_all_paths_$${label}_$$mode.log $(ECO_DIR)/paths.tcl > /dev/null 2>&1 \
+	      || { tail -20 $(ECO_OUT)/keep_all_paths_$${label}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	@cat $(ECO_REPORTS)/keep_all_paths_*.txt
+
 eco-synth: $(ECO_OUT)/synth.v
 eco-layout: $(ECO_OUT)/keep_all_eco.odb
 eco-timing: $(ECO_OUT)/keep_all_timing.odb
@@ -158,14 +173,18 @@ eco-gds: $(ECO_OUT)/top_final.gds
 eco-views: $(ECO_VIEWS)/abt_top.lef $(foreach corner,ss ff tt,$(ECO_VIEWS)/abt_top_$(corner).lib)
 eco-leakage: $(ECO_REPORTS)/leakage.txt
 eco-picture: $(ECO_OUT)/abt_top_routed.png runs/22_keep_all_eco.png
-eco-compare: $(ECO_REPORTS)/keep_all_compare.txt
-	@cat $<
+$(ECO_REPORTS)/keep_all_gds_layers.txt: $(ECO_OUT)/top_final.gds build/abt_top/top_final.gds $(ECO_DIR)/gds_layers.py
+	$(PYTHON_EXE) $(ECO_DIR)/gds_layers.py --base build/abt_top/top_final.gds --eco $(ECO_OUT)/top_final.gds --report $@ > /dev/null
+
+eco-compare: $(ECO_REPORTS)/keep_all_compare.txt $(ECO_REPORTS)/keep_all_gds_layers.txt
+	@cat $(ECO_REPORTS)/keep_all_compare.txt
+	@grep 'layers changed' $(ECO_REPORTS)/keep_all_gds_layers.txt
 
 else
 
-eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare eco-equiv-rtl eco-equiv-base eco-equiv-selftest:
+eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-paths:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
 
-.PHONY: eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare
+.PHONY: eco-paths eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare
