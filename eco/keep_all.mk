@@ -26,7 +26,7 @@ $(ECO_DESIGN) $(ECO_RTL) &: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.j
 eco-sources: $(ECO_DESIGN)
 
 # The ECO's own checks, which make checks runs with the others
-ECO_CHECKS := eco-equiv-rtl eco-equiv-base eco-compare
+ECO_CHECKS := eco-equiv-rtl eco-equiv-base eco-compare eco-tile-unchanged
 ECO_CHECK_SELFTESTS := eco-equiv-selftest
 
 ifeq ($(LEVEL),abt_top)
@@ -165,6 +165,15 @@ eco-paths: $(ECO_OUT)/top_finish.odb $(ECO_BASE)
 	done
 	@cat $(ECO_REPORTS)/keep_all_paths_*.txt
 
+# The tile is not changed: its hand-off files must equal release 1.1's.
+eco-tile-unchanged:
+	@test -f $(HANDOFF)/SHA256SUMS || { echo "eco-tile-unchanged: no $(HANDOFF)/SHA256SUMS: run make handoff"; exit 1; }
+	@grep -v '^#' $(ECO_DIR)/tile_release_1_1.sha256 > $(ECO_OUT)/tile_release_1_1.sums
+	@grep '\./abt_tile/' $(HANDOFF)/SHA256SUMS > $(ECO_OUT)/tile_release_1_2.sums
+	@diff $(ECO_OUT)/tile_release_1_1.sums $(ECO_OUT)/tile_release_1_2.sums || \
+	  { echo "eco-tile-unchanged: the tile's hand-off files differ from release 1.1's"; exit 1; }
+	@echo "eco-tile-unchanged: $$(wc -l < $(ECO_OUT)/tile_release_1_2.sums) tile files equal release 1.1's"
+
 eco-synth: $(ECO_OUT)/synth.v
 eco-layout: $(ECO_OUT)/keep_all_eco.odb
 eco-timing: $(ECO_OUT)/keep_all_timing.odb
@@ -182,9 +191,9 @@ eco-compare: $(ECO_REPORTS)/keep_all_compare.txt $(ECO_REPORTS)/keep_all_gds_lay
 
 else
 
-eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-paths:
+eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-paths eco-tile-unchanged:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
 
-.PHONY: eco-paths eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare
+.PHONY: eco-tile-unchanged eco-paths eco-equiv-rtl eco-equiv-base eco-equiv-selftest eco-sources eco-synth eco-layout eco-timing eco-finish eco-gds eco-views eco-leakage eco-picture eco-compare
