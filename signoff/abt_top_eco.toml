@@ -98,3 +98,33 @@ scheme = "qualified"
 from = ["u_ring_node.snapshot"]
 to = ["u_ring_node.response_flit"]
 reason = "the core holds the snapshot while its acknowledge is high, and the ring captures it only on the synchronized acknowledge"
+
+# The ECO's own targets: release 1.1's instances stay where they were, the
+# change stays small, and release 1.1's figures still hold.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"        # the change list's 52, with room for the repair
+max = 64
+
+[[goal]]
+figure = "nets_rerouted"
+max = 128
+
+[[goal]]
+figure = "setup_slack_ns"     # release 1.1's target at the top
+min = 0.015
+
+[[goal]]
+figure = "power_mw"           # release 1.1's block power at the workload
+max = 252.9
+
+[[goal]]
+figure = "ir_drop_pct"        # release 1.1's target per rail at the top
+max = 1.8
