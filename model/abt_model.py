@@ -11,6 +11,7 @@ Usage:
     abt_model.py error             exhaustive error of exp2 against exact 2^x
     abt_model.py vectors FILE      write lane test vectors
     abt_model.py lane S DP L D KEEP
+    abt_model.py beat L D KEEP_BITS KEEP_ALL S0 DP0 S1 DP1 ...
 """
 
 import functools
@@ -302,6 +303,18 @@ def lane(s, dp, l, d, keep):
     """dS as a BF16 bit pattern."""
     p = exp2_fp32(fp32_sub(s, l))
     return mul_bf16(p, lane_u(dp, d, keep))
+
+
+# Beat
+
+def beat(s, dp, l, d, keep_bits, keep_all=False):
+    """dS of every lane of one beat, lane i kept when bit i of keep_bits is 1.
+
+    With keep_all (CONTROL[1] as the core sees it) every lane is computed as
+    kept, whatever its mask bit.
+    """
+    return [lane(s_lane, dp_lane, l, d, 1 if keep_all else (keep_bits >> i) & 1)
+            for i, (s_lane, dp_lane) in enumerate(zip(s, dp))]
 
 
 # Table module
@@ -665,6 +678,12 @@ def main(arguments):
     if command == "lane" and len(arguments) == 6:
         values = [int(word, 16) for word in arguments[1:]]
         print("%04x" % lane(*values))
+        return 0
+    if command == "beat" and len(arguments) >= 7 and len(arguments) % 2 == 1:
+        l, d, keep_bits, keep_all = [int(word, 16) for word in arguments[1:5]]
+        operands = [int(word, 16) for word in arguments[5:]]
+        results = beat(operands[0::2], operands[1::2], l, d, keep_bits, keep_all != 0)
+        print(" ".join("%04x" % value for value in results))
         return 0
     print(__doc__)
     return 2
