@@ -8,7 +8,7 @@
 ECO_OUT := build/abt_top_eco
 ECO_SRC := $(ECO_OUT)/src
 ECO_DIR := eco/keep_all
-ECO_PATCHES := $(ECO_DIR)/rtl.patch
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tests.patch
 ECO_BASE := build/abt_top/top_finish.odb
 ECO_RTL := $(foreach unit,$(TOP_UNITS),$(ECO_SRC)/rtl/$(unit).sv)
 ECO_DESIGN := $(ECO_OUT)/design.json
