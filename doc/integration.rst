@@ -409,14 +409,20 @@ layouts of run 14, on which ``make checks`` shifted every chain.
      - Chain j of tile ``u_tile_t``
      - 599
      - inverted
-   * - 64 to 67
-     - Chains 0 to 3 of the top's ``clk`` domain
+   * - 64 to 66
+     - Chains 0 to 2 of the top's ``clk`` domain
      - 749 each
      - inverted
+   * - 67
+     - Chain 3 of the top's ``clk`` domain, with the keep_all synchronizer
+       from release 1.2
+     - 751
+     - inverted
    * - 68
-     - The top's ``ring_clk`` chain (the ring node)
-     - 156
-     - as shifted in
+     - The top's ``ring_clk`` chain (the ring node), with ``CONTROL[1]``
+       from release 1.2
+     - 157
+     - inverted
 
 So ``scan_in[3:0]`` feed ``u_tile_0``, ``scan_in[7:4]`` feed ``u_tile_1`` and
 so on up to ``scan_in[63:60]`` for ``u_tile_15``. Each tile holds 2,397 scan

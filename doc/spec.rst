@@ -1141,6 +1141,49 @@ is 26.5 M6 pitches. That short run of 0.12 µm M5 took 4.0 mV on VDD and
 the same crossings. The top then reads 1.42% on VDD and 1.45% on VSS
 (run 18).
 
+Release 1.2 ECO
+---------------
+
+keep_all was added to release 1.1's routed top as an ECO, because release
+1.1 was signed off and the change touches only the top. Release 1.1's RTL,
+scripts and database stay frozen, and make rebuilds that database as
+before. The RTL change is a patch applied to a copy of the sources, which
+is synthesized only as the reference of the proofs and of sign-off. The
+layout change is a hand-written list of cells and connections
+(``eco/keep_all/changes.txt``), applied by a script on the routed database.
+
+The list adds 52 cells, each placed beside the cells it serves.
+
+* In the west end, beside ``CONTROL[0]``: the ``CONTROL[1]`` register with
+  the same write and reset terms, taken from ``CONTROL[0]``'s decode nets
+  (three gates), and the read of the bit into bit 1 of the response (three
+  gates).
+* Along the channel between the tile rows and up the hub's west side: nine
+  BUFx4 repeaters, about 36 µm apart, where the hold bit's wire runs too.
+* In the hub, beside the keep register: the synchronizer's two stages with
+  their reset gates, and one AND2 a lane. Each gate takes the keep
+  register's inverted output and the synchronizer's, and drives what that
+  output drove, so it gives the inverse of keep OR keep_all. It sits where
+  the register's output splits into its scan path and its other loads, so
+  the scan path never passes through it.
+
+The OR goes after the keep register because the path into the register
+has the least slack of the two: on release 1.1's layout, on the flow's
+extraction at SS, +25.0 ps into the keep register against +61.4 ps from it
+to the farthest tile pin (``u_tile_14/keep[1]``), and more than +127 ps to
+every other pin. The synchronizer's second stage is an SDFHx4 that drives
+the 32 gates itself. With an SDFHx1 and a fanout buffer the path to
+``u_tile_14/keep[1]`` missed by 24.6 ps. The ECO's timing stage then sized
+one repeater on that path (a VT swap), which leaves +52.1 ps from the
+synchronizer and +77.4 ps from the keep register (run 22).
+
+Fill is taken out in a small window round each new cell and nowhere else,
+and every release 1.1 cell stays locked while the new ones are legalized,
+so none moves. Only the nets whose pins changed are routed again, and
+release 1.1's finish stage closes the fill. The new registers are scan
+flops: ``control_keep_all`` follows ``control_hold`` in chain 68, and the two
+synchronizer stages follow the mask store's ``ready_q`` in chain 67.
+
 Measured figures
 ----------------
 
