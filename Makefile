@@ -313,11 +313,12 @@ FORCE:
 include flow/top.mk
 include ci.mk
 
+# ECOs on the frozen layouts, each with its make include. They come before
+# the checks, which read the ECO's RTL list.
+include $(wildcard eco/*.mk)
+
 # The project's own checks, each with its make include
 include $(wildcard checks/*.mk)
-
-# ECOs on the frozen layouts, each with its make include
-include $(wildcard eco/*.mk)
 
 # Equivalence proofs of the surviving mutants, run outside CI
 include tests/proofs/proofs.mk

@@ -47,7 +47,7 @@ define reset_x_pass
 	@echo "reset-x $(1): PASS"
 endef
 
-reset-x-rtl:
+reset-x-rtl: $(RESET_X_TOP_RTL)
 	$(call reset_x_run,top_rtl,abt_reset_x_tb,$(RESET_X_TOP_RTL) $(RESET_X_MEMORY_MODELS),)
 	$(call reset_x_pass,top_rtl)
 	$(call reset_x_run,tile_rtl,abt_tile_reset_x_tb,$(abt_tile_RTL),)
