@@ -7,6 +7,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -210,16 +211,31 @@ def signoff_figures(path):
     return figures, inputs
 
 
-def check_netlist(records, inputs, label, failures):
+def extracted_layout(run):
+    """The DEF that a sign-off run extracts: its configuration's [files] def. A run may read other DEFs too,
+    such as the start of an ECO's [frozen] table."""
+    path = Path("signoff") / f"{run}.toml"
+    try:
+        config = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReportError(f"{path}: cannot read: {error}")
+    layout = config.get("files", {}).get("def")
+    if not isinstance(layout, str):
+        raise ReportError(f"{path}: no [files] def")
+    return layout
+
+
+def check_netlist(records, inputs, extracted, label, failures):
     """The netlist read back must be the one that the finish stage wrote beside the DEF that sign-off extracted."""
     netlists = [record["file"] for record in records["netlist"]]
     if len(netlists) != 1:
         failures.append(f"{label}: report names netlists {netlists}")
         return
     layout = str(Path(netlists[0]).with_suffix(".def"))
-    extracted = sorted(name for name in inputs if name.endswith(".def"))
-    if extracted != [layout]:
-        failures.append(f"{label}: netlist {netlists[0]} goes with {layout}, and sign-off extracted {extracted or 'no DEF'}")
+    if extracted not in inputs:
+        failures.append(f"{label}: sign-off's report does not name {extracted}, the DEF its configuration extracts")
+    elif layout != extracted:
+        failures.append(f"{label}: netlist {netlists[0]} goes with {layout}, and sign-off extracted {extracted}")
 
 
 def check_inputs(inputs, level, failures):
@@ -256,9 +272,10 @@ def main():
         try:
             figures, inputs = signoff_figures(args.signoff / run / "report.json")
             check_inputs(inputs, level, failures)
+            extracted = extracted_layout(run)
         except ReportError as error:
             failures.append(f"{level}: sign-off report {error}")
-            figures = inputs = None
+            figures = inputs = extracted = None
         for mode in args.modes:
             written = check_sdc(args.sdc / f"{level}_{mode}.sdc", level, mode, failures)
             for check, corner in CORNER_OF.items():
@@ -271,7 +288,7 @@ def main():
                 extraction = args.signoff / run / "parasitics" / f"{corner}.spef"
                 worst = judge_report(records, level, mode, corner, written, extraction, failures).get(check)
                 if inputs is not None:
-                    check_netlist(records, inputs, label, failures)
+                    check_netlist(records, inputs, extracted, label, failures)
                 if worst is None or figures is None:
                     continue
                 key = f"{check}_slack_{mode}_{corner}_ns"
