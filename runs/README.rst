@@ -30,6 +30,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 19   both, margin recovery      45947d8   sign-off, mixed     +27.9    0       +3.7    1 track   0      4,170 and 155,913
 20   both, clean checkout       227733d   make signoff        +27.9    0       +3.7    1 track   0      4,170 and 155,913
 21   both, release bars         227733d   sign-off, release   +27.9    0       +3.7    1 track   0      4,170 and 155,913
+22   abt_top, keep_all ECO      868740f   sign-off, whole     +28.3    0       +3.7    n/a       0      155,913 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -98,3 +99,11 @@ the top's functional hold, and the miss is listed as open.
 
 Run 21 passes the release bars of release 1.1 at both levels on run 20's
 build (``signoff run --release``, release true, nothing left unrun).
+
+Run 22 is release 1.2's ECO: ``CONTROL[1]`` keep_all put into release 1.1's
+routed top by the ECO stages, with the tile unchanged. The ECO's top gives
+SIGNOFF PASS in a whole run (30 checks, with the frozen table against
+release 1.1's layout: 52 cells added, none moved or removed, 103 nets routed
+again), and the project's checks and the ECO's proofs pass. Its overflow
+column is n/a because the ECO routes incrementally. The picture
+``22_keep_all_eco.png`` marks the new cells.

@@ -27,3 +27,19 @@ abt_top,setup_slack_ns,0.027881
 abt_top,synth_cells,7592
 abt_top,timed_endpoints,24900
 abt_top,wire_length_um,378986
+abt_top_eco,bench_latency_cycles,16
+abt_top_eco,bench_tile_cycles,4096
+abt_top_eco,cell_area_um2,2738.04
+abt_top_eco,core_area_um2,154978
+abt_top_eco,die_area_um2,155913
+abt_top_eco,elements_per_cycle,32
+abt_top_eco,excepted_endpoints,598
+abt_top_eco,exceptions,11
+abt_top_eco,hold_slack_ns,0.003716
+abt_top_eco,max_delays_ns,13.389
+abt_top_eco,period_ns,0.889
+abt_top_eco,power_mw,252.175
+abt_top_eco,setup_slack_ns,0.028343
+abt_top_eco,synth_cells,7589
+abt_top_eco,timed_endpoints,24915
+abt_top_eco,wire_length_um,379554
