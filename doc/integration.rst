@@ -8,12 +8,13 @@ two-lane tile, ``abt_tile``. The top holds the port registers, the nine
 SRAMs, the credit counter and one node of the register ring. The block takes one beat of 32 score
 lanes a cycle from the matmul engine and returns 32 BF16 gradients 16 cycles
 later. It closes at 889 ps (1.125 GHz) at the slow corner (SS,
-0.63 V, 100 C), with the top at +27.9 ps setup and +3.7 ps hold and the
-tile at +28.3 ps and +8.3 ps (run 19), both leakage-recovered after
-routing. Timed flat, with the routed tile under every placement, the block
-reads +25.0 ps setup at SS and +7.5 ps hold at FF, and over every register
-that can serve as the reference of the port budgets +19.2 ps and +4.2 ps
-(``make flat-timing`` on the layouts of run 19).
+0.63 V, 100 C), with the top at +28.3 ps setup and +3.7 ps hold (release
+1.2, run 22) and the tile at +28.3 ps and +8.3 ps (run 19), both
+leakage-recovered after routing. Timed flat, with the routed tile under
+every placement, the block reads +24.9 ps setup at SS and +7.5 ps hold at
+FF, and over every register that can serve as the reference of the port
+budgets +19.2 ps and +4.2 ps (``make flat-timing`` on the layouts of run
+22).
 
 These notes give what the chip must provide and what it gets. The ports
 and their cycle behaviour are in the interface description, and the
@@ -576,6 +577,38 @@ constraints take as the reference of the port budgets, so the check takes
 the worst over every register within 3.5 ps of the mean clock arrival. The
 standalone constraints fix one reference.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is release 1.1's routed top with one functional change made on
+its database, ``CONTROL[1]`` keep_all (interface description, section Keep
+all). The tile and its views are release 1.1's, byte for byte.
+
+Release 1.1's RTL, scripts and layout are kept as they are, so that make
+rebuilds its top database into ``build/abt_top`` exactly as release 1.1 did
+(the DEF of run 22's build has the same sum as run 20's). The ECO reads that
+database and writes its own into ``build/abt_top_eco``: ``make eco-sources``
+copies the sources and applies the RTL and bench patches of
+``eco/keep_all/``, ``make eco-finish`` applies the change list and routes the
+changed nets, and ``make eco-gds eco-views`` write the top's views from it.
+``make handoff`` and ``make signoff`` do all of this from a clean checkout.
+
+For the chip the ECO changes the following.
+
+* Ports: none. The top's LEF abstract is unchanged, byte for byte, and so
+  are its standalone constraints.
+* Registers: ``CONTROL[1]`` reads back and takes writes, and its
+  synchronizer feeds the keep bits. A ring master must write bit 1 only to
+  choose keep_all (section Register ring).
+* Timing models: the top's Liberty views change with the new cells.
+  Release 1.2's worst setup at SS is +28.3 ps at the top, against +27.9 ps,
+  and hold is unchanged.
+* Scan: chain 67 has 751 flops and chain 68 157 (section Scan).
+* GDS: in the top cell, the wires of M2 to M7 and the vias V1 to V6 changed
+  along the 103 nets routed again, and 52 cells were added with fill moved
+  round them. M1's own shapes, the supply on M8 and M9, and V7 and V8 are
+  unchanged, and so are the tiles' cells.
+
 Hand-off files
 ==============
 
@@ -633,33 +666,33 @@ of the sixteen placements.
      - The block's layout with the sixteen tiles merged in from their GDS
        and the SRAMs as empty cells
      - All
-     - ``make top-gds``, ``flow/top_gds.py``
+     - ``make eco-gds``, ``flow/top_gds.py``
    * - ``abt_top/abt_top.lef``
      - Abstract with pins and blockages
      - All
-     - ``make top-views``, ``flow/views.tcl`` with the SS session
+     - ``make eco-views``, ``flow/views.tcl`` with the SS session
    * - ``abt_top/abt_top_ss.lib``
      - Timing model of the block, on the tile's SS model and the SRAMs'
        typical views
      - SS, function mode, ``scan_en`` left free
-     - ``make top-views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
    * - ``abt_top/abt_top_tt.lib``
      - As above, on the tile's TT model
      - TT, as SS
-     - ``make top-views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
    * - ``abt_top/abt_top_ff.lib``
      - As above, on the tile's FF model
      - FF, as SS
-     - ``make top-views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
    * - ``abt_top/abt_top.v``
      - Routed netlist of the top with scan, the tiles as instances, without
        taps, fill and decaps
      - All
-     - ``make top-finish``, ``flow/top_finish.tcl``
+     - ``make eco-finish``, ``flow/top_finish.tcl`` after the ECO
    * - ``abt_top/abt_top.spef``
      - Extracted parasitics of the top alone
      - All corners
-     - ``make top-finish``, ``flow/top_finish.tcl``
+     - ``make eco-finish``, ``flow/top_finish.tcl`` after the ECO
    * - ``abt_top/abt_top_func.sdc``
      - Standalone constraints, written from the final database with the
        port budgets' reference resolved
