@@ -31,6 +31,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 20   both, clean checkout       227733d   make signoff        +27.9    0       +3.7    1 track   0      4,170 and 155,913
 21   both, release bars         227733d   sign-off, release   +27.9    0       +3.7    1 track   0      4,170 and 155,913
 22   abt_top, keep_all ECO      868740f   sign-off, whole     +28.3    0       +3.7    n/a       0      155,913 box
+23   both, clean checkout       f876aa6   make signoff        +28.3    0       +3.7    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -107,3 +108,7 @@ release 1.1's layout: 52 cells added, none moved or removed, 103 nets routed
 again), and the project's checks and the ECO's proofs pass. Its overflow
 column is n/a because the ECO routes incrementally. The picture
 ``22_keep_all_eco.png`` marks the new cells.
+
+Run 23 is the sign-off of record of release 1.2: one ``make signoff`` from
+a clean checkout of ``f876aa6`` rebuilds both levels and the ECO, gives
+SIGNOFF PASS at both levels, passes every project check and exits 0.
