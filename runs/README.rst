@@ -32,6 +32,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 21   both, release bars         227733d   sign-off, release   +27.9    0       +3.7    1 track   0      4,170 and 155,913
 22   abt_top, keep_all ECO      868740f   sign-off, whole     +28.3    0       +3.7    n/a       0      155,913 box
 23   both, clean checkout       f876aa6   make signoff        +28.3    0       +3.7    n/a       0      4,170 and 155,913
+24   both, release bars         f876aa6   sign-off, release   +28.3    0       +3.7    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -112,3 +113,7 @@ column is n/a because the ECO routes incrementally. The picture
 Run 23 is the sign-off of record of release 1.2: one ``make signoff`` from
 a clean checkout of ``f876aa6`` rebuilds both levels and the ECO, gives
 SIGNOFF PASS at both levels, passes every project check and exits 0.
+
+Run 24 passes the release bars of release 1.2 for the tile and the ECO's
+top on run 23's build (``signoff run --release``, release true, nothing
+left unrun).
