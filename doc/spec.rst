@@ -1407,3 +1407,114 @@ goes into it as described in section Pipeline and latency.
 
 The block's own port budgets, set by its neighbours, are in the interface
 description, section Port timing.
+
+Speed grade of 1.2 GHz
+======================
+
+The next product takes the block at 1.2 GHz. The speed grade is release
+1.2's function, closed at 833 ps at SS, 0.63 V and 100 °C in the same
+outline, macro placement and pins, so that a chip floorplan takes it
+unchanged. Its levels are ``abt_tile_1200`` and ``abt_top_1200``, built
+with ``make GRADE=1200`` into folders of their own, while releases 1.1 and
+1.2 still build from the same sources with the same results.
+
+What changes
+------------
+
+Only the period and the means of meeting it change.
+
+* The constraints are the released ones with the functional core period as
+  their one parameter (``CLK_PERIOD``). The block's port budgets keep their
+  shares of the period, scaled from the 889 ps budgets and rounded up to the
+  ps: scores 334 ps, gradients 375 ps, mask writes 292 ps and row
+  statistics 417 ps. ``ring_clk``, the ring ports, scan shift and the
+  uncertainties (27 ps setup, 8 ps hold) stay as they are.
+* Synthesis and every repair may take SLVT cells as well as RVT and LVT.
+* Both clock trees take SLVT buffers of the same sizes as before.
+* Leakage recovery goes up the thresholds in two steps, SLVT to LVT and
+  then LVT to RVT, with the same 25 ps setup bar.
+* The RTL is release 1.2's, the frozen sources with the keep_all patch, and
+  stays so unless a path is seen that Vt, sizing, placement, repeaters and
+  the clock tree cannot close.
+
+The released tile met 889 ps with 28.5 ps of setup slack before recovery,
+using RVT and LVT only, so 56 ps more must come from faster cells and a
+shorter tree. SLVT cells of the kit are about 15 to 20% faster than LVT at
+SS, which is the whole of that gap on a path of 300 ps of logic.
+
+Vt plan
+-------
+
+Synthesis places SLVT on the paths that need it, and the repairs add more
+where placement and wires cost time. We expect them mostly on the paths
+that already set the tile's timing: the exp2 interpolation (edges 8 to 11),
+the FP32 subtractions (edges 4 to 7) and the BF16 multiplier (edges 12 to
+14). These are the units that the Vt budget names as feeling the cap first.
+At the top, SLVT goes mostly into the repeaters of the long broadcast and
+lane wires.
+
+Recovery then returns every SLVT cell that has more than 25 ps of setup
+slack to LVT, and every such LVT cell to RVT. Clock cells keep their
+flavour. The cap applies to every tile, and one tile master serves all
+sixteen placements, so the tile is recovered against its own constraints,
+which stand for the far placement as for every other. We aim at no more than
+15% SLVT after recovery in the tile and at the top, which leaves room under
+the 25% cap for the ECOs of a later release, and at least 50% RVT.
+
+Clock trees
+-----------
+
+The top's registers waited 351.8 ps at SS in release 1.2, behind the
+208 ps tree to the farthest tile pin and the tile's own 147 ps. SLVT
+buffers are about 15% quicker a stage, so we expect about 125 ps in the
+tile and 180 ps to the farthest tile pin, and set **300 ps** at SS as the
+target for the top's registers, the same as asked for release 1.1. The
+SRAMs keep their subtree from the hub (30 ps of skew at most). The tile's
+tree costs about 0.3 mW more a tile with faster buffers (release 1.1's
+trial), which the power estimate below carries.
+
+Repeaters
+---------
+
+The statistics broadcast (``stat_l``, ``stat_d`` and ``keep``, 96 wires to
+every tile) and the score lanes to the tiles beyond the notch corner are
+the top's longest paths. In release 1.2 the broadcast into ``u_tile_15``
+kept +28.3 ps at 889 ps, so at 833 ps the same wires would miss by about
+28 ps. The top's repairs may buffer these nets with SLVT repeaters, which
+are 5 to 8 ps quicker a stage over the four to six stages of a 300 µm
+route, and the shorter tree gives back up to 50 ps of OCV on every
+crossing path, since the derates act on the whole clock latency. If a path
+still misses, a spare stage goes into it as section Pipeline and latency
+describes, as an RTL change with its own review.
+
+Hold
+----
+
+SLVT cells are also faster at FF, so the short paths shrink. The hold
+buffers stay the RVT delay cells (HB1xp67 to HB4xp67), and recovery only
+slows cells, which never worsens hold. The margins of the release stay:
+4, 0 and 6 ps in the tile's three repairs and 0, 0 and 6 ps (5 ps in
+shift mode) at the top. A faster tree lowers the OCV that a port register's
+hold check carries, so the top's hold buffers should not grow. Their
+ceiling is 2,600, against 2,219 in release 1.2.
+
+Power
+-----
+
+Release 1.2 drew 252.2 mW at the workload. Of that, 17.0 mW is the SRAMs'
+stated power, which does not follow the clock, and the rest scales with
+frequency to 251.0 mW at 1.2 GHz, for 268.0 mW. The faster tree adds about
+5 mW over sixteen tiles and the top, and SLVT leakage is below 1 mW at the
+typical corner even if it trebles. The estimate is about 273 mW against a
+ceiling of 280 mW. The static IR drop grows with the current, by about
+7%: 1.45% at the top becomes about 1.55% against 2%, and the tile's 0.15%
+about 0.16% against 1%.
+
+Tile port budgets at 833 ps
+---------------------------
+
+The tile's budgets are derived as in section Tile port budgets: 65% of the
+period outside on every port, 0.65 x 833 = 541 ps, which leaves
+833 - 541 - 27 = 265 ps inside the tile from a pin to its register, where
+only buffers stand. The top gets 541 ps of each crossing path, less the
+skew between its register and the tile's, 37 ps less than at 889 ps.
