@@ -20,8 +20,9 @@ UNIT_FILES = {
 }
 TILE_FILES = ["abt_clock_gate.sv"] + UNIT_FILES["abt_lane"] + ["abt_tile.sv"]
 
-# The first two are the surviving mutants of the sign-off's list. The last two are
-# observable and serve the self-test.
+# The first two are the surviving mutants of the sign-off's list, and the next two the
+# surviving hand-made mutants of the keep_all synchronizer of release 1.2. The rest
+# are observable and serve the self-test.
 CASES = {
     "sub_inf_3_stuck_0": {
         "patch": "tests/cases/sub_inf_3_stuck_0.patch",
@@ -34,6 +35,22 @@ CASES = {
         "unit": "abt_fp32_sub",
         "method": "equal",
     },
+    "keep_all_sync_reset_lost": {
+        "patch": "tests/cases/keep_all_sync_reset_lost.patch",
+        "design": ["eco/keep_all/rtl.patch"],
+        "file": "abt_sync.sv",
+        "unit": "u_keep_all_sync, the keep OR and abt_tile",
+        "instance": "u_keep_all_sync",
+        "method": "keep_all_tile",
+    },
+    "keep_all_sync_reset_inverted": {
+        "patch": "tests/cases/keep_all_sync_reset_inverted.patch",
+        "design": ["eco/keep_all/rtl.patch"],
+        "file": "abt_sync.sv",
+        "unit": "u_keep_all_sync, the keep OR and abt_tile",
+        "instance": "u_keep_all_sync",
+        "method": "keep_all_tile",
+    },
     "sub_nan_3_stuck_0": {
         "patch": "tests/cases/sub_nan_3_stuck_0.patch",
         "unit": "abt_lane",
@@ -45,7 +62,37 @@ CASES = {
         "unit": "abt_fp32_sub",
         "method": "equal",
     },
+    "keep_all_sync_q_inverted": {
+        "patch": "tests/cases/keep_all_sync_q_inverted.patch",
+        "design": ["eco/keep_all/rtl.patch"],
+        "file": "abt_sync.sv",
+        "unit": "u_keep_all_sync, the keep OR and abt_tile",
+        "instance": "u_keep_all_sync",
+        "method": "keep_all_tile",
+    },
+    "keep_all_sync_reset_lost_alone": {
+        "patch": "tests/cases/keep_all_sync_reset_lost.patch",
+        "design": ["eco/keep_all/rtl.patch"],
+        "file": "abt_sync.sv",
+        "unit": "abt_sync",
+        "instance": "u_keep_all_sync",
+        "method": "sync_ports",
+    },
+    "keep_all_late_sync_reset_lost": {
+        "patch": "tests/cases/keep_all_sync_reset_lost.patch",
+        "design": ["eco/keep_all/rtl.patch", "tests/cases/keep_all_late.patch"],
+        "file": "abt_sync.sv",
+        "unit": "u_keep_all_sync, the keep OR and abt_tile",
+        "instance": "u_keep_all_sync",
+        "method": "keep_all_tile",
+    },
 }
+
+# The keep_all cases read release 1.2's RTL, rtl/ with the ECO's patch applied.
+KEEP_ALL_TOP_FILES = ["abt_clock_gate.sv", "abt_sync.sv", "abt_ring_node.sv", "abt_reset_sync.sv", "abt_score_in.sv",
+                      "abt_sram_256x64.sv", "abt_sram_128x64.sv", "abt_mask_store.sv", "abt_stat_store.sv",
+                      "abt_grad_out.sv", "abt_tile.sv", "abt_top.sv"]
+SRAM_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_128x64.v"]
 
 PROVED = "proved"
 FAILED = "not equivalent"
@@ -336,39 +383,243 @@ def tile_stage_enables(run, rtl):
     return UNDECIDED, seconds, "no pass from sby"
 
 
+# keep_all synchronizer
+
+def is_state(cell_type):
+    return any(word in cell_type for word in ("dff", "latch", "$ff", "$sr", "$mem", "$anyinit"))
+
+
+def keep_all_boundary(run, rtl):
+    """keep_all comes only from u_keep_all_sync and reaches nothing but the tiles' keep
+    pins, through logic alone, with the synchronizer and the tiles on one clock and reset."""
+    netlist = run.out / "keep_all_boundary.json"
+    stubs = f"{PROOFS / 'cell_stubs.sv'} {PROOFS / 'lane_stub.sv'}"
+    models = " ".join(str(ROOT / path) for path in SRAM_MODELS)
+    seconds = run.yosys("keep_all_boundary", [
+        f"read_slang --keep-hierarchy --blackboxed-module abt_tile {stubs} {models}"
+        f" {rtl_paths(rtl, KEEP_ALL_TOP_FILES)} --top abt_top",
+        "hierarchy -top abt_top", "proc", "opt_clean", f"write_json {netlist}"])
+    modules = json.loads(netlist.read_text())["modules"]
+    top = modules["abt_top"]
+    node_name = next(name for name in modules if name.startswith("abt_ring_node"))
+    node = modules[node_name]
+    faults = []
+
+    # Ring node: the port is the synchronizer's q and nothing else reads q
+    sync = node["cells"].get("u_keep_all_sync")
+    if sync is None:
+        return CHECK_FAILED, seconds, "no u_keep_all_sync in abt_ring_node"
+    node_ports = node["ports"]
+    if sync["connections"]["q"] != node_ports["keep_all"]["bits"]:
+        faults.append("abt_ring_node's keep_all is not u_keep_all_sync's q")
+    if sync["connections"]["clk"] != node_ports["clk"]["bits"] or sync["connections"]["rst_n"] != node_ports["rst_n"]["bits"]:
+        faults.append("u_keep_all_sync is not on the node's clk and rst_n")
+    q_bits = set(sync["connections"]["q"])
+    for cell_name, cell in node["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "input" and q_bits & set(cell["connections"][port]):
+                faults.append(f"{cell_name} in abt_ring_node reads keep_all")
+
+    # Top: forward from keep_all through logic to the tiles' keep pins
+    node_cell = next(cell for cell in top["cells"].values() if cell["type"] == node_name)
+    start = set(node_cell["connections"]["keep_all"])
+    core_clock = node_cell["connections"]["clk"]
+    core_reset = node_cell["connections"]["rst_n"]
+    readers = {}
+    for cell_name, cell in top["cells"].items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                for bit in cell["connections"][port]:
+                    readers.setdefault(bit, []).append((cell_name, port))
+    output_bits = {bit for port in top["ports"].values() if port["direction"] == "output" for bit in port["bits"]}
+    seen = set()
+    pending = list(start)
+    tiles_reached = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in output_bits:
+            faults.append("keep_all reaches an output of abt_top")
+        for cell_name, port in readers.get(bit, []):
+            cell = top["cells"][cell_name]
+            if cell["type"] == "abt_tile" and port == "keep":
+                tiles_reached.add(cell_name)
+            elif cell["type"].startswith("$") and not is_state(cell["type"]):
+                for out_port, direction in cell["port_directions"].items():
+                    if direction == "output":
+                        pending.extend(cell["connections"][out_port])
+            else:
+                faults.append(f"keep_all reaches {cell_name} ({cell['type']}) at {port}")
+    tiles = [name for name, cell in top["cells"].items() if cell["type"] == "abt_tile"]
+    if sorted(tiles_reached) != sorted(tiles):
+        faults.append(f"keep_all reaches {len(tiles_reached)} of {len(tiles)} tiles")
+    for name in tiles:
+        connections = top["cells"][name]["connections"]
+        if connections["clk"] != core_clock or connections["rst_n"] != core_reset:
+            faults.append(f"{name} is not on the synchronizer's clock and reset")
+
+    if faults:
+        return CHECK_FAILED, seconds, "; ".join(sorted(set(faults))[:5])
+    return PROVED, seconds, f"{len(tiles)} tiles"
+
+
+def decode_trace(vcd, inputs):
+    """The named inputs of the harness as sampled at each rising clk edge of a trace."""
+    codes = {}
+    scopes = []
+    values = {}
+    steps = []
+    for line in vcd.read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "$scope":
+            scopes.append(fields[2])
+        elif fields[0] == "$upscope":
+            scopes.pop()
+        elif fields[0] == "$var" and len(scopes) == 1 and fields[4] in inputs + ["clk"]:
+            codes[fields[3]] = fields[4]
+        elif line.startswith("#"):
+            if values:
+                steps.append(dict(values))
+        elif line[0] in "01xz" and line[1:] in codes:
+            values[codes[line[1:]]] = line[0]
+        elif line[0] == "b" and len(fields) == 2 and fields[1] in codes:
+            values[codes[fields[1]]] = fields[0][1:]
+    if values:
+        steps.append(dict(values))
+    edges = [before for before, after in zip(steps, steps[1:]) if before.get("clk") == "0" and after.get("clk") == "1"]
+    columns = [f"{name} " + " ".join(edge.get(name, "?") for edge in edges) for name in inputs]
+    count = f"{len(edges)} clk edge" + ("" if len(edges) == 1 else "s")
+    return f"{count}, sampling " + "; ".join(columns)
+
+
+def sby_proof(run, name, files, top, inputs):
+    """Prove every assertion of a harness with PDR, both clock phases modelled."""
+    work = run.out / name
+    shutil.rmtree(work, ignore_errors=True)
+    config = run.out / f"{name}.sby"
+    config.write_text("\n".join([
+        "[options]",
+        "mode prove",
+        "multiclock on",
+        "",
+        "[engines]",
+        "abc pdr",
+        "",
+        "[script]",
+        f"read_slang {' '.join(str(path) for path in files)} --top {top}",
+        f"hierarchy -top {top}",
+        "flatten",
+        # The latch of the clock gate model leaves its closed phase undefined, and a
+        # free value there would reach the gated clock.
+        "opt -mux_undef",
+        "opt_clean",
+        "",
+    ]))
+    status, seconds, output = run.command(["sby", "-f", str(config)], run.out / f"{name}.log")
+    if status is None:
+        return UNDECIDED, seconds, f"time-out after {run.timeout} s"
+    if status == 0 and "DONE (PASS" in output:
+        return PROVED, seconds, ""
+    trace = work / "engine_0" / "trace.vcd"
+    if "DONE (FAIL" in output and trace.exists():
+        lines = sorted(set(re.findall(r"failed assertion .* at \S*?(\w+\.sv):(\d+)", output)))
+        where = ", ".join(f"{file} line {line}" for file, line in lines)
+        return FAILED, seconds, f"assertion at {where or 'an unknown line'} fails after " + decode_trace(trace, inputs)
+    return UNDECIDED, seconds, f"no verdict from sby, see {name}.log"
+
+
+def keep_all_tile(run, case, mutant_rtl, rtl):
+    """The lanes of both copies get the same stage clocks, and the same inputs whenever
+    their first stage loads."""
+    files = [PROOFS / "clock_gate_model.sv", PROOFS / "lane_stub.sv", rtl / "abt_clock_gate.sv", rtl / "abt_sync.sv",
+             mutant_rtl / "abt_sync.sv", rtl / "abt_tile.sv", PROOFS / "keep_all_tile_pair.sv"]
+    return sby_proof(run, "keep_all_tile_pair", files, "keep_all_tile_pair",
+                     ["rst_n", "control_keep_all", "lane_valid", "keep"])
+
+
+def keep_all_sync_ports(run, case, mutant_rtl, rtl):
+    files = [rtl / "abt_sync.sv", mutant_rtl / "abt_sync.sv", PROOFS / "keep_all_sync_pair.sv"]
+    return sby_proof(run, "keep_all_sync_pair", files, "keep_all_sync_pair", ["rst_n", "control_keep_all"])
+
+
 # Cases
 
-def build_mutant(run, case_name, case):
+def build_design(run, case):
+    """The design the case reads: rtl/, or a copy with the case's design patches."""
+    if "design" not in case:
+        return ROOT / "rtl"
+    design_root = run.out / "design"
+    shutil.rmtree(design_root, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", design_root / "rtl")
+    for patch in case["design"]:
+        done = subprocess.run(["patch", "-s", "-p1", "-d", str(design_root), "-i", str(ROOT / patch)],
+                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if done.returncode != 0:
+            raise RuntimeError(f"{patch} does not apply: {done.stdout.strip()}")
+    return design_root / "rtl"
+
+
+def build_mutant(run, case_name, case, rtl):
+    name = case.get("file", "abt_fp32_sub.sv")
     mutant_root = run.out / "mutant"
     shutil.rmtree(mutant_root, ignore_errors=True)
     (mutant_root / "rtl").mkdir(parents=True)
-    shutil.copy(ROOT / "rtl" / "abt_fp32_sub.sv", mutant_root / "rtl")
+    shutil.copy(rtl / name, mutant_root / "rtl")
     patch = ROOT / case["patch"]
     done = subprocess.run(["patch", "-s", "-p1", "-d", str(mutant_root), "-i", str(patch)],
                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if done.returncode != 0:
         raise RuntimeError(f"{case['patch']} does not apply: {done.stdout.strip()}")
-    if (mutant_root / "rtl" / "abt_fp32_sub.sv").read_bytes() == (ROOT / "rtl" / "abt_fp32_sub.sv").read_bytes():
+    mutant = mutant_root / "rtl" / name
+    if mutant.read_bytes() == (rtl / name).read_bytes():
         raise RuntimeError(f"{case['patch']} changes nothing")
+
+    # The harnesses hold both synchronizers, so the mutant takes a name of its own.
+    if name == "abt_sync.sv":
+        text = mutant.read_text()
+        if text.count("module abt_sync #(") != 1:
+            raise RuntimeError("the mutant synchronizer has no single module header")
+        mutant.write_text(text.replace("module abt_sync #(", "module abt_sync_mutant #("))
     return mutant_root / "rtl"
 
 
-def prove_case(run, case_name, case, rtl):
+def prove_case(run, case_name, case):
     case_run = Run(run.out / case_name, run.timeout)
     case_run.out.mkdir(parents=True, exist_ok=True)
-    mutant_rtl = build_mutant(case_run, case_name, case)
+    rtl = build_design(case_run, case)
+    mutant_rtl = build_mutant(case_run, case_name, case, rtl)
     unit = case["unit"]
     where = f" in {case['instance']}" if "instance" in case else ""
-    steps = [
-        (f"stage order of {unit}", lambda: stage_order(
-            case_run, "stage_order", [f"read_slang --keep-hierarchy {rtl_paths(rtl, UNIT_FILES[unit])} --top {unit}"], unit)),
-        ("stage order of the mutant subtract", lambda: stage_order(
-            case_run, "stage_order_mutant", [f"read_slang {mutant_rtl / 'abt_fp32_sub.sv'} --top abt_fp32_sub"],
-            "abt_fp32_sub")),
-    ]
+    if "design" in case:
+        where += ", after " + " and ".join(case["design"])
+    if case["method"] == "sync_ports":
+        steps = [("abt_sync ports equal from the same start", lambda: keep_all_sync_ports(case_run, case, mutant_rtl, rtl))]
+    elif case["method"] == "keep_all_tile":
+        steps = [
+            ("keep_all reaches only the tiles' keep pins, on their clock and reset",
+             lambda: keep_all_boundary(case_run, rtl)),
+            ("stage order of abt_lane", lambda: stage_order(
+                case_run, "stage_order", [f"read_slang --keep-hierarchy {rtl_paths(rtl, UNIT_FILES['abt_lane'])} --top abt_lane"],
+                "abt_lane")),
+            ("abt_lane inputs equal in both tiles whenever stage 4 loads",
+             lambda: keep_all_tile(case_run, case, mutant_rtl, rtl)),
+        ]
+    else:
+        steps = [
+            (f"stage order of {unit}", lambda: stage_order(
+                case_run, "stage_order", [f"read_slang --keep-hierarchy {rtl_paths(rtl, UNIT_FILES[unit])} --top {unit}"],
+                unit)),
+            ("stage order of the mutant subtract", lambda: stage_order(
+                case_run, "stage_order_mutant", [f"read_slang {mutant_rtl / 'abt_fp32_sub.sv'} --top abt_fp32_sub"],
+                "abt_fp32_sub")),
+        ]
     if case["method"] == "equal":
         steps.append(("abt_fp32_sub ports equal for all a and b", lambda: ports_equal(case_run, case, mutant_rtl, rtl)))
-    else:
+    elif case["method"] == "saturation":
         steps += [
             ("subtracts differ only where both saturate exp2 with one sign",
              lambda: sub_saturation(case_run, case, mutant_rtl, rtl)),
@@ -417,12 +668,11 @@ def main():
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     run = Run(out, args.timeout)
-    rtl = ROOT / "rtl"
     start = time.monotonic()
 
     lines = []
     print("tile stage enables", flush=True)
-    verdict, seconds, note = tile_stage_enables(run, rtl)
+    verdict, seconds, note = tile_stage_enables(run, ROOT / "rtl")
     print(f"  {verdict} in {seconds:.1f} s{': ' + note if note else ''}", flush=True)
     lines.append(f"abt_tile stage k + 1 enabled only after stage k, after reset with scan_en low: "
                  f"{verdict} ({seconds:.1f} s)")
@@ -430,7 +680,7 @@ def main():
 
     for case_name in args.cases:
         print(case_name, flush=True)
-        headline, results, case_verdict = prove_case(run, case_name, CASES[case_name], rtl)
+        headline, results, case_verdict = prove_case(run, case_name, CASES[case_name])
         lines.append(headline)
         for label, step_verdict, seconds, note in results:
             lines.append(f"  {label}: {step_verdict} ({seconds:.1f} s){': ' + note if note else ''}")
