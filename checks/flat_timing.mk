@@ -1,10 +1,12 @@
 # Flat timing of abt_top, with the routed tile under each placement
 
-FLAT_OUT := build/flat_timing
+TILE_BUILD ?= build/abt_tile
+
+FLAT_OUT := build/flat_timing$(GRADE_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
-FLAT_NETLISTS := $(TOP_BUILD)/top_finish.v build/abt_tile/finish.v
-FLAT_PARASITICS := $(TOP_BUILD)/top_finish.spef build/abt_tile/finish.spef
+FLAT_NETLISTS := $(TOP_BUILD)/top_finish.v $(TILE_BUILD)/finish.v
+FLAT_PARASITICS := $(TOP_BUILD)/top_finish.spef $(TILE_BUILD)/finish.spef
 FLAT_DEF := $(TOP_BUILD)/top_finish.def
 FLAT_PLACEMENTS := 16
 # Sessions with another extraction or other corners picked their reference
@@ -20,8 +22,8 @@ define flat_run
 $(1): flow/flat_timing.tcl $(4) $(FLAT_NETLISTS) $(FLAT_PARASITICS) FORCE
 	@mkdir -p $$(@D)
 	SIGNOFF_MODE=$(2) CORNER=$(3) REFERENCE_TOLERANCE=$(FLAT_REFERENCE_TOLERANCE) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
-	  SDC_FILES="$(4)" TOP_NETLIST=$(TOP_BUILD)/top_finish.v TILE_NETLIST=build/abt_tile/finish.v \
-	  TOP_SPEF=$(TOP_BUILD)/top_finish.spef TILE_SPEF=build/abt_tile/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
+	  SDC_FILES="$(4)" TOP_NETLIST=$(TOP_BUILD)/top_finish.v TILE_NETLIST=$(TILE_BUILD)/finish.v \
+	  TOP_SPEF=$(TOP_BUILD)/top_finish.spef TILE_SPEF=$(TILE_BUILD)/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
 	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 endef
 

@@ -1,6 +1,8 @@
 # Reset from an unknown start, at the RTL and the routed netlists
 
-RESET_X_OUT := build/reset_x
+TILE_BUILD ?= build/abt_tile
+
+RESET_X_OUT := build/reset_x$(GRADE_SUFFIX)
 RESET_X_BENCH := tb/abt_reset_x_tb.sv
 RESET_X_SEED ?= 1
 RESET_X_WALL_S ?= 1200
@@ -9,7 +11,7 @@ RESET_X_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 RESET_X_MEMORY_MODELS := $(foreach memory,$(MEMORIES),tb/models/$(memory).v)
 RESET_X_TOP_NETLIST := $(TOP_BUILD)/top_finish.v
-RESET_X_TILE_NETLIST := build/abt_tile/finish.v
+RESET_X_TILE_NETLIST := $(TILE_BUILD)/finish.v
 RESET_X_FAULT_RTL := $(RESET_X_OUT)/fault_copy
 
 # The top's synthesis list leaves the tile's units out, because the tile is

@@ -1,10 +1,12 @@
 # Scan shift through every chain of the routed netlists
 
-SCAN_SHIFT_DIR := build/scan_shift
+TILE_BUILD ?= build/abt_tile
+
+SCAN_SHIFT_DIR := build/scan_shift$(GRADE_SUFFIX)
 SCAN_SHIFT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_SHIFT_MEMORIES := tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v
-SCAN_SHIFT_TILE_NETLIST := build/abt_tile/finish.v
-SCAN_SHIFT_TILE_CHAINS := build/abt_tile/reports/scan_chains.txt
+SCAN_SHIFT_TILE_NETLIST := $(TILE_BUILD)/finish.v
+SCAN_SHIFT_TILE_CHAINS := $(TILE_BUILD)/reports/scan_chains.txt
 SCAN_SHIFT_TOP_NETLIST := $(TOP_BUILD)/top_finish.v
 SCAN_SHIFT_TOP_CHAINS := $(TOP_BUILD)/reports/scan_chains.txt
 
