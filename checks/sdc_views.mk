@@ -1,17 +1,20 @@
 # Standalone constraint views of both levels, read back against sign-off
 
-SDC_VIEWS_OUT := build/sdc_views
+TILE_BUILD ?= build/abt_tile
+TILE_SIGNOFF_NAME ?= abt_tile
+
+SDC_VIEWS_OUT := build/sdc_views$(GRADE_SUFFIX)
 SDC_VIEWS_LEVELS := abt_tile abt_top
 SDC_VIEWS_MODES := func shift
 SDC_VIEWS_SIGNOFF := build/signoff
-SDC_VIEWS_DB_abt_tile := build/abt_tile/finish.odb
+SDC_VIEWS_DB_abt_tile := $(TILE_BUILD)/finish.odb
 SDC_VIEWS_DB_abt_top := $(TOP_BUILD)/top_finish.odb
-SDC_VIEWS_RUN_abt_tile := abt_tile
+SDC_VIEWS_RUN_abt_tile := $(TILE_SIGNOFF_NAME)
 SDC_VIEWS_RUN_abt_top := $(TOP_SIGNOFF_NAME)
 
 # Arguments: level, corner (SS or FF).
 sdc_views_libs = $(if $(filter SS,$(2)),$(SLOW_LIBS),$(FAST_LIBS))
-sdc_views_macros = $($(1)_MACRO_LIBS) $(if $(filter abt_top,$(1)),build/abt_tile/views/abt_tile_$(if $(filter SS,$(2)),ss,ff).lib)
+sdc_views_macros = $($(1)_MACRO_LIBS) $(if $(filter abt_top,$(1)),$(TILE_BUILD)/views/abt_tile_$(if $(filter SS,$(2)),ss,ff).lib)
 
 # Each view is written with the slow and the fast corner, which together
 # pick the reference register. The runs take seconds and always run again.
@@ -66,28 +69,28 @@ SDC_VIEWS_FAULTS := no_reference output_budget
 SDC_VIEWS_OTHER_LAYOUT := $(SDC_VIEWS_SELFTEST)/other_layout
 
 $(foreach fault,$(SDC_VIEWS_FAULTS) other_layout,$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func.sdc) \
-  $(SDC_VIEWS_SELFTEST)/no_figure/abt_tile/report.json &: $(SDC_VIEWS_OUT)/abt_tile_func.sdc tests/cases/make_sdc_faults.py
-	python3 tests/cases/make_sdc_faults.py --sdc $< --signoff $(SDC_VIEWS_SIGNOFF)/abt_tile --out $(SDC_VIEWS_SELFTEST)
+  $(SDC_VIEWS_SELFTEST)/no_figure/$(TILE_SIGNOFF_NAME)/report.json &: $(SDC_VIEWS_OUT)/abt_tile_func.sdc tests/cases/make_sdc_faults.py
+	python3 tests/cases/make_sdc_faults.py --sdc $< --signoff $(SDC_VIEWS_SIGNOFF)/$(TILE_SIGNOFF_NAME) --out $(SDC_VIEWS_SELFTEST)
 
 $(foreach corner,SS FF,\
   $(foreach fault,$(SDC_VIEWS_FAULTS),\
-    $(eval $(call sdc_views_readback,$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func_$(corner).txt,abt_tile,func,$(corner),$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func.sdc,$(SDC_VIEWS_SIGNOFF)/abt_tile)))\
-  $(eval $(call sdc_views_readback,$(SDC_VIEWS_OTHER_LAYOUT)/abt_tile_func_$(corner).txt,abt_tile,func,$(corner),$(SDC_VIEWS_OTHER_LAYOUT)/abt_tile_func.sdc,$(SDC_VIEWS_OTHER_LAYOUT)/signoff/abt_tile)))
-$(eval $(call sdc_views_readback,$(SDC_VIEWS_SELFTEST)/no_spef/abt_tile_func_FF.txt,abt_tile,func,FF,$(SDC_VIEWS_SELFTEST)/good/abt_tile_func.sdc,$(SDC_VIEWS_SELFTEST)/no_spef/signoff/abt_tile))
+    $(eval $(call sdc_views_readback,$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func_$(corner).txt,abt_tile,func,$(corner),$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func.sdc,$(SDC_VIEWS_SIGNOFF)/$(TILE_SIGNOFF_NAME))))\
+  $(eval $(call sdc_views_readback,$(SDC_VIEWS_OTHER_LAYOUT)/abt_tile_func_$(corner).txt,abt_tile,func,$(corner),$(SDC_VIEWS_OTHER_LAYOUT)/abt_tile_func.sdc,$(SDC_VIEWS_OTHER_LAYOUT)/signoff/$(TILE_SIGNOFF_NAME))))
+$(eval $(call sdc_views_readback,$(SDC_VIEWS_SELFTEST)/no_spef/abt_tile_func_FF.txt,abt_tile,func,FF,$(SDC_VIEWS_SELFTEST)/good/abt_tile_func.sdc,$(SDC_VIEWS_SELFTEST)/no_spef/signoff/$(TILE_SIGNOFF_NAME)))
 
 # Arguments: reports and constraints folder, sign-off folder, the bad input, expected failure.
 sdc_views_expect_failure = \
-	if $(SDC_VIEWS_JUDGE) --levels abt_tile --modes func --reports $(1) --sdc $(1) --signoff $(2) > $(1)/judge.log 2>&1; then \
+	if $(SDC_VIEWS_JUDGE) --levels abt_tile --runs $(TILE_SIGNOFF_NAME) --modes func --reports $(1) --sdc $(1) --signoff $(2) > $(1)/judge.log 2>&1; then \
 	  cat $(1)/judge.log; echo "sdc-views-selftest: the check passed $(3)"; exit 1; fi; \
 	grep -qF -- '$(4)' $(1)/judge.log || { cat $(1)/judge.log; echo "sdc-views-selftest: no '$(4)' for $(3)"; exit 1; }; \
 	grep -F -- '$(4)' $(1)/judge.log
 
 SDC_VIEWS_GOOD := $(foreach corner,SS FF,$(SDC_VIEWS_OUT)/abt_tile_func_$(corner).txt)
 SDC_VIEWS_SHORT_NET := abt_tile func FF: loaded nets without parasitics: 1 (first
-SDC_VIEWS_NO_SPEF := $(SDC_VIEWS_SELFTEST)/no_spef/signoff/abt_tile/parasitics/FF.spef missing
+SDC_VIEWS_NO_SPEF := $(SDC_VIEWS_SELFTEST)/no_spef/signoff/$(TILE_SIGNOFF_NAME)/parasitics/FF.spef missing
 
 sdc-views-selftest: $(foreach fault,$(SDC_VIEWS_FAULTS) other_layout,$(foreach corner,SS FF,$(SDC_VIEWS_SELFTEST)/$(fault)/abt_tile_func_$(corner).txt)) \
-  $(SDC_VIEWS_SELFTEST)/no_figure/abt_tile/report.json $(SDC_VIEWS_GOOD)
+  $(SDC_VIEWS_SELFTEST)/no_figure/$(TILE_SIGNOFF_NAME)/report.json $(SDC_VIEWS_GOOD)
 	@$(call sdc_views_expect_failure,$(SDC_VIEWS_SELFTEST)/no_reference,$(SDC_VIEWS_SIGNOFF),a view without its reference pin,abt_tile func: hold FF: read back)
 	@$(call sdc_views_expect_failure,$(SDC_VIEWS_SELFTEST)/output_budget,$(SDC_VIEWS_SIGNOFF),a view with wider output budgets,abt_tile func: setup SS: read back)
 	@$(call sdc_views_expect_failure,$(SDC_VIEWS_OTHER_LAYOUT),$(SDC_VIEWS_OTHER_LAYOUT)/signoff,an extraction one net short,$(SDC_VIEWS_SHORT_NET))
@@ -101,7 +104,7 @@ sdc-views-selftest: $(foreach fault,$(SDC_VIEWS_FAULTS) other_layout,$(foreach c
 	@sed 's#^spef\t.*#spef\t$(basename $(SDC_VIEWS_DB_abt_tile)).spef#' $(SDC_VIEWS_OUT)/abt_tile_func_FF.txt > $(SDC_VIEWS_SELFTEST)/flow_spef/abt_tile_func_FF.txt
 	@$(call sdc_views_expect_failure,$(SDC_VIEWS_SELFTEST)/flow_spef,$(SDC_VIEWS_SIGNOFF),a report timed on the flow's extraction,abt_tile func FF: timed on $(basename $(SDC_VIEWS_DB_abt_tile)).spef,)
 	@rm -rf $(SDC_VIEWS_SELFTEST)/no_spef
-	@mkdir -p $(SDC_VIEWS_SELFTEST)/no_spef/signoff/abt_tile
+	@mkdir -p $(SDC_VIEWS_SELFTEST)/no_spef/signoff/$(TILE_SIGNOFF_NAME)
 	@if $(MAKE) --no-print-directory $(SDC_VIEWS_SELFTEST)/no_spef/abt_tile_func_FF.txt > $(SDC_VIEWS_SELFTEST)/no_spef/make.log 2>&1; then \
 	  cat $(SDC_VIEWS_SELFTEST)/no_spef/make.log; echo "sdc-views-selftest: the read-back ran without the sign-off's extraction"; exit 1; fi
 	@grep -F -- '$(SDC_VIEWS_NO_SPEF)' $(SDC_VIEWS_SELFTEST)/no_spef/make.log || \

@@ -309,6 +309,7 @@ def main():
                                     f"({worst['startpoint']} to {worst['endpoint']})")
 
     lines = ["Worst slack read back on the written constraints, against sign-off, ps"]
+    lines.append("Sign-off runs: " + ", ".join(f"{run} for {level}" for level, run in zip(args.levels, runs)))
     lines.append(f"{'level':<9} {'mode':<6} {'check':<6} {'corner':<6} {'read back':>10} {'sign-off':>10} "
                  f"{'gap':>8} {'allowed':>8} {'run s':>6}  path")
     for level, mode, check, corner, slack, reference, gap, tolerance, seconds, worst in rows:

@@ -51,7 +51,7 @@ def drop_figure(report, key):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True, type=Path, help="written SDC of abt_tile, func mode")
-    parser.add_argument("--signoff", required=True, type=Path, help="sign-off run folder of abt_tile")
+    parser.add_argument("--signoff", required=True, type=Path, help="sign-off run folder of abt_tile, whose name the copies keep")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -68,7 +68,7 @@ def main():
     # figure is all that it lacks.
     source = args.signoff / "report.json"
     report = drop_figure(json.loads(source.read_text()), "hold_slack_func_FF_ns")
-    run = args.out / "no_figure" / "abt_tile"
+    run = args.out / "no_figure" / args.signoff.name
     (run / "parasitics").mkdir(parents=True, exist_ok=True)
     (run / "report.json").write_text(json.dumps(report, indent=1))
     for corner in ("SS", "FF"):
@@ -78,7 +78,7 @@ def main():
         link.symlink_to(os.path.relpath(target, link.parent.resolve()))
 
     # Another layout's extraction, one net short
-    run = args.out / "other_layout" / "signoff" / "abt_tile"
+    run = args.out / "other_layout" / "signoff" / args.signoff.name
     (run / "parasitics").mkdir(parents=True, exist_ok=True)
     (run / "report.json").write_text(source.read_text())
     (args.out / "other_layout" / args.sdc.name).write_text(text)
