@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""File list of the reset check, with LVT copies of the kit's cell models."""
+"""File list of the reset check, with copies of the kit's cell models for each flavour that the netlists use."""
 
 import argparse
 import re
@@ -11,14 +11,17 @@ MODULE = re.compile(r"^\s*(?:module|macromodule|primitive)\s+([A-Za-z_][A-Za-z0-
 BODY = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)(.*?)^\s*endmodule", re.M | re.S)
 KEYWORDS = {"module", "macromodule", "primitive", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 RVT_SUFFIX = re.compile(r"_ASAP7_75t_R\b")
+# The kit models RVT cells alone
+OTHER_FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)$")
 
 
-def lvt_copy(model, out):
-    """Write the model with every RVT cell renamed to its LVT twin."""
+def flavour_copy(model, out, suffix):
+    """Write the model with every RVT cell renamed to its twin of another flavour."""
     # The kit's models share their primitives behind include guards, so the
     # copy, read after the original, defines only the cells.
-    copy = out / model.name.replace("_RVT_", "_LVT_")
-    copy.write_text(RVT_SUFFIX.sub("_ASAP7_75t_L", model.read_text()))
+    copy = out / model.name.replace("_RVT_", f"_{OTHER_FLAVOURS[suffix]}_")
+    copy.write_text(RVT_SUFFIX.sub(f"_ASAP7_75t_{suffix}", model.read_text()))
     return copy
 
 
@@ -39,19 +42,23 @@ def main():
 
     files = args.source + args.netlist + args.model
     if args.netlist:
-        models = args.out / "models"
-        models.mkdir(parents=True, exist_ok=True)
-        files += [lvt_copy(model, models) for model in args.model if "_RVT_" in model.name]
-
-        # Every cell of the netlists needs a model
-        defined = set()
-        for path in files:
-            defined.update(MODULE.findall(path.read_text(errors="replace")))
         cells = {}
         for netlist in args.netlist:
             for name, body in BODY.findall(netlist.read_text()):
                 cells[name] = [cell for cell, _ in INSTANCE.findall(body) if cell not in KEYWORDS]
         used = {cell for module in cells.values() for cell in module}
+
+        models = args.out / "models"
+        models.mkdir(parents=True, exist_ok=True)
+        flavours = {match.group(1) for match in map(FLAVOUR.search, used) if match}
+        for suffix in OTHER_FLAVOURS:
+            if suffix in flavours:
+                files += [flavour_copy(model, models, suffix) for model in args.model if "_RVT_" in model.name]
+
+        # Every cell of the netlists needs a model
+        defined = set()
+        for path in files:
+            defined.update(MODULE.findall(path.read_text(errors="replace")))
         unmodelled = sorted(used - defined)
         if unmodelled:
             print("reset_x: no model for " + ", ".join(unmodelled), file=sys.stderr)
