@@ -32,6 +32,8 @@ STAGES = ("before", "after")
 LEAKAGE_HEADER = re.compile(r"^(\S+) at (SS|TT|FF)$")
 LEAKAGE_ROW = re.compile(r"^(.+?)\s+(\d+)\s+(\d+\.\d+)$")
 LEAKAGE_TOTAL = re.compile(r"^(sum|power report)\s+(\d+\.\d+)$")
+# The leakage report's class of kit cells that it cannot put in a flavour
+UNKNOWN_CLASS = "other"
 
 
 def read_leakage(folder, stage, corner):
@@ -60,6 +62,8 @@ def read_leakage(folder, stage, corner):
         if row.group(1) in FLAVOURS:
             counts[row.group(1)] = int(row.group(2))
             leakage[row.group(1)] = float(row.group(3))
+        elif row.group(1) == UNKNOWN_CLASS and int(row.group(2)):
+            raise LeakageError(f"{path}: {row.group(2)} cells of no known flavour, whose leakage no share counts")
     if "sum" not in totals:
         raise LeakageError(f"{path}: no sum")
     if not counts["RVT"] and not counts["LVT"]:
@@ -70,7 +74,7 @@ def read_leakage(folder, stage, corner):
 def leakage_lines(tile_folder, top_folder, placements_of_tile):
     """Leakage of the tile, the top's own cells and the block, before and after recovery."""
     lines = ["", "Leakage of the logic cells before and after recovery, uW (SRAMs not counted)",
-             "Corner  Level                before     after   RVT before  RVT after"]
+             "Corner  Level                before     after   RVT before  RVT after  SLVT after"]
     for corner in CORNERS:
         figures = {}
         for level, folder in (("abt_tile", tile_folder), ("abt_top own cells", top_folder)):
@@ -88,6 +92,7 @@ def leakage_lines(tile_folder, top_folder, placements_of_tile):
                 row += f" {sum(figures[level, stage][1].values()):9.3f}"
             for stage in STAGES:
                 row += f"  {shares(figures[level, stage][0])[1]['RVT']:9.1f}%"
+            row += f"  {shares(figures[level, 'after'][0])[1]['SLVT']:9.1f}%"
             lines.append(row)
     lines.append(f"Block: the top's own cells and {placements_of_tile} placements of the tile. "
                  "Each corner was read in a session of its own.")
