@@ -316,3 +316,158 @@ no stated tie for the second proof.
        ECO's top.
      - ECO timing stage reports, ``make flat-timing`` and
        ``make vt-shares`` (run 22)
+
+Speed grade review
+==================
+
+The plan of the 1.2 GHz grade (specification, section Speed grade of
+1.2 GHz) was reviewed before its flow changes were committed, by a review
+with no part in the plan that read the requirements, the plan, the release
+1.2 constraints, scripts and run records, and the kit's Liberty tables. It
+ran no tool. Its figures for the grade were worked from release 1.2's paths
+and the cells' tables, and trial layouts of the grade (run 25) then showed
+which of them held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan named one path that fails at 833 ps on release 1.2's
+       layout. Every top path kept between +25 and +56 ps goes negative
+       with it (``buffer_data`` to ``keep`` at -26 ps, the score column to
+       the statistics SRAM's address at -30 ps, the keep_all synchronizer
+       to ``u_tile_14`` at -4 ps), some of them through an SRAM whose own
+       delays do not improve with Vt.
+     - serious
+     - The grade is laid out again from synthesis at 833 ps with SLVT
+       admitted to synthesis and every repair, not retimed on release
+       1.2's layout. The trial closed both levels in the flow (tile
+       +42.4 ps and top +24.3 ps at SS before recovery).
+     - Sign-off setup at SS of both levels, ``make flat-timing GRADE=1200``
+       (run 26)
+   * - S2
+     - "Up to 50 ps of OCV back" on a crossing path. With the derates and
+       the reconvergence credit the net OCV on the broadcast into
+       ``u_tile_15`` is about 28 ps, and a 15% faster tree returns about
+       4 ps of it.
+     - moderate
+     - The claim is taken out. The plan gives the measured trees instead.
+     - ``make clock-report GRADE=1200`` (run 26)
+   * - S3
+     - The tile is recovered against a 541 ps budget that the top's longest
+       crossing exceeds. Recovery sees the short pin-to-register arcs as
+       spare slack, so it may slow the pin side, which the far placement
+       needs fast.
+     - serious
+     - The top is closed against the recovered tile's own timing model,
+       not against the 65% budget, and the flat check times the recovered
+       tile under all sixteen placements. The tile's input port buffers
+       are RVT from the start, as in release 1.2.
+     - Sign-off setup of ``abt_top_1200``, ``make flat-timing GRADE=1200``
+       (run 26)
+   * - S4
+     - Recovery leaves every cell with a clock pin, registers included, so
+       SLVT flops chosen by synthesis stay SLVT, and nothing bounded SLVT
+       before recovery.
+     - moderate
+     - The shares are judged on the final layouts and fail above 25% SLVT
+       or under 35% RVT. In the trial, 171 of the tile's 2,397 flops were
+       SLVT and the tile ended at 5.9% SLVT.
+     - ``make vt-shares GRADE=1200`` (run 26)
+   * - S5
+     - SLVT launch registers take 5 to 12 ps off hold at FF, where the top
+       kept +3.7 ps, and the tile's hold repair may use SLVT buffers, which
+       are multiplied by sixteen.
+     - serious
+     - The hold margins stay as in release 1.2 and every repair mends only
+       what misses. Hold is judged at FF in both modes at both levels, in
+       flat timing, and by the top's hold buffer count.
+     - Sign-off hold at FF, ``make flat-timing GRADE=1200``,
+       ``make top-hold-report GRADE=1200`` (run 26)
+   * - S6
+     - The plan's own figures give 125 + 180 = 305 ps for the top's
+       registers, against a 300 ps target, and the wire delay of the top's
+       tree does not fall with Vt.
+     - moderate
+     - The target stays at 300 ps, as asked, and is expected to be missed
+       by a few ps. The measured figure and its cause go in the pending
+       list.
+     - ``make clock-report GRADE=1200`` (run 26)
+   * - S7
+     - The scan ports keep their nominal 100 ps in the functional mode
+       while the period shrinks, so the flat check's worst pick at 889 ps
+       (``scan_out[56]``, +19.2 ps) would fail at 833 ps.
+     - moderate
+     - Left to the layout. The grade's top is timed and repaired with the
+       same constraints, so these wires get repeaters like the others.
+     - ``make flat-timing GRADE=1200`` (run 26)
+   * - S8
+     - The locked limits state the budgets as shares of the period, which
+       at 889 ps give 356, 401, 312 and 445 ps, not the released 356, 400,
+       311 and 444 ps.
+     - minor
+     - One rule: the constraints scale the released budgets with the
+       period and round up, which gives the locked 334, 375, 292 and
+       417 ps at 833 ps and the released figures at 889 ps.
+     - Sign-off sdc and constrained checks, ``make sdc-views GRADE=1200``
+       (run 26), release layouts unchanged (run 27)
+   * - S9
+     - The crossing bounds and the port-register window (5%, 41.7 ps) follow
+       the period too, and a ring crossing path drops to about +11 ps.
+     - minor
+     - Kept at one core period, as the constraints give them.
+     - Sign-off clocks and crossings checks (run 26)
+   * - S10
+     - The power estimate leaves out the SLVT cells' higher switching
+       power (10 to 19% over LVT), which would bring it to 277 to 280 mW.
+     - moderate
+     - Judged by the sign-off's power at the workload, with a 280 mW goal.
+       The fallback is an LVT clock tree at the top.
+     - Sign-off power of ``abt_top_1200`` (run 26)
+   * - S11
+     - SLVT leakage at TT can reach 1.4 to 2.3 mW, not below 1 mW, and the
+       leakage at SS is missing.
+     - minor
+     - The leakage is measured at SS, TT and FF for each level.
+     - ``make leakage GRADE=1200`` (run 26)
+   * - S12
+     - The IR drop grows with the tiles' current, 9 to 11%, not 7%.
+     - minor
+     - Judged by the sign-off at the grade's power.
+     - Sign-off ir of both levels (run 26)
+   * - S13
+     - Stated figures that do not add up: 96 broadcast wires per tile (66
+       reach each tile), 30 ps of SRAM skew (the tree's own stop is 20 ps),
+       and which report the latency target is judged by.
+     - minor
+     - Corrected in the plan. The latency is judged by the clock report,
+       as in release 1.1.
+     - Specification, section Speed grade of 1.2 GHz
+   * - S14
+     - With SLVT buffers and RVT clock gates, branches balanced at SS part
+       by about 2.6 ps a gate stage at FF.
+     - minor
+     - None needed in the trial: the repairs had already given every clock
+       gate of both levels an LVT or SLVT twin before the tree.
+     - ``make clock-report GRADE=1200`` at FF (run 26)
+   * - S15
+     - A spare stage would raise the latency and lower the receiver's reply
+       allowance, which the integrator sees.
+     - minor
+     - No stage is added. The grade keeps release 1.2's cycle behaviour.
+     - Top bench on the RTL and the grade's netlists (sign-off bench and
+       gatesim, run 26)
+   * - S16
+     - Recovery is driven by slack only, with no step for a design that
+       still breaks the cap.
+     - minor
+     - The shares check fails such a design. In the trial, the SLVT step
+       spent the setup margin down to the bar and every later LVT round
+       was then taken back, so the SLVT step now stops 5 ps short of it.
+     - Recovery reports, ``make vt-shares GRADE=1200`` (run 26)
