@@ -1467,25 +1467,29 @@ Clock trees
 The top's registers waited 351.8 ps at SS in release 1.2, behind the
 208 ps tree to the farthest tile pin and the tile's own 147 ps. SLVT
 buffers are about 15% quicker a stage, so we expect about 125 ps in the
-tile and 180 ps to the farthest tile pin, and set **300 ps** at SS as the
-target for the top's registers, the same as asked for release 1.1. The
-SRAMs keep their subtree from the hub (30 ps of skew at most). The tile's
-tree costs about 0.3 mW more a tile with faster buffers (release 1.1's
-trial), which the power estimate below carries.
+tile and 180 ps to the farthest tile pin, about 305 ps in all. The target
+for the top's registers stays at **300 ps** at SS, as asked for release
+1.1, judged by the clock report, and it is likely to be missed by a few ps
+because the wires of the top's tree do not get faster. The SRAMs keep
+their subtree from the hub, with 30 ps of skew at most (the stage stops at
+20 ps). The tile's tree costs about 0.3 mW more a tile with faster buffers
+(release 1.1's trial), which the power estimate below carries.
 
 Repeaters
 ---------
 
-The statistics broadcast (``stat_l``, ``stat_d`` and ``keep``, 96 wires to
+The statistics broadcast (``stat_l``, ``stat_d`` and ``keep``, 66 pins on
 every tile) and the score lanes to the tiles beyond the notch corner are
 the top's longest paths. In release 1.2 the broadcast into ``u_tile_15``
 kept +28.3 ps at 889 ps, so at 833 ps the same wires would miss by about
-28 ps. The top's repairs may buffer these nets with SLVT repeaters, which
-are 5 to 8 ps quicker a stage over the four to six stages of a 300 µm
-route, and the shorter tree gives back up to 50 ps of OCV on every
-crossing path, since the derates act on the whole clock latency. If a path
-still misses, a spare stage goes into it as section Pipeline and latency
-describes, as an RTL change with its own review.
+28 ps, and so would every other top path kept between +25 and +56 ps. The
+grade is therefore laid out again from synthesis, not retimed on release
+1.2's layout, and the top's repairs may buffer these nets with SLVT
+repeaters, about 16% quicker a stage than LVT. The shorter tree gives back
+only a few ps of OCV on a crossing path. If a path still misses, a spare
+stage goes into it as section Pipeline and latency describes, as an RTL
+change with its own review. A spare stage raises the latency that the
+integrator sees, so it is the last resort.
 
 Hold
 ----
