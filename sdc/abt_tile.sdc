@@ -8,10 +8,17 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 set_units -time ps -capacitance fF
 
 # clk
+# The functional period in ps is the constraints' one parameter: 889 for the
+# released tile, and a speed grade's own through CLK_PERIOD, which the flow
+# and the grade's sign-off configuration set.
+set core_period 889
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set core_period $::env(CLK_PERIOD)
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 889
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -8,11 +8,19 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 set_units -time ps -capacitance fF
 
 # Clocks
+# The functional core period in ps is the constraints' one parameter: 889
+# for the released block, and a speed grade's own through CLK_PERIOD, which
+# the flow and the grade's sign-off configuration set. The ring clock and
+# scan shift keep their periods.
+set func_period 889
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set func_period $::env(CLK_PERIOD)
+}
 if {$mode eq "shift"} {
   set core_period 10000
   set ring_period 10000
 } else {
-  set core_period 889
+  set core_period $func_period
   set ring_period 5000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -52,6 +60,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# The port budgets keep their shares of the core period: the released
+# block's budgets at 889 ps, scaled with the period and rounded up to the ps
+# (scores 40%, gradients 45%, mask writes 35%, row statistics 50%).
+foreach {ports delay} {score 356 grad 400 mask_wr 311 stat_wr 444} {
+  set ${ports}_budget [expr {int(ceil($delay * $core_period / 889.0))}]
+}
+
 proc budget {clock direction delay ports} {
   set_${direction}_delay {*}$clock -max $delay $ports
   set_${direction}_delay {*}$clock -min 0 $ports
@@ -59,20 +74,20 @@ proc budget {clock direction delay ports} {
 
 if {$mode eq "func"} {
   # Scores, south edge
-  budget $core input 356 [get_ports {score_valid score_row[*] score_col[*] score_s[*] score_dp[*]}]
-  budget $core output 356 [get_ports score_ready]
+  budget $core input $score_budget [get_ports {score_valid score_row[*] score_col[*] score_s[*] score_dp[*]}]
+  budget $core output $score_budget [get_ports score_ready]
 
   # Gradients, south edge
-  budget $core output 400 [get_ports {grad_valid grad_data[*]}]
-  budget $core input 400 [get_ports grad_credit]
+  budget $core output $grad_budget [get_ports {grad_valid grad_data[*]}]
+  budget $core input $grad_budget [get_ports grad_credit]
 
   # Mask writes, notch edges
-  budget $core input 311 [get_ports {mask_wr_valid mask_wr_addr[*] mask_wr_data[*]}]
-  budget $core output 311 [get_ports mask_wr_ready]
+  budget $core input $mask_wr_budget [get_ports {mask_wr_valid mask_wr_addr[*] mask_wr_data[*]}]
+  budget $core output $mask_wr_budget [get_ports mask_wr_ready]
 
   # Row statistics, west edge
-  budget $core input 444 [get_ports {stat_wr_valid stat_wr_row[*] stat_wr_data[*]}]
-  budget $core output 444 [get_ports stat_wr_ready]
+  budget $core input $stat_wr_budget [get_ports {stat_wr_valid stat_wr_row[*] stat_wr_data[*]}]
+  budget $core output $stat_wr_budget [get_ports stat_wr_ready]
 
   # Register ring, west edge
   budget $ring input 2500 [get_ports {ring_in_valid ring_in_data[*]}]
@@ -82,7 +97,7 @@ if {$mode eq "func"} {
   # Both resets are asynchronous and reach only the first stage of their
   # synchronizer while test_mode is low. The bound keeps the wire short, and
   # the synchronizer makes the hold check meaningless.
-  set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] \
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_pins {u_core_reset_sync.meta*/D}]
   set_false_path -hold -from [get_ports rst_n]
   set_max_delay 2500 -ignore_clock_latency -from [get_ports ring_rst_n] \
