@@ -1,5 +1,5 @@
-# Leakage recovery on the routed database: LVT cells go to their RVT twins
-# wherever setup allows
+# Leakage recovery on the routed database: cells go to their twin of the
+# next higher threshold (SLVT to LVT, then LVT to RVT) wherever setup allows
 
 set ::clock_tree_built 1
 if {$::env(DESIGN) eq "abt_top"} {
@@ -27,12 +27,12 @@ proc electrical_counts {} {
 # Cells by threshold voltage, over the placed cells without fill, with and
 # without the taps
 proc vt_counts {} {
-  set counts [dict create all 0 all_R 0 all_L 0 logic 0 logic_R 0 logic_L 0]
+  set counts [dict create all 0 all_R 0 all_L 0 all_SL 0 logic 0 logic_R 0 logic_L 0 logic_SL 0]
   foreach inst [$::block getInsts] {
     if {![$inst isPlaced]} continue
     set name [[$inst getMaster] getName]
     if {[regexp {^(FILLER|DECAP)} $name]} continue
-    if {![regexp {_ASAP7_75t_(R|L)$} $name -> flavour]} continue
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} continue
     dict incr counts all
     dict incr counts all_$flavour
     if {[string match TAPCELL* $name]} continue
@@ -46,7 +46,7 @@ proc vt_counts {} {
 # count as macros, and fill and taps with the rest.
 proc leakage_by_class {corner} {
   set scene [sta::find_scene $corner]
-  set sums [dict create RVT 0.0 LVT 0.0 macros 0.0 other 0.0 total 0.0]
+  set sums [dict create RVT 0.0 LVT 0.0 SLVT 0.0 macros 0.0 other 0.0 total 0.0]
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -58,6 +58,8 @@ proc leakage_by_class {corner} {
       set class RVT
     } elseif {[string match *_ASAP7_75t_L $name]} {
       set class LVT
+    } elseif {[string match *_ASAP7_75t_SL $name]} {
+      set class SLVT
     } else {
       set class other
     }
@@ -111,20 +113,23 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
-# Candidates: LVT cells with an RVT twin, off the clock network
-set db [ord::get_db]
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL|ICG)} $name]} continue
-  if {![string match *_ASAP7_75t_L $name]} continue
-  if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-  set twin [$db findMaster [regsub {_L$} $name _R]]
-  if {$twin eq "NULL"} continue
-  dict set candidates [$inst getName] [list $inst $master $twin]
+# Candidates of one step: cells of a flavour with a twin of the next,
+# off the clock network
+proc step_candidates {from to} {
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL|ICG)} $name]} continue
+    if {![string match *_ASAP7_75t_$from $name]} continue
+    if {[dict exists $::clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set twin [$db findMaster [regsub "_$from\$" $name _$to]]
+    if {$twin eq "NULL"} continue
+    dict set candidates [$inst getName] [list $inst $master $twin]
+  }
+  return $candidates
 }
-puts "recover: [dict size $candidates] LVT cells off the clock network, [dict size $clock_cells] cells on it"
 
 # Worst setup slack of every path through a cell
 proc cell_slack {name} {
@@ -187,65 +192,77 @@ proc revert {names} {
 }
 
 # Rounds
-# Each round swaps the untried cells whose worst path has at least the
-# round's slack, times the design again and takes back the swaps of this
-# round that sit on or beside a path under the bar. Reverted cells are not
-# tried again.
-set frozen {}
-set swapped {}
-set electrical_bar [dict get $before electrical]
-set start [clock seconds]
-foreach threshold {150 90 60 45 35 28 22 18 15 12} {
-  set round {}
-  dict for {name entry} $candidates {
-    if {[dict exists $swapped $name] || [dict exists $frozen $name]} continue
-    if {[cell_slack $name] < $threshold} continue
-    lassign $entry inst master twin
-    $inst swapMaster $twin
-    dict set round $name $entry
-  }
-  set tried [dict size $round]
-
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set culprits {}
-    foreach {side corner bar} [list max slow $setup_bar min fast $hold_bar] {
-      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $bar \
-        -group_path_count 2000 -endpoint_path_count 1] {
-        lappend culprits {*}[cells_on_path $path $round]
-      }
+# Each step runs its rounds on the cells left in its lower flavour. A design
+# without SLVT cells has no candidates in the first step. The SLVT step stops
+# 5 ps short of the bar. Without that room, every later round of LVT cells
+# missed the bar by a fraction of a ps on paths that none of its swaps lay
+# on, and was taken back whole.
+set steps {}
+foreach {from to reserve} {SL L 5.0 L R 0.0} {
+  set candidates [step_candidates $from $to]
+  set step_bar [expr {min($setup_bar + $reserve, max($setup_bar, [corner_worst max slow]))}]
+  puts "recover: [dict size $candidates] cells _$from off the clock network, [dict size $clock_cells] cells on it"
+  # Each round swaps the untried cells whose worst path has at least the
+  # round's slack, times the design again and takes back the swaps of this
+  # round that sit on or beside a path under the bar. Reverted cells are not
+  # tried again.
+  set frozen {}
+  set swapped {}
+  set electrical_bar [dict get $before electrical]
+  set start [clock seconds]
+  foreach threshold {150 90 60 45 35 28 22 18 15 12} {
+    set round {}
+    dict for {name entry} $candidates {
+      if {[dict exists $swapped $name] || [dict exists $frozen $name]} continue
+      if {[cell_slack $name] < $threshold} continue
+      lassign $entry inst master twin
+      $inst swapMaster $twin
+      dict set round $name $entry
     }
-    foreach count [electrical_counts] limit $electrical_bar {
-      if {$count > $limit} {
-        lappend culprits {*}[electrical_offenders $round]
-        break
-      }
-    }
-    set culprits [lsort -unique $culprits]
-    if {[llength $culprits] == 0} break
-    revert $culprits
-  }
+    set tried [dict size $round]
 
-  # A miss that no swap of this round explains takes the whole round back.
-  set setup_now [corner_worst max slow]
-  set hold_now [corner_worst min fast]
-  set electrical_worse 0
-  foreach count [electrical_counts] limit $electrical_bar {
-    if {$count > $limit} { set electrical_worse 1 }
-  }
-  if {$setup_now < $setup_bar || $hold_now < $hold_bar || $electrical_worse} {
-    puts [format "recover: round taken back, setup %.3f ps, hold %.3f ps, electrical %s" \
-      $setup_now $hold_now [electrical_counts]]
-    revert [dict keys $round]
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set culprits {}
+      foreach {side corner bar} [list max slow $step_bar min fast $hold_bar] {
+        foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $bar \
+          -group_path_count 2000 -endpoint_path_count 1] {
+          lappend culprits {*}[cells_on_path $path $round]
+        }
+      }
+      foreach count [electrical_counts] limit $electrical_bar {
+        if {$count > $limit} {
+          lappend culprits {*}[electrical_offenders $round]
+          break
+        }
+      }
+      set culprits [lsort -unique $culprits]
+      if {[llength $culprits] == 0} break
+      revert $culprits
+    }
+
+    # A miss that no swap of this round explains takes the whole round back.
     set setup_now [corner_worst max slow]
     set hold_now [corner_worst min fast]
-  }
+    set electrical_worse 0
+    foreach count [electrical_counts] limit $electrical_bar {
+      if {$count > $limit} { set electrical_worse 1 }
+    }
+    if {$setup_now < $step_bar || $hold_now < $hold_bar || $electrical_worse} {
+      puts [format "recover: round taken back, setup %.3f ps, hold %.3f ps, electrical %s" \
+        $setup_now $hold_now [electrical_counts]]
+      revert [dict keys $round]
+      set setup_now [corner_worst max slow]
+      set hold_now [corner_worst min fast]
+    }
 
-  dict for {name entry} $round {
-    dict set swapped $name $entry
+    dict for {name entry} $round {
+      dict set swapped $name $entry
+    }
+    puts [format "recover: slack %3d ps and up, %5d tried, %5d kept, %5d in all, setup %.1f ps, hold %.1f ps, %d s" \
+      $threshold $tried [dict size $round] [dict size $swapped] $setup_now $hold_now \
+      [expr {[clock seconds] - $start}]]
   }
-  puts [format "recover: slack %3d ps and up, %5d tried, %5d kept, %5d in all, setup %.1f ps, hold %.1f ps, %d s" \
-    $threshold $tried [dict size $round] [dict size $swapped] $setup_now $hold_now \
-    [expr {[clock seconds] - $start}]]
+  lappend steps [list $from $to [dict size $swapped] [dict size $candidates] [dict size $frozen]]
 }
 
 # Database, then parasitics
@@ -264,7 +281,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # Report
 proc share_line {label counts set} {
   set line [format "%-8s %-6s %6d cells" $label $set [dict get $counts $set]]
-  foreach {flavour name} {R RVT L LVT} {
+  foreach {flavour name} {R RVT L LVT SL SLVT} {
     set count [dict get $counts ${set}_$flavour]
     append line [format "  %s %6d (%5.1f%%)" $name $count [expr {100.0 * $count / max(1, [dict get $counts $set])}]]
   }
@@ -272,8 +289,10 @@ proc share_line {label counts set} {
 }
 
 set report [open $::env(REPORTS)/$::env(STAGE)_summary.txt w]
-puts $report "cells swapped LVT to RVT: [dict size $swapped] of [dict size $candidates] candidates,\
-  [dict size $frozen] taken back"
+foreach step $steps {
+  lassign $step from to swapped_count candidate_count frozen_count
+  puts $report "cells swapped _$from to _$to: $swapped_count of $candidate_count candidates, $frozen_count taken back"
+}
 puts $report ""
 foreach {label snap} [list before $before after $after] {
   foreach set {logic all} {
@@ -283,7 +302,7 @@ foreach {label snap} [list before $before after $after] {
 puts $report ""
 puts $report [format "%-24s %12s %12s" "leakage (uW)" before after]
 foreach corner {slow fast} {
-  foreach class {total RVT LVT macros other} {
+  foreach class {total RVT LVT SLVT macros other} {
     puts $report [format "%-24s %12.3f %12.3f" "$corner $class" \
       [expr {1e6 * [dict get $before leakage_$corner $class]}] \
       [expr {1e6 * [dict get $after leakage_$corner $class]}]]
