@@ -3,12 +3,44 @@
 include tools/tools.mk
 
 LEVEL ?= abt_tile
-OUT := build/$(LEVEL)
+
+# Speed grades
+# GRADE names a speed grade of the released function. It builds from the
+# same scripts and constraints into folders of its own (build/abt_tile_1200,
+# build/abt_top_1200), with the core period the constraints' one parameter,
+# CLK_PERIOD in ps. Left empty, make builds releases 1.1 and 1.2 at 889 ps.
+GRADE ?=
+GRADE_PERIOD_1200 := 833
+ifneq ($(GRADE),)
+CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
+$(if $(CLK_PERIOD),,$(error GRADE=$(GRADE) names no speed grade))
+export CLK_PERIOD
+endif
+# The grade's clock trees take the super-low threshold buffers. Its settings
+# join the sums of its stages.
+GRADE_CLOCK_BUFFER_VT_1200 := SL
+# The grade's tile keeps the released tile's outline (39.906 x 104.490 um,
+# with four rows between core and die), which the tile's floorplan would
+# otherwise size from the synthesized area.
+GRADE_TILE_DIE_AREA := 0 0 39.906 104.490
+GRADE_TILE_CORE_AREA := 1.08 1.08 38.826 103.41
+ifneq ($(GRADE),)
+export CLOCK_BUFFER_VT := $(GRADE_CLOCK_BUFFER_VT_$(GRADE))
+ifeq ($(LEVEL),abt_tile)
+export DIE_AREA := $(GRADE_TILE_DIE_AREA)
+export CORE_AREA := $(GRADE_TILE_CORE_AREA)
+endif
+GRADE_SETTINGS := CLK_PERIOD=$(CLK_PERIOD) CLOCK_BUFFER_VT=$(CLOCK_BUFFER_VT) $(if $(DIE_AREA),DIE_AREA=$(DIE_AREA) CORE_AREA=$(CORE_AREA))
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+OUT := build/$(LEVEL)$(GRADE_SUFFIX)
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-VT_FLAVOURS := RVT LVT
+# The speed grades also take the super-low threshold cells, within the
+# specification's cap of a quarter of the cells.
+VT_FLAVOURS := RVT LVT $(if $(GRADE),SLVT)
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
@@ -41,6 +73,11 @@ TOP_UNITS := abt_top abt_score_in abt_mask_store abt_stat_store abt_grad_out abt
 MEMORIES := fakeram_256x64 fakeram7_128x64
 ifndef abt_top_RTL
 abt_top_RTL := $(or $(call design_files,abt_top),$(foreach unit,$(TOP_UNITS),rtl/$(unit).sv))
+# A speed grade has release 1.2's function: the sources that the keep_all
+# ECO patches into a copy (eco/keep_all.mk).
+ifneq ($(GRADE),)
+abt_top_RTL := $(foreach unit,$(TOP_UNITS),build/abt_top_eco/src/rtl/$(unit).sv)
+endif
 endif
 abt_top_SDC := sdc/abt_top.sdc
 abt_top_BLACKBOXES := abt_tile
@@ -50,7 +87,7 @@ RTL_FILES = $($(LEVEL)_RTL)
 SDC_FILES = $($(LEVEL)_SDC)
 
 export DESIGN := $(LEVEL)
-export PLATFORM_DIR THREADS TECH_LEF
+export PLATFORM_DIR THREADS TECH_LEF VT_FLAVOURS
 export LIB_FILES := $(SLOW_LIBS)
 export SLOW_LIB_FILES := $(SLOW_LIBS)
 export FAST_LIB_FILES := $(FAST_LIBS)
@@ -69,7 +106,7 @@ export REPORTS = $(OUT)/reports
 define inputs_sum
 $(OUT)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$$(strip $(3))'; sha256sum $(2) $(4); } > $$@.new
+	@{ echo '$$(strip $(3) $(GRADE_SETTINGS))'; sha256sum $(2) $(4); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -199,6 +236,16 @@ check-floorplan: $(OUT)/place_detail.odb
 early: $(OUT)/place_detail.odb
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/place_detail.def
 
+# A speed grade's design description: the released one with the grade's
+# period on clk, which every bench run then takes
+ifneq ($(GRADE),)
+GRADE_DESIGN_SOURCE = $(if $(filter abt_top,$(LEVEL)),build/abt_top_eco/design.json,designs/$(LEVEL).json)
+$(OUT)/design.json: $(GRADE_DESIGN_SOURCE) flow/grade_design.py
+	python3 flow/grade_design.py --design $(GRADE_DESIGN_SOURCE) --period-ps $(CLK_PERIOD) --out $@
+
+grade-design: $(OUT)/design.json
+endif
+
 # Generic stage names for the current level
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
@@ -258,9 +305,17 @@ signoff:
 # RTL copy and sign-off run. Setting these three on the command line points
 # the checks and the hand-off at another top, such as release 1.1's frozen
 # one (TOP_BUILD=build/abt_top TOP_RTL="$(abt_top_RTL)" TOP_SIGNOFF_NAME=abt_top).
+# With GRADE set, the checks and the hand-off take the grade's tile and top.
+ifneq ($(GRADE),)
+TOP_BUILD ?= build/abt_top$(GRADE_SUFFIX)
+TOP_RTL ?= $(abt_top_RTL)
+TOP_SIGNOFF_NAME ?= abt_top$(GRADE_SUFFIX)
+endif
 TOP_BUILD ?= build/abt_top_eco
 TOP_RTL ?= $(ECO_RTL)
 TOP_SIGNOFF_NAME ?= abt_top_eco
+TILE_BUILD ?= build/abt_tile$(GRADE_SUFFIX)
+TILE_SIGNOFF_NAME ?= abt_tile$(GRADE_SUFFIX)
 
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input

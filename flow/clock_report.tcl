@@ -9,8 +9,12 @@ if {$corner ni {SS TT FF}} {
 # As for leakage, the older of the two FF views of the RVT simple cells goes
 # in, the tile's view of the corner replaces its slow one, and the memories
 # have a single view.
+set flavours {RVT LVT}
+if {[info exists ::env(VT_FLAVOURS)] && $::env(VT_FLAVOURS) ne ""} {
+  set flavours $::env(VT_FLAVOURS)
+}
 set libs {}
-foreach flavour {RVT LVT} {
+foreach flavour $flavours {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach lib [lsort [glob -nocomplain \
       $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] {

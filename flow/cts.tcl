@@ -33,13 +33,19 @@ detailed_placement
 # of it on data paths. Leaf clusters of 24 registers keep the slew at the
 # clock pins near 35 ps at the slow corner. The skew bound comes with the
 # tool options.
+# A speed grade may name another flavour for the tree's buffers
+# (CLOCK_BUFFER_VT: L or SL).
 set cts_tool_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   source $::env(CTS_OPTIONS)
 }
+set vt L
+if {[info exists ::env(CLOCK_BUFFER_VT)] && $::env(CLOCK_BUFFER_VT) ne ""} {
+  set vt $::env(CLOCK_BUFFER_VT)
+}
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
+  -root_buf BUFx12_ASAP7_75t_$vt \
   -sink_clustering_size 24 \
   {*}$cts_tool_options
 

@@ -48,9 +48,16 @@ puts [format "outline: core %.3f x %.3f um (%.1f um2, %.2f%%), die %.3f x %.3f u
   $core_width $core_height [expr {$core_width * $core_height}] \
   [expr {100.0 * ($cell_area + $scan_area) / ($core_width * $core_height)}] $die_width $die_height]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# A speed grade keeps the released outline, which DIE_AREA and CORE_AREA
+# give, so that the block's floorplan takes its tile unchanged.
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  set die_area $::env(DIE_AREA)
+  set core_area $::env(CORE_AREA)
+  puts "outline: die $die_area and core $core_area as given"
+}
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Taps

@@ -9,8 +9,12 @@ if {$corner ni {SS TT FF}} {
 # The kit ships the FF view of the RVT simple cells twice, under two dates,
 # and only the older one goes in. The tile's views lie beside its slow one,
 # one per corner, while the memories have a single view.
+set flavours {RVT LVT}
+if {[info exists ::env(VT_FLAVOURS)] && $::env(VT_FLAVOURS) ne ""} {
+  set flavours $::env(VT_FLAVOURS)
+}
 set libs {}
-foreach flavour {RVT LVT} {
+foreach flavour $flavours {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach lib [lsort [glob -nocomplain \
       $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] {
@@ -57,6 +61,8 @@ foreach inst [$block getInsts] {
     set class RVT
   } elseif {[string match *_ASAP7_75t_L $name]} {
     set class LVT
+  } elseif {[string match *_ASAP7_75t_SL $name]} {
+    set class SLVT
   } else {
     set class other
   }

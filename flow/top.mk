@@ -3,8 +3,8 @@
 # Included at the end of the Makefile, which sets the level's synthesis
 # inputs; the stages here add the tile's and the SRAMs' views.
 
-TOP_OUT := build/abt_top
-TILE_OUT := build/abt_tile
+TOP_OUT := build/abt_top$(GRADE_SUFFIX)
+TILE_OUT := build/abt_tile$(GRADE_SUFFIX)
 TILE_STANDIN := $(TOP_OUT)/tile
 
 # Tile views
@@ -31,7 +31,7 @@ $(TILE_STANDIN)/abt_tile.lef $(TILE_STANDIN)/abt_tile.lib &: flow/top_tile_place
 define top_stage
 $(OUT)/$(1).sum: $(2) $(TILE_LEF) $(TILE_LIB) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$$(strip $(PNR) $(LIB_FILES) $(MACRO_LIBS) $(5))'; sha256sum $(2) $(3) $(TOP_COMMON) $(TILE_LEF) $(TILE_LIB) $(4); } > $$@.new
+	@{ echo '$$(strip $(PNR) $(LIB_FILES) $(MACRO_LIBS) $(5) $(GRADE_SETTINGS))'; sha256sum $(2) $(3) $(TOP_COMMON) $(TILE_LEF) $(TILE_LIB) $(4); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 $(OUT)/$(1).odb: $(OUT)/$(1).sum $(TILE_LEF) $(TILE_LIB)
 	@mkdir -p $(REPORTS)
@@ -91,7 +91,7 @@ $(TOP_VIEWS)/abt_top.sdc: $(SDC_FILES)
 # Arguments: corner, its libraries, the abstract if this session writes it.
 define top_view_stage
 $(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/abt_top.sdc FORCE
-	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
+	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3) $(GRADE_SETTINGS))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
 	  $(TOP_VIEWS)/abt_top.sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "top_views_$(1): inputs changed"; fi
 $(TOP_VIEWS)/abt_top_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/abt_top.sdc

@@ -28,10 +28,16 @@ set cts_tool_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   source $::env(CTS_OPTIONS)
 }
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A speed grade may name another flavour for the trees' buffers
+# (CLOCK_BUFFER_VT: L or SL).
+set vt L
+if {[info exists ::env(CLOCK_BUFFER_VT)] && $::env(CLOCK_BUFFER_VT) ne ""} {
+  set vt $::env(CLOCK_BUFFER_VT)
+}
+set clock_buffers [list BUFx12f_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt]
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx24_ASAP7_75t_L \
+  -root_buf BUFx24_ASAP7_75t_$vt \
   -sink_clustering_size 24 \
   {*}$cts_tool_options
 set clock_rule [$block findNonDefaultRule CTS_NDR_0]
@@ -105,7 +111,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
 if {$tap eq ""} {
   error "clock trees: no free-running net for the SRAM tree"
 }
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] sram_clock_root]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt] sram_clock_root]
 $sram_root setLocation [expr {round($sram_x)}] [expr {round($sram_y)}]
 $sram_root setPlacementStatus PLACED
 [$sram_root findITerm A] connect $tap
@@ -116,7 +122,7 @@ foreach pin $sram_clock_pins {
 }
 puts [format "SRAM tree on %s, %.1f um from the SRAMs' centre" [$tap getName] [microns $tap_distance]]
 detailed_placement
-clock_tree_synthesis -clk_nets sram_clock -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
+clock_tree_synthesis -clk_nets sram_clock -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$vt
 detailed_placement
 
 # SRAM balance
