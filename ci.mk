@@ -4,7 +4,8 @@ include tools/equiv.mk
 
 CI_OUT := build/ci
 comma := ,
-CI_STEPS := function-tile function-top checks-rtl flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top
+CI_STEPS := function-tile function-top checks-rtl flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top \
+  flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200
 
 # A sign-off run passes here when it exits 0, its last line is SIGNOFF PASS
 # or SIGNOFF PARTIAL and no check failed. The log stays beside the run's
@@ -67,6 +68,25 @@ ci-floorplan-tile: ci-flow-tile
 ci-floorplan-top: ci-flow-top
 	$(MAKE) --no-print-directory LEVEL=abt_top top-check
 	$(MAKE) --no-print-directory floorplan-selftest
+
+# The 1.2 GHz grade: its tile through placement and the early check, and
+# the floorplan checks of both placed levels, the top on the grade's routed
+# tile views
+ci-flow-tile-1200:
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_tile place
+
+ci-early-tile-1200: ci-flow-tile-1200
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_tile grade-design
+	$(call signoff_step,signoff/abt_tile_1200.toml,$(CI_OUT)/tile_1200_early,--early build/abt_tile_1200/place_detail.def)
+
+ci-flow-top-1200:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_tile views
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_top top-place
+
+ci-floorplan-1200: ci-flow-tile-1200 ci-flow-top-1200
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_tile check-floorplan
+	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_top top-check
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -167,9 +167,9 @@ eco-paths: $(ECO_OUT)/top_finish.odb $(ECO_BASE)
 
 # The tile is not changed: its hand-off files must equal release 1.1's.
 eco-tile-unchanged:
-	@test -f $(HANDOFF)/SHA256SUMS || { echo "eco-tile-unchanged: no $(HANDOFF)/SHA256SUMS: run make handoff"; exit 1; }
+	@test -f $(HANDOFF)/release_1.2/SHA256SUMS || { echo "eco-tile-unchanged: no $(HANDOFF)/release_1.2/SHA256SUMS: run make handoff"; exit 1; }
 	@grep -v '^#' $(ECO_DIR)/tile_release_1_1.sha256 > $(ECO_OUT)/tile_release_1_1.sums
-	@grep '\./abt_tile/' $(HANDOFF)/SHA256SUMS > $(ECO_OUT)/tile_release_1_2.sums
+	@grep '\./abt_tile/' $(HANDOFF)/release_1.2/SHA256SUMS > $(ECO_OUT)/tile_release_1_2.sums
 	@diff $(ECO_OUT)/tile_release_1_1.sums $(ECO_OUT)/tile_release_1_2.sums || \
 	  { echo "eco-tile-unchanged: the tile's hand-off files differ from release 1.1's"; exit 1; }
 	@echo "eco-tile-unchanged: $$(wc -l < $(ECO_OUT)/tile_release_1_2.sums) tile files equal release 1.1's"

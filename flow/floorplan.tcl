@@ -39,6 +39,16 @@ set core_width [expr {ceil($width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 # Four rows between core and die keep cells clear of the pins.
 set margin [expr {4 * $row_height}]
+# A speed grade keeps the released outline, which CORE_AREA gives, so that
+# the block's floorplan takes its tile unchanged. It is taken in whole sites
+# and rows, so that the pins land exactly where the released tile has them.
+if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
+  lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+  set margin [expr {round($core_left / $row_height) * $row_height}]
+  set core_width [expr {round(($core_right - $core_left) / $site_width) * $site_width}]
+  set core_height [expr {round(($core_top - $core_bottom) / $row_height) * $row_height}]
+  puts "outline: core $::env(CORE_AREA) as given"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -50,13 +60,6 @@ puts [format "outline: core %.3f x %.3f um (%.1f um2, %.2f%%), die %.3f x %.3f u
 
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-# A speed grade keeps the released outline, which DIE_AREA and CORE_AREA
-# give, so that the block's floorplan takes its tile unchanged.
-if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
-  set die_area $::env(DIE_AREA)
-  set core_area $::env(CORE_AREA)
-  puts "outline: die $die_area and core $core_area as given"
-}
 initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
