@@ -213,11 +213,14 @@ leakage: $(REPORTS)/leakage.txt
 # database.
 clock-report: $(LEAKAGE_AFTER)
 	@mkdir -p $(REPORTS)
-	for corner in SS TT FF; do \
-	  CLOCK_CORNER=$$corner STAGE=clock_report INPUT=$(LEAKAGE_AFTER) REPORT=$(REPORTS)/clock_$$corner.txt $(LEAKAGE_ENV) \
-	    $(PNR) $(PNR_LOG) $(OUT)/clock_report_$$corner.log flow/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/clock_report_$$corner.log; exit 1; }; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    name=$$([ $$mode = func ] && echo clock_$$corner || echo clock_$${mode}_$$corner); \
+	    SIGNOFF_MODE=$$mode CLOCK_CORNER=$$corner STAGE=clock_report INPUT=$(LEAKAGE_AFTER) REPORT=$(REPORTS)/$$name.txt $(LEAKAGE_ENV) \
+	      $(PNR) $(PNR_LOG) $(OUT)/$$name.log flow/clock_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/$$name.log; exit 1; }; \
+	  done; \
 	done
-	@cat $(REPORTS)/clock_SS.txt $(REPORTS)/clock_TT.txt $(REPORTS)/clock_FF.txt
+	@cat $(foreach corner,SS TT FF,$(REPORTS)/clock_$(corner).txt) $(foreach corner,SS TT FF,$(REPORTS)/clock_shift_$(corner).txt)
 
 # Picture
 $(OUT)/$(LEVEL).png: $(OUT)/finish.odb flow/picture.tcl

@@ -65,9 +65,14 @@ if {$::env(DESIGN) eq "abt_top"} {
   dict set groups "clk SRAM pins" [list clk [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]]
 }
 
+# Our own limit on the slew at clock pins, at every corner: the sign-off's
+# typical-corner limit of 60 ps, held at SS and FF too.
+set slew_limit 60.0
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne "" ? $::env(SIGNOFF_MODE) : "func"}]
+set slews {}
 set report [open $::env(REPORT) w]
-puts $report "$::env(DESIGN) clock latency at $corner, ps: the mean of the early and late arrival, and their spread"
-puts $report [format "%-20s %6s %8s %8s %8s %8s %8s" group sinks min mean max skew spread]
+puts $report "$::env(DESIGN) clock latency at $corner in the $mode mode, ps: the mean of the early and late arrival, their spread, and the worst slew at the sinks"
+puts $report [format "%-20s %6s %8s %8s %8s %8s %8s %8s" group sinks min mean max skew spread slew]
 dict for {label entry} $groups {
   lassign $entry clock pins
   if {![llength $pins]} {
@@ -75,15 +80,21 @@ dict for {label entry} $groups {
   }
   set mids {}
   set spreads {}
+  set slew 0.0
   foreach pin $pins {
     lassign [arrival $clock $pin] early late
     lappend mids [expr {($early + $late) / 2}]
     lappend spreads [expr {$late - $early}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
+  lappend slews $label $slew
   set min [tcl::mathfunc::min {*}$mids]
   set max [tcl::mathfunc::max {*}$mids]
   set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
   set spread [expr {[tcl::mathop::+ {*}$spreads] / [llength $spreads]}]
-  puts $report [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $label [llength $pins] $min $mean $max [expr {$max - $min}] $spread]
+  puts $report [format "%-20s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $label [llength $pins] $min $mean $max [expr {$max - $min}] $spread $slew]
 }
+set over [dict filter $slews script {label slew} {expr {$slew > $slew_limit}}]
+puts $report [format "clock slew limit %.0f ps: %s" $slew_limit \
+  [expr {[dict size $over] ? "missed by [join [dict keys $over] {, }]" : "met"}]]
 close $report

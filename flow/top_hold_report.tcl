@@ -11,6 +11,11 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 read_spef [file rootname $::env(INPUT)].spef
+# The port budgets' reference register is picked on the wires, as in the
+# flow's stages, so the constraints are read again after the extraction.
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
 set block [ord::get_db_block]
 
 proc is_hold {inst} { string match hold* [$inst getName] }
