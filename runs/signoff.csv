@@ -11,6 +11,18 @@ abt_tile,setup_slack_ns,0.028302
 abt_tile,synth_cells,15052
 abt_tile,timed_endpoints,12098
 abt_tile,wire_length_um,65396.1
+abt_tile_1200,cell_area_um2,2399.42
+abt_tile_1200,core_area_um2,3862.55
+abt_tile_1200,die_area_um2,4169.78
+abt_tile_1200,excepted_endpoints,0
+abt_tile_1200,exceptions,1
+abt_tile_1200,hold_slack_ns,0.007802
+abt_tile_1200,period_ns,0.833
+abt_tile_1200,power_mw,13.2984
+abt_tile_1200,setup_slack_ns,0.029025
+abt_tile_1200,synth_cells,14956
+abt_tile_1200,timed_endpoints,12098
+abt_tile_1200,wire_length_um,65071.9
 abt_top,bench_latency_cycles,16
 abt_top,bench_tile_cycles,4096
 abt_top,cell_area_um2,2732.31
@@ -27,6 +39,22 @@ abt_top,setup_slack_ns,0.027881
 abt_top,synth_cells,7592
 abt_top,timed_endpoints,24900
 abt_top,wire_length_um,378986
+abt_top_1200,bench_latency_cycles,16
+abt_top_1200,bench_tile_cycles,4096
+abt_top_1200,cell_area_um2,2822.67
+abt_top_1200,core_area_um2,154978
+abt_top_1200,die_area_um2,155913
+abt_top_1200,elements_per_cycle,32
+abt_top_1200,excepted_endpoints,598
+abt_top_1200,exceptions,11
+abt_top_1200,hold_slack_ns,0.004169
+abt_top_1200,max_delays_ns,13.333
+abt_top_1200,period_ns,0.833
+abt_top_1200,power_mw,271.749
+abt_top_1200,setup_slack_ns,0.025866
+abt_top_1200,synth_cells,7589
+abt_top_1200,timed_endpoints,24915
+abt_top_1200,wire_length_um,382590
 abt_top_eco,bench_latency_cycles,16
 abt_top_eco,bench_tile_cycles,4096
 abt_top_eco,cell_area_um2,2738.04
