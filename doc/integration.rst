@@ -609,13 +609,143 @@ For the chip the ECO changes the following.
   round them. M1's own shapes, the supply on M8 and M9, and V7 and V8 are
   unchanged, and so are the tiles' cells.
 
+Speed grade of 1.2 GHz
+======================
+
+Release 1.3 adds a speed grade of release 1.2: the same function, ports,
+outline and pins, closed at 833 ps (1.2 GHz) at SS. It is a second layout
+of both levels, built with ``make GRADE=1200`` into ``build/abt_tile_1200``
+and ``build/abt_top_1200`` and handed off in ``build/handoff/grade_1200``.
+The chip takes one grade or the other, not both.
+
+Footprint and pins
+------------------
+
+Both levels keep release 1.2's outline, macro placement and orientation,
+and every pin's position, size and layer, so the chip floorplan takes the
+grade unchanged. ``make footprint`` compares each level's abstract with a
+digest of release 1.2's and fails on any change to the outline, a pin, its
+direction or a pin shape. Only the blockages differ, because the grade's
+abstracts also carry the SLVT implant layers over the whole outline. The
+bump plan, the supply grid and the SRAMs' places are release 1.2's.
+
+What the integrator changes
+---------------------------
+
+* The clock: ``clk`` at 833 ps. ``ring_clk`` stays at 5 ns and scan shift
+  at 10 ns, and the uncertainties stay at 27 ps for setup and 8 ps for
+  hold.
+* The budgets at the neighbours. They keep their shares of the period,
+  scaled from release 1.2's and rounded up to the ps, and count from the
+  mean clock arrival at the top's registers as before (section Port
+  budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - Release 1.2, 889 ps
+     - Grade, 833 ps
+     - Share of the period
+   * - Scores (``score_*``)
+     - 356 ps
+     - 334 ps
+     - 40%
+   * - Gradients (``grad_*``)
+     - 400 ps
+     - 375 ps
+     - 45%
+   * - Mask writes (``mask_wr_*``)
+     - 311 ps
+     - 292 ps
+     - 35%
+   * - Statistics loads (``stat_wr_*``)
+     - 444 ps
+     - 417 ps
+     - 50%
+   * - Register ring (``ring_*``)
+     - 2.5 ns
+     - 2.5 ns
+     - of ``ring_clk``
+   * - Reset ``rst_n`` to its synchronizer
+     - 889 ps
+     - 833 ps
+     - one period
+
+* The mean clock arrival at the top's registers is 320.0 ps at SS,
+  255.4 ps at TT and 222.5 ps at FF in the grade (run 26), against
+  351.8, 267.8 and 221.2 ps in release 1.2, and the port registers stand
+  within 42 ps of it (5% of the period). The chip's clock balancing takes
+  the new insertion delay.
+* The timing models, the netlists, the parasitics and the standalone
+  constraints of the grade replace release 1.2's. They are written as for
+  release 1.2, one session a corner, from the constraints at 833 ps.
+
+Timing, Vt, power and IR
+------------------------
+
+The grade's figures come from its sign-off in the working checkout
+(run 26), on layouts byte-identical to those of the sign-off of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Grade, 833 ps
+     - Release 1.2, 889 ps
+   * - Setup at SS, tile and top
+     - +29.0 ps, +25.9 ps
+     - +28.3 ps, +28.3 ps
+   * - Hold at FF, tile and top
+     - +7.8 ps, +4.2 ps
+     - +8.3 ps, +3.7 ps
+   * - Flat timing over the reference picks
+     - +12.1 ps (SS), +3.6 ps (FF)
+     - +19.2 ps (SS), +4.2 ps (FF)
+   * - SLVT and RVT, tile
+     - 5.0% and 72.1%
+     - 0% and 78.9%
+   * - SLVT and RVT, block
+     - 4.7% and 73.8%
+     - 0% and 80.2%
+   * - Leakage of the logic cells at SS, block
+     - 2,501 µW
+     - 946 µW
+   * - Leakage of the logic cells at TT, block
+     - 336.6 µW
+     - 85.9 µW
+   * - Power at the workload
+     - 271.75 mW
+     - 252.2 mW
+   * - Static IR drop at the top, VDD and VSS
+     - 1.53% and 1.57%
+     - 1.41% and 1.45%
+   * - Top hold buffers
+     - 2,493
+     - 2,219
+
+The SLVT cells sit mostly in the exp2, subtraction and multiplier stages of
+each lane, where the tile's worst paths are, and in the top's repeaters.
+At the hot corner the block leaks 2.5 mW of logic leakage, besides the
+SRAMs' 1.16 mW, so a chip with many blocks should budget the grade's
+leakage at SS rather than at TT. The tile's worst flat path is inside
+``u_tile_14`` (+12.1 ps, on the exp2's input), 17 ps less than the tile
+alone reads. The difference was not traced.
+
 Hand-off files
 ==============
 
-``make handoff`` builds both levels and copies their views into
-``build/handoff/``, one folder a level, with the Vt report and a
-``SHA256SUMS`` file of every other file. The tile's views serve every one
-of the sixteen placements.
+``make handoff`` builds both levels of both grades and copies their views
+into ``build/handoff/``, one folder a grade (``release_1.2`` and
+``grade_1200``) with one folder a level in each, the grade's Vt report and a
+``SHA256SUMS`` file of the grade's files, and one ``SHA256SUMS`` of every
+file at the top. The tile's views serve every one of the sixteen
+placements. The table gives release 1.2's files. The grade's are the same
+files, made by the same scripts with ``GRADE=1200`` from
+``build/abt_tile_1200`` and ``build/abt_top_1200`` (its top by
+``make GRADE=1200 top-gds top-views`` rather than the ECO's targets).
 
 .. list-table::
    :header-rows: 1

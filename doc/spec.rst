@@ -1522,3 +1522,104 @@ period outside on every port, 0.65 x 833 = 541 ps, which leaves
 833 - 541 - 27 = 265 ps inside the tile from a pin to its register, where
 only buffers stand. The top gets 541 ps of each crossing path, less the
 skew between its register and the tile's, 37 ps less than at 889 ps.
+
+Measured at 833 ps
+------------------
+
+The figures come from the grade's layouts of run 26 and its sign-off in
+the working checkout, on layouts byte-identical to those of the sign-off of
+record. Release 1.2's are beside them.
+
+Both levels close without an RTL change. Synthesis with SLVT admitted met
+833 ps by its own estimate, and the tile came out of routing with +48.1 ps
+of setup at SS in the flow's timing and the top with +67.9 ps, before
+recovery. No path needed a spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock sinks at SS, latency / skew / OCV / worst slew (ps)
+     - Grade
+     - Release 1.2
+     - Target
+   * - Tile registers, from the tile's ``clk`` pin (2,397)
+     - 121.2 / 12.8 / 22.6 / 31.8
+     - 147.0 / 12.1 / 27.5 / n/a
+     - none
+   * - Top, tile ``clk`` pins (16)
+     - 193.1 / 19.2 / 26.0 / 18.7
+     - 207.8 / 20.1 / 29.1 / n/a
+     - none
+   * - Top, registers on ``clk`` (2,998)
+     - 320.0 / 30.4 / 47.8 / 34.3
+     - 351.8 / 24.5 / 54.3 / n/a
+     - 300 ps latency
+   * - Top, SRAM clock pins (9)
+     - 322.2 / 3.0 / 42.5 / 23.4
+     - 353.8 / 3.4 / 49.2 / n/a
+     - 30 ps skew
+   * - Top, registers on ``ring_clk`` (157)
+     - 75.0 / 2.2 / 14.5 / 15.9
+     - 87.3 / 2.3 / 17.5 / n/a
+     - none
+
+The columns are those of section Clock trees, from ``make clock-report``,
+which now also gives the worst slew at each group's clock pins against our
+own limit of 60 ps, held at every corner. The worst is 34.3 ps at SS at the
+top's registers, and the shift mode reads the same tree, so the limit is met
+at every corner in both modes. The SLVT buffers took 25.8 ps off the tile's
+tree and 14.7 ps off the tree to the tile pins, so the top's registers wait
+320.0 ps, 20.0 ps over the target. They are balanced with the tile's
+registers, which stand behind the tree to the tile pins and the tile's own,
+and the wire of the top's tree to the far tiles does not get faster with
+Vt. A swap of the clock gates to SLVT changed nothing, because the repairs
+had already given every gate an LVT or SLVT twin (run 25). The SRAMs arrive
+2.2 ps after the registers' mean at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cells and leakage after recovery
+     - Tile
+     - Top's own cells
+     - Block
+   * - SLVT / LVT / RVT
+     - 5.0% / 23.0% / 72.1%
+     - 1.5% / 2.0% / 96.5%
+     - 4.7% / 21.4% / 73.8%
+   * - SLVT before recovery
+     - 19.4%
+     - 9.8%
+     - 18.7%
+   * - Leakage at SS, before and after
+     - 260.9 to 145.6 µW
+     - 330.0 to 171.1 µW
+     - 4,505 to 2,501 µW
+   * - Leakage at TT, before and after
+     - 38.3 to 19.6 µW
+     - 47.7 to 22.8 µW
+     - 660.7 to 336.6 µW
+   * - Leakage at FF, before and after
+     - 24.0 to 12.2 µW
+     - 29.6 to 14.1 µW
+     - 414.3 to 209.3 µW
+
+Recovery keeps 25 ps of setup at SS in the flow's timing, as in release
+1.2, because the flat timing over the reference picks and the sign-off's
+extraction each read a few ps under the flow (run 26: the tile +29.0 ps at
+sign-off and +12.1 ps inside ``u_tile_14`` in the flat timing). It returned
+2,434 of the tile's 2,960 SLVT candidates to LVT and 3,791 of its 7,408 LVT
+candidates to RVT, and 1,769 of the top's 1,770 SLVT cells to LVT, taking
+the top from +67.9 to +25.1 ps. The SLVT cells left are on the exp2, subtraction and
+multiplier paths within 25 ps of the period, 171 of them flops, which
+recovery leaves alone as clock cells.
+
+The block draws 271.75 mW at the workload at 1.2 GHz (sign-off, typical
+corner), against the plan's estimate of about 273 mW and the ceiling of
+280 mW, and a tile 13.30 mW against 12.26 mW at 889 ps. The static IR drop
+at the top is 1.53% on VDD and 1.57% on VSS (1.41% and 1.45% in release
+1.2), and 0.16% on both rails in the tile. Hold is met at FF with +7.8 ps
+in the tile and +4.2 ps at the top, with 2,493 hold buffers at the top
+against a ceiling of 2,600 (2,219 in release 1.2).

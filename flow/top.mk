@@ -127,12 +127,12 @@ $(OUT)/abt_top_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(OUT)/top_routed_picture.log 2>&1 || { tail -10 $(OUT)/top_routed_picture.log; exit 1; }
 
 # The small picture that runs/ keeps, one pixel a micron
-runs/abt_top_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
+runs/abt_top$(GRADE_SUFFIX)_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
 	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(OUT)/top_finish.def PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(OUT)/top_runs_picture.log 2>&1 || { tail -10 $(OUT)/top_runs_picture.log; exit 1; }
 
-top-runs-picture: runs/abt_top_routed.png
+top-runs-picture: runs/abt_top$(GRADE_SUFFIX)_routed.png
 top-synth: $(OUT)/synth.v
 top-floorplan: $(OUT)/top_floorplan.odb
 top-pdn: $(OUT)/top_pdn.odb
