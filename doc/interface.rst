@@ -39,7 +39,7 @@ Ports of abt_top
      - in
      - 1
      -
-     - Core clock, 889 ps.
+     - Core clock, 889 ps (833 ps in the 1.2 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -243,6 +243,32 @@ delay of 0. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive
      - 1.5 ns
      - 3.473 ns
 
+The 1.2 GHz grade (833 ps) keeps each budget's share of the period, scaled
+from these and rounded up to the ps. Its ring and scan budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Interface, at 833 ps
+     - Budget
+     - Left inside
+   * - Scores
+     - 334 ps
+     - 472 ps
+   * - Gradients
+     - 375 ps
+     - 431 ps
+   * - Mask writes
+     - 292 ps
+     - 514 ps
+   * - Statistics loads
+     - 417 ps
+     - 389 ps
+   * - Scan chains 0 to 67
+     - 100 ps, nominal
+     - 706 ps
+
 The statistics load pins are on the west edge and their registers in the hub,
 so the 418 ps left inside pays for the wire to the hub (the specification,
 section Regions). The scan chains carry nothing while ``scan_en`` is low, so
@@ -250,7 +276,8 @@ in function mode the ``clk`` chains keep a nominal 100 ps, which keeps their
 long wires to the eastern tiles constrained, and the ring chain keeps 30% of
 its clock's period. ``scan_en`` and ``test_mode`` are held at 0 and not timed.
 The resets are asynchronous, so each is bounded by a maximum delay to its
-synchronizer (889 ps for ``rst_n`` and 2.5 ns for ``ring_rst_n``), with its
+synchronizer (one core period for ``rst_n``, 889 or 833 ps, and 2.5 ns for
+``ring_rst_n``), with its
 hold check false.
 
 In the shift mode both clocks run at 10 ns and ``test_mode`` is held at 1.

@@ -33,6 +33,8 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 22   abt_top, keep_all ECO      868740f   sign-off, whole     +28.3    0       +3.7    n/a       0      155,913 box
 23   both, clean checkout       f876aa6   make signoff        +28.3    0       +3.7    n/a       0      4,170 and 155,913
 24   both, release bars         f876aa6   sign-off, release   +28.3    0       +3.7    n/a       0      4,170 and 155,913
+25   grade 1200, trials         1e5dcdd+  flow, routed        +25.0    0       +3.2    1 track   n/a    4,142 die (first)
+26   grade 1200, both levels    bd828c8   sign-off, whole     +25.9    0       +4.2    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -117,3 +119,16 @@ SIGNOFF PASS at both levels, passes every project check and exits 0.
 Run 24 passes the release bars of release 1.2 for the tile and the ECO's
 top on run 23's build (``signoff run --release``, release true, nothing
 left unrun).
+
+Run 25 is the 1.2 GHz grade's trial layouts at 833 ps, from the working
+tree ahead of the flow commits: SLVT admitted, SLVT clock buffers, recovery
+in two steps. Both levels closed in the flow at the first trial. The later
+trials kept release 1.2's tile outline and pins and gave the LVT step of
+recovery room (``25_grade_trials.rst``). The row gives the first trial's
+tile and top, in the flow's timing.
+
+Run 26 signs off the grade in the working checkout: SIGNOFF PASS at
+``abt_tile_1200`` (27 checks) and ``abt_top_1200`` (29 checks), the
+project's checks passing on the grade, and releases 1.1 and 1.2 rebuilt
+byte-identical in a clone. The picture ``abt_top_1200_routed.png`` is the
+grade's top, written by ``make GRADE=1200 top-runs-picture``.
