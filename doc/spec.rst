@@ -1545,30 +1545,31 @@ recovery. No path needed a spare stage.
      - Target
    * - Tile registers, from the tile's ``clk`` pin (2,397)
      - 121.2 / 12.8 / 22.6 / 31.8
-     - 147.0 / 12.1 / 27.5 / n/a
+     - 147.0 / 12.1 / 27.5 / 35.7
      - none
    * - Top, tile ``clk`` pins (16)
      - 193.1 / 19.2 / 26.0 / 18.7
-     - 207.8 / 20.1 / 29.1 / n/a
+     - 207.8 / 20.1 / 29.1 / 23.8
      - none
    * - Top, registers on ``clk`` (2,998)
      - 320.0 / 30.4 / 47.8 / 34.3
-     - 351.8 / 24.5 / 54.3 / n/a
+     - 351.8 / 24.5 / 54.3 / 43.4
      - 300 ps latency
    * - Top, SRAM clock pins (9)
      - 322.2 / 3.0 / 42.5 / 23.4
-     - 353.8 / 3.4 / 49.2 / n/a
+     - 353.8 / 3.4 / 49.2 / 26.2
      - 30 ps skew
    * - Top, registers on ``ring_clk`` (157)
      - 75.0 / 2.2 / 14.5 / 15.9
-     - 87.3 / 2.3 / 17.5 / n/a
+     - 87.3 / 2.3 / 17.5 / 16.9
      - none
 
 The columns are those of section Clock trees, from ``make clock-report``,
 which now also gives the worst slew at each group's clock pins against our
 own limit of 60 ps, held at every corner. The worst is 34.3 ps at SS at the
-top's registers, and the shift mode reads the same tree, so the limit is met
-at every corner in both modes. The SLVT buffers took 25.8 ps off the tile's
+top's registers (43.4 ps in release 1.2, whose slews were read the same way
+on a rebuild of its layout), and the shift mode reads the same tree, so the
+limit is met at every corner in both modes. The SLVT buffers took 25.8 ps off the tile's
 tree and 14.7 ps off the tree to the tile pins, so the top's registers wait
 320.0 ps, 20.0 ps over the target. They are balanced with the tile's
 registers, which stand behind the tree to the tile pins and the tile's own,
