@@ -53,7 +53,7 @@ footprint-selftest:
 	  { cat $(FOOTPRINT_SELFTEST)/good.log; echo "footprint-selftest: the check failed the abstracts its reference was written from"; exit 1; }
 	@$(call footprint_selftest_run,$(FOOTPRINT_SELFTEST)/abt_tile/obs_only/check.log,$(FOOTPRINT_SELFTEST)/abt_tile/obs_only/abt_tile.lef,$(FOOTPRINT_TOP_LEF)) || \
 	  { cat $(FOOTPRINT_SELFTEST)/abt_tile/obs_only/check.log; echo "footprint-selftest: the check failed on a blockage layer alone"; exit 1; }
-	@grep -F 'INFO abt_tile: OBS differs, 1 shapes not in the reference (SLVTN RECT' $(FOOTPRINT_SELFTEST)/abt_tile/obs_only/check.log || \
+	@grep -F 'INFO abt_tile: OBS differs, 1 shapes not in the reference (M7 RECT' $(FOOTPRINT_SELFTEST)/abt_tile/obs_only/check.log || \
 	  { cat $(FOOTPRINT_SELFTEST)/abt_tile/obs_only/check.log; echo "footprint-selftest: the added blockage layer went unreported"; exit 1; }
 	@$(call footprint_expect_failure,$(FOOTPRINT_SELFTEST)/abt_tile/pin_moved/check.log,$(FOOTPRINT_SELFTEST)/abt_tile/pin_moved/abt_tile.lef,$(FOOTPRINT_TOP_LEF),a moved tile pin,FAIL abt_tile: pin $(FOOTPRINT_TILE_PIN) has )
 	@$(call footprint_expect_failure,$(FOOTPRINT_SELFTEST)/abt_tile/pin_layer/check.log,$(FOOTPRINT_SELFTEST)/abt_tile/pin_layer/abt_tile.lef,$(FOOTPRINT_TOP_LEF),a tile pin on another layer,FAIL abt_tile: pin $(FOOTPRINT_TILE_PIN) has M4 )

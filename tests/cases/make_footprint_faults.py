@@ -71,7 +71,10 @@ def truncate(text, pin):
 
 
 def add_obs_layer(text, layer):
-    """One more blockage layer over the whole outline, which the check must only report."""
+    """One more blockage layer over the whole outline, which the check must only report.
+
+    The tile's abstracts block up to M5, so a blockage on M7 is new to every
+    grade's tile."""
     width, height = outline(text)
     match = re.search(r"^  OBS\n", text, re.M)
     if not match:
@@ -96,7 +99,7 @@ def main():
         "no_pins": lambda: drop_pins(text),
         "garbled": lambda: garble_rect(text, args.pin),
         "truncated": lambda: truncate(text, args.pin),
-        "obs_only": lambda: add_obs_layer(text, "SLVTN"),
+        "obs_only": lambda: add_obs_layer(text, "M7"),
     }
     unknown = set(args.cases) - set(makers)
     if unknown:
