@@ -20,7 +20,7 @@ UNIT_FILES = {
 }
 TILE_FILES = ["abt_clock_gate.sv"] + UNIT_FILES["abt_lane"] + ["abt_tile.sv"]
 
-# The first two are the surviving mutants of the sign-off's list, and the next two the
+# The first three are the surviving mutants of the sign-off's list, and the next two the
 # surviving hand-made mutants of the keep_all synchronizer of release 1.2. The rest
 # are observable and serve the self-test.
 CASES = {
@@ -34,6 +34,12 @@ CASES = {
         "patch": "tests/cases/sub_align_limit_27.patch",
         "unit": "abt_fp32_sub",
         "method": "equal",
+    },
+    "sub_zero_3_stuck_0": {
+        "patch": "tests/cases/sub_zero_3_stuck_0.patch",
+        "unit": "abt_lane",
+        "instance": "u_sub_x",
+        "method": "lane",
     },
     "keep_all_sync_reset_lost": {
         "patch": "tests/cases/keep_all_sync_reset_lost.patch",
@@ -221,15 +227,20 @@ def exp2_saturation(run, case, mutant_rtl, rtl):
     ] + flatten_to_aiger("exp2_saturation"))
 
 
-def lane_beyond_exp2(run, case, mutant_rtl, rtl):
-    """With the exp2 result p made a shared input, the mutant lane equals the lane."""
-    instance = case["instance"]
-    return prove_miter(run, "lane_beyond_exp2", read_mutant(mutant_rtl) + [
+def read_lanes(case, mutant_rtl, rtl):
+    """abt_lane, and abt_lane_mutant with the mutant subtract in the case's instance."""
+    return read_mutant(mutant_rtl) + [
         f"read_slang --keep-hierarchy {rtl_paths(rtl, UNIT_FILES['abt_lane'])} --top abt_lane",
         "design -copy-from mutant -as abt_fp32_sub_mutant abt_fp32_sub_mutant",
         "copy abt_lane abt_lane_mutant",
-        f"chtype -set abt_fp32_sub_mutant abt_lane_mutant/{instance}",
+        f"chtype -set abt_fp32_sub_mutant abt_lane_mutant/{case['instance']}",
         "proc",
+    ]
+
+
+def lane_beyond_exp2(run, case, mutant_rtl, rtl):
+    """With the exp2 result p made a shared input, the mutant lane equals the lane."""
+    return prove_miter(run, "lane_beyond_exp2", read_lanes(case, mutant_rtl, rtl) + [
         "expose -input abt_lane/w:p abt_lane_mutant/w:p",
         "miter -equiv -flatten abt_lane abt_lane_mutant miter",
     ] + flatten_to_aiger("miter"))
@@ -239,12 +250,7 @@ def lane_witness(run, case, mutant_rtl, rtl, note):
     """Look for lane inputs that tell the mutant apart, with s and l from the subtract's
     counterexample."""
     values = dict(re.findall(r"(\w+)=0x([0-9a-f]+)", note))
-    script = read_mutant(mutant_rtl) + [
-        f"read_slang --keep-hierarchy {rtl_paths(rtl, UNIT_FILES['abt_lane'])} --top abt_lane",
-        "design -copy-from mutant -as abt_fp32_sub_mutant abt_fp32_sub_mutant",
-        "copy abt_lane abt_lane_mutant",
-        f"chtype -set abt_fp32_sub_mutant abt_lane_mutant/{case['instance']}",
-        "proc",
+    script = read_lanes(case, mutant_rtl, rtl) + [
         "miter -equiv -flatten abt_lane abt_lane_mutant miter",
     ] + flatten_to_aiger("miter")[:-1] + [
         f"sat -set in_s 32'h{values['a']} -set in_l 32'h{values['b']} -prove trigger 0 -show-inputs"
@@ -259,6 +265,38 @@ def lane_witness(run, case, mutant_rtl, rtl, note):
         inputs = ", ".join(f"{name}=0x{value}" for name, value in found if name != "stage_clk")
         return FAILED, seconds, inputs
     return UNDECIDED, seconds, "no lane inputs found that tell the mutant apart"
+
+
+LANE_INPUTS = {"s": 32, "dp": 32, "l": 32, "d": 32, "keep": 1}
+
+
+def lane_ports_equal(run, case, mutant_rtl, rtl):
+    """Mutant and original lane at the ports of abt_lane, for every input. A
+    counterexample is replayed on both lanes, and grad must differ there."""
+    verdict, seconds, note = prove_miter(run, "lane_ports_equal", read_lanes(case, mutant_rtl, rtl) + [
+        "miter -equiv -flatten abt_lane abt_lane_mutant miter",
+    ] + flatten_to_aiger("miter"))
+    if verdict != FAILED:
+        return verdict, seconds, note
+
+    values = dict(re.findall(r"(\w+)=0x([0-9a-f]+)", note))
+    settings = " ".join(f"-set in_{name} {width}'h{int(values.get(name, '0'), 16):x}"
+                        for name, width in LANE_INPUTS.items())
+    script = read_lanes(case, mutant_rtl, rtl) + [
+        "miter -equiv -make_outputs -flatten abt_lane abt_lane_mutant miter",
+    ] + flatten_to_aiger("miter")[:-1] + [
+        f"sat {settings} -show gold_grad -show gate_grad",
+    ]
+    path = run.out / "lane_replay.ys"
+    path.write_text("\n".join(script) + "\n")
+    status, replay, output = run.command(["yosys", "-s", str(path)], run.out / "lane_replay.yosys.log")
+    seconds += replay
+    grads = dict(re.findall(r"^\s+\\(gold|gate)_grad\s+\d+\s+([0-9a-f]+)\s", output, re.M))
+    if status != 0 or len(grads) != 2:
+        return UNDECIDED, seconds, f"{note}, but no replay, see lane_replay.yosys.log"
+    if grads["gold"] == grads["gate"]:
+        return UNDECIDED, seconds, f"{note}, but grad does not differ there on replay"
+    return FAILED, seconds, f"{note}: grad=0x{grads['gold']:0>4}, mutant grad=0x{grads['gate']:0>4}"
 
 
 # Stage order
@@ -619,6 +657,8 @@ def prove_case(run, case_name, case):
         ]
     if case["method"] == "equal":
         steps.append(("abt_fp32_sub ports equal for all a and b", lambda: ports_equal(case_run, case, mutant_rtl, rtl)))
+    elif case["method"] == "lane":
+        steps.append((f"{unit} ports equal for all inputs", lambda: lane_ports_equal(case_run, case, mutant_rtl, rtl)))
     elif case["method"] == "saturation":
         steps += [
             ("subtracts differ only where both saturate exp2 with one sign",
