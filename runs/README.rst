@@ -35,6 +35,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 24   both, release bars         f876aa6   sign-off, release   +28.3    0       +3.7    n/a       0      4,170 and 155,913
 25   grade 1200, trials         1e5dcdd+  flow, routed        +25.0    0       +3.2    1 track   n/a    4,142 die (first)
 26   grade 1200, both levels    bd828c8   sign-off, whole     +25.9    0       +4.2    n/a       0      4,170 and 155,913
+27   all four, clean checkout   ca7453d   make signoff        +25.9    0       +3.7    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -132,3 +133,11 @@ Run 26 signs off the grade in the working checkout: SIGNOFF PASS at
 project's checks passing on the grade, and releases 1.1 and 1.2 rebuilt
 byte-identical in a clone. The picture ``abt_top_1200_routed.png`` is the
 grade's top, written by ``make GRADE=1200 top-runs-picture``.
+
+Run 27 is the sign-off of record of release 1.3: one ``make signoff`` from
+a clean checkout of ``ca7453d`` rebuilds the tile, release 1.1's top, the
+ECO and both levels of the 1.2 GHz grade, gives SIGNOFF PASS at
+``abt_tile``, ``abt_top_eco``, ``abt_tile_1200`` and ``abt_top_1200``,
+passes the project's checks of both grades and exits 0, with every layout
+byte-identical to runs 22, 23 and 26. Its WNS is the grade's top's, its
+hold release 1.2's top's.
