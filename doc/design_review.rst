@@ -444,7 +444,9 @@ which of them held.
    * - S13
      - Stated figures that do not add up: 96 broadcast wires per tile (66
        reach each tile), 30 ps of SRAM skew (the tree's own stop is 20 ps),
-       and which report the latency target is judged by.
+       which report the latency target is judged by, and a gap of 56 ps
+       where the tile's release slack leaves 27.5 ps to reach 0 and
+       52.5 ps to reach the recovery bar.
      - minor
      - Corrected in the plan. The latency is judged by the clock report,
        as in release 1.1.

@@ -1438,9 +1438,10 @@ Only the period and the means of meeting it change.
   the clock tree cannot close.
 
 The released tile met 889 ps with 28.5 ps of setup slack before recovery,
-using RVT and LVT only, so 56 ps more must come from faster cells and a
+using RVT and LVT only. At 833 ps that is -27.5 ps, and 52.5 ps short of
+the 25 ps that recovery keeps, which must come from faster cells and a
 shorter tree. SLVT cells of the kit are about 15 to 20% faster than LVT at
-SS, which is the whole of that gap on a path of 300 ps of logic.
+SS.
 
 Vt plan
 -------
