@@ -36,6 +36,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 25   grade 1200, trials         1e5dcdd+  flow, routed        +25.0    0       +3.2    1 track   n/a    4,142 die (first)
 26   grade 1200, both levels    bd828c8   sign-off, whole     +25.9    0       +4.2    n/a       0      4,170 and 155,913
 27   all four, clean checkout   ca7453d   make signoff        +25.9    0       +3.7    n/a       0      4,170 and 155,913
+28   grade 1200, release bars   ca7453d   sign-off, release   +25.9    0       +4.2    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -141,3 +142,7 @@ ECO and both levels of the 1.2 GHz grade, gives SIGNOFF PASS at
 passes the project's checks of both grades and exits 0, with every layout
 byte-identical to runs 22, 23 and 26. Its WNS is the grade's top's, its
 hold release 1.2's top's.
+
+Run 28 passes the release bars of the 1.2 GHz grade at both its levels on
+run 27's build (``signoff run --release``, release true, nothing left
+unrun).
