@@ -1625,3 +1625,143 @@ at the top is 1.53% on VDD and 1.57% on VSS (1.41% and 1.45% in release
 1.2), and 0.16% on both rails in the tile. Hold is met at FF with +7.8 ps
 in the tile and +4.2 ps at the top, with 2,493 hold buffers at the top
 against a ceiling of 2,600 (2,219 in release 1.2).
+
+12-tile derivative
+==================
+
+Release 1.4 adds a derivative for a tensor cluster whose matmul engine has
+24 lanes. It is release 1.2's function, keep_all included, at 889 ps with
+``NUM_TILES`` = 12, so it takes 24 lanes a beat and 24 elements a cycle
+with a latency of 16 edges. It is built around twelve placements of release
+1.2's hardened ``abt_tile``, whose views and their sums do not change. Only
+the top is new, as the level ``abt_top12``, in an L outline of its own. The
+nine SRAMs, the clocks and modes, the port budgets, the credits, the resets
+and the register map are release 1.2's, and every rule of the sections
+above holds with ``LANES`` = 24 unless this section says otherwise.
+
+The figures in this section are the plan's. The layout runs will give the
+measured ones.
+
+RTL
+---
+
+The released ``abt_top`` names its sixteen tiles one by one, outside any
+generate block, so that the layout sees flat instance names, and its buses
+are written for sixteen tiles. With ``NUM_TILES`` = 12 it would still build
+sixteen tiles, four of them idle. Putting four tiles under a generate
+condition would rename them at 16 tiles (``genblk1.u_tile_12``, for example),
+which changes the netlists of releases 1.1 to 1.3 and breaks the ECO's
+references to ``u_tile_14``. keep_all, moreover, exists only in the patch
+of release 1.2.
+
+The derivative's RTL is therefore a patch of its own, applied to a copy of
+the sources after the keep_all patch. It names the module ``abt_top12``,
+instantiates exactly twelve tiles (``u_tile_0`` to ``u_tile_11``) and sizes
+every bus by ``LANES``. The frozen sources stay as they are, so the 16-tile
+netlists and layouts of releases 1.2 and 1.3 still rebuild byte-identical.
+In the derivative keep_all is synthesized from the patched RTL, not added as
+an ECO.
+
+Ports and widths
+----------------
+
+Only the lane buses and the scan ports change width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - 16 tiles (``abt_top``)
+     - 12 tiles (``abt_top12``)
+   * - ``score_s``
+     - 1,024 bits
+     - 768 bits
+   * - ``score_dp``
+     - 1,024 bits
+     - 768 bits
+   * - ``grad_data``
+     - 512 bits
+     - 384 bits
+   * - ``scan_in``, ``scan_out``
+     - 69 bits each
+     - 53 bits each
+
+Lane i keeps its bits, [32i+31:32i] of the score buses and [16i+15:16i] of
+``grad_data``, now for i = 0 to 23. Every other port keeps its width, edge
+and budget. ``CONFIG`` reports 12 tiles and 24 lanes (interface
+description, section Registers).
+
+Lanes and columns
+-----------------
+
+Lane i of a beat at column offset c handles column (c + i) mod 1,024 of the
+beat's row, as at 32 lanes. The mask store reads word w0 = c[9:6] and, when
+c[5:0] is above 64 - ``LANES`` (here above 40), also w1 = (w0 + 1) mod 16.
+The increment is four bits wide, so w1 stays in the beat's row, and a beat
+that runs past column 1,023 takes its last keep bits from the start of its
+own row.
+
+A row-major pass therefore sends 43 beats a row, at offsets 0, 24, 48 and
+so on up to 1,008. The beat at 1,008 reads word 15 (bank 7) and word 0
+(bank 0) of its row. Its lanes 0 to 15 cover columns 1,008 to 1,023 and its
+lanes 16 to 23 cover columns 0 to 7. The block computes those eight lanes
+like any other, with the keep bits of columns 0 to 7, the row's statistics
+and whatever S and dP the engine drives on them. Columns 0 to 7 already
+came back with the row's first beat, so the engine must drop the gradients
+of lanes 16 to 23 of the beat at 1,008. If it drives the operands of
+columns 0 to 7 again on those lanes, the dropped gradients repeat
+the first beat's. It returns one credit for that beat like any other,
+because credits count beats. A 128 x 1,024 score tile thus takes
+128 x 43 = 5,504 beats and as many cycles, which is 23.8 new elements a
+cycle on average.
+
+The beat after the one at 1,008 is offset 0 of the next row, which is a row
+start by its row. A second pass over the same row that starts at 0 after
+the beat at 1,008 is a row start by its column offset, as section Row
+statistics says for any beat that follows a wrap. A beat wraps when its
+offset is above 1,000 at 24 lanes (above 992 at 32), and the testbench's
+run over every column offset takes these beats at both tile counts.
+
+The second word is read more often than at 32 lanes. In a row-major pass
+11 of the 43 beats of a row read two words (those whose c[5:0] is 48 or
+56), where a 32-lane pass reads none. One bank can then be read by four
+beats in a row. Offset 1,008 of row r and offsets 0, 24 and 48 of row r+1
+all read bank 0, and offsets 48, 72, 96 and 120 of any row all read bank 1.
+A buffered mask write can therefore wait 4 cycles, with ``mask_wr_ready``
+low for up to 5, against 2 and 3 at 32 lanes. The interface description,
+section Ready, states both bounds. The statistics macro is read once in 43
+beats of such a pass, and a waiting load still waits at most one cycle.
+
+Scan chains
+-----------
+
+Each tile keeps its four chains and the top its four ``clk`` chains and its
+``ring_clk`` chain, so ``abt_top12`` has 12 x 4 + 4 + 1 = 53 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - 16 tiles
+     - 12 tiles
+   * - Chain j of ``u_tile_t``, 4t + j
+     - 0 to 63
+     - 0 to 47
+   * - The top's ``clk`` domain
+     - 64 to 67
+     - 48 to 51
+   * - The top's ``ring_clk`` domain
+     - 68
+     - 52
+
+The constraints and the pin plan take every chain number from
+``SCAN_CHAINS``, with the tile chains at 0 to 4N-1, the top's ``clk``
+chains at 4N to 4N+3 and the ring chain at 4N+4 for N tiles. At N = 16 this
+gives the released numbers, so the 16-tile constraints and pins do not
+change. The tile chains keep the tile's lengths (600 flops in chain 0 and
+599 in each of the others), and the top's lengths come from its own stitch
+by location. Chains 0 to 51 take the ``clk`` budgets of the scan ports and
+chain 52 the ``ring_clk`` budget, and the scan shift check runs through all
+53.
