@@ -66,8 +66,8 @@ parameter override.
    * - ``NUM_TILES``
      - 16
      - Tiles. The block uses the maximum, and every figure in this document
-       is for 16. The RTL also builds with fewer (12 gives 24 elements a
-       cycle).
+       is for 16 outside section 12-tile derivative. The 12-tile top is
+       built from a patch of its own, described there.
    * - ``LANES``
      - 32
      - Lanes, 2 x ``NUM_TILES``.
