@@ -1765,3 +1765,315 @@ change. The tile chains keep the tile's lengths (600 flops in chain 0 and
 by location. Chains 0 to 51 take the ``clk`` budgets of the scan ports and
 chain 52 the ``ring_clk`` budget, and the scan shift check runs through all
 53.
+
+Floorplan
+---------
+
+The outline keeps the block's rules. It is an L in a 2.4:1 box with the
+dropout generator in the north-east notch of 0.4W by 0.5H, the channels
+between tiles stay within 12 µm, and nothing is placed or routed in the
+notch. The tile is release 1.2's, 39.906 x 104.490 µm.
+
+The floorplan script picks the shape from the tile count by one rule. The
+north row takes as many of the western columns as leave the hub, between
+the last north tile and the notch, room for its SRAM columns with logic
+channels of at least 8 µm. The SRAM columns are two macros high, in four
+columns, where they fit at the height that the two tile rows set. Otherwise
+they are three high, in three columns, and the box grows to hold them. At
+16 tiles this gives release 1.2's 11 south and 5 north tiles and three
+columns three high. At 12 tiles it gives 9 south and 3 north tiles and four
+columns two high.
+
+The height comes from the tiles. Two tile rows, the planned 8 µm south
+strip and one 12 µm channel need 2 x (8 + 104.49) + 12 = 236.98 µm, which
+rounds up to 110 rows of 2.16 µm. So H = 237.600 µm and W = 2.4H =
+570.240 µm, a bounding box of 135,489 µm², 511 µm² under the goal of
+136,000 µm². One more step of H would give 137,964 µm², so the hub has to
+fit the height that the tiles set. Three stacked banks (127.92 µm) would
+end at 251.04 µm, above the core. Two stacked banks with the statistics
+macro under the western pair take 107.52 µm and end at 230.64 µm, inside
+the core's top at 237.06 µm.
+
+Going up from the south edge, the strip ends at 8.64 µm on the 2.16 µm
+grid and the south row at 113.13 µm. The north row is placed at the planned
+channel rounded down to the grid, at 123.12 µm, which leaves a 9.99 µm
+spine as in release 1.2. The north row ends at 227.61 µm, and the 9.99 µm
+above it is the north trunk.
+
+Across, the channels are held at 12 µm and the column pitch is rounded down
+to the 0.432 µm grid, 51.840 µm, which leaves 11.934 µm between columns as
+in release 1.2. The nine south columns span 454.626 µm. The west end and
+the east margin share the remaining 115.6 µm, so column 0 starts at
+x 57.888 µm and column 8 ends 57.726 µm short of the east edge.
+
+The notch starts at (342.144, 118.800) µm and is 228.096 x 118.800 µm. The
+L covers 108,391 µm², of which the twelve tiles (50,037 µm²) fill 46%.
+
+The notch's horizontal edge stands only 5.67 µm above the south tiles, so
+east of the notch's vertical edge the spine is 5.67 µm (113.13 to
+118.80 µm) instead of 9.99 µm. That edge crosses the tile of column 5
+(x 317.088 to 356.994 µm), and columns 6 to 8 stand wholly under the notch.
+H cannot grow to widen the strip, so the broadcast into the tiles of
+columns 5 to 8, about 70 nets, runs on M6 and M7 over the tiles, with its
+repeaters in the column channels. The farthest broadcast pins, on
+``u_tile_11`` at the east end of the south row and ``u_tile_1`` at the west
+end of the north row, lie about 300 µm of wire from the hub's registers at
+most, against about 300 to 350 µm in release 1.2.
+
+Outline
+-------
+
+The figure is to scale across (one character is 8.64 µm) and close to
+scale in height. The numbers in the tiles are their indices, S is the
+statistics macro and 0 to 7 are the mask banks.
+
+::
+
+      237.60 +---------------------------------------+
+             | north trunk                           |
+      227.61 |      +---+ +---+ +---+ 11             |
+             |      |   | |   | |   | 11  33  55  77 |
+             |      |   | |   | |   | 11  33  55  77 |
+             |      |   | |   | |   | 00  33  55  77 |
+             |      |   | |   | |   | 00  33  55  77 |           notch
+             |      | 1 | | 3 | | 5 | 00  22  44  66 |
+             |      |   | |   | |   | 00  22  44  66 |
+             |      |   | |   | |   | SS  22  44  66 |
+             |      |   | |   | |   | SS  22  44  66 |
+      123.12 |      +---+ +---+ +---+                |
+      118.80 | spine                                 +-------------------------+
+      113.13 |      +---+ +---+ +---+ +---+ +---+ +---+ +---+ +---+ +---+      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      | 0 | | 2 | | 4 | | 6 | | 7 | | 8 | | 9 | |10 | |11 |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+             |      |   | |   | |   | |   | |   | |   | |   | |   | |   |      |
+        8.64 |      +---+ +---+ +---+ +---+ +---+ +---+ +---+ +---+ +---+      |
+             | south strip                                                     |
+           0 +-----------------------------------------------------------------+
+        x µm 0      57.888          201.474          342.144             570.240
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 12 tiles (plan)
+     - 16 tiles (release 1.2)
+   * - Tile die
+     - 39.906 x 104.490 µm
+     - 39.906 x 104.490 µm
+   * - Block W x H
+     - 570.240 x 237.600 µm
+     - 611.712 x 254.880 µm
+   * - Bounding box
+     - 135,489 µm²
+     - 155,913 µm²
+   * - Notch (north-east)
+     - 228.096 x 118.800 µm, from (342.144, 118.800) µm
+     - 244.512 x 127.440 µm, from (367.200, 127.440) µm
+   * - Tiles, south and north row
+     - 9 and 3
+     - 11 and 5
+   * - Column pitch, channels between columns
+     - 51.840 µm, 11.934 µm
+     - 51.840 µm, 11.934 µm
+   * - Spine, west and east of the notch corner
+     - 9.990 µm and 5.670 µm
+     - 9.990 µm and 14.310 µm
+   * - West end, east margin
+     - 57.888 µm, 57.726 µm
+     - 26.784 µm, about 26.6 µm
+   * - Hub
+     - 140.7 x 114.5 µm, four SRAM columns two high
+     - 93.2 x 131.8 µm, three SRAM columns three high
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Region
+     - Place (µm)
+     - Contents
+   * - South strip
+     - y 0 to 8.64, full width
+     - Score and gradient port registers, credit logic, valid delay line.
+   * - South row
+     - y 8.64 to 113.13, columns 0 to 8 from x 57.888
+     - 9 tiles in R0 at a 51.840 µm pitch.
+   * - Spine
+     - y 113.13 to 123.12 west of x 342.144, y 113.13 to 118.80 east of it
+     - Broadcast trunk to the south row west of the notch, lane buses of
+       the north tiles, clock trunk.
+   * - North row
+     - y 123.12 to 227.61, columns 0 to 2
+     - 3 tiles in R0.
+   * - North trunk
+     - y 227.61 to 237.60, over the north row
+     - Broadcast trunk to the north tiles.
+   * - Hub
+     - x 201.474 to 342.144, y 123.12 to 237.60
+     - 9 SRAMs in four columns, mask and statistics logic, the mask write
+       buffer and the statistics load buffer.
+   * - West end
+     - x 0 to 57.888
+     - Ring node.
+   * - East margin
+     - x 512.514 to 570.240, y 0 to 118.80
+     - No logic of its own. The strip, the spine and the grid run through
+       it.
+
+Hub
+---
+
+The hub fills the north part from the east edge of the last north tile
+(x 201.474 µm) to the notch's vertical edge (x 342.144 µm), about 140.7 µm,
+and from the spine to the top of the core. Its four SRAM columns stand in
+R0 with their pins on their west edge, so each faces west onto a logic
+channel of about 17.4 µm that holds the address and data logic of its
+macros and the hold buffers at their inputs. A strip of 4.32 µm along the
+notch's vertical edge takes the mask write port. Stacked macros stand
+0.96 µm apart, ``fakeram_256x64`` is 16.72 x 42.0 µm and
+``fakeram7_128x64`` is 16.72 x 21.6 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - SRAM column
+     - Macros from the foot
+     - Height
+     - x (about)
+   * - 1, western
+     - Statistics macro, bank 0, bank 1
+     - 107.52 µm
+     - 219.0 µm
+   * - 2
+     - Bank 2, bank 3
+     - 84.96 µm
+     - 252.7 µm
+   * - 3
+     - Bank 4, bank 5
+     - 84.96 µm
+     - 286.8 µm
+   * - 4
+     - Bank 6, bank 7
+     - 84.96 µm
+     - 321.0 µm
+
+The statistics macro keeps its place at the foot of the western column,
+next to the spine where its row statistics are broadcast. The columns start
+at the spine (y 123.12 µm), so the western one ends at 230.64 µm and the
+others at 208.08 µm. The logic channels are wider than release 1.2's
+12.9 µm, because the hub is wider and its columns lower. The statistics
+load buffer stays in the hub, as in release 1.2, with its pins on the west
+edge. The hub now begins 201 µm from that edge, against 274 µm.
+
+Tile numbering and pins
+-----------------------
+
+Tiles are numbered by column from west to east, the south tile of a column
+first, and tile t computes lanes 2t and 2t+1, as in release 1.2. So the
+lanes run west to east in order, four under each of columns 0 to 2 and two
+under each of columns 3 to 8, with every lane's 80 pins on the south edge
+under its tile's column, in the matmul engine's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - Column
+     - x of the tiles (µm)
+     - Tiles (south, north)
+     - Lanes
+   * - 0
+     - 57.888 to 97.794
+     - ``u_tile_0``, ``u_tile_1``
+     - 0 to 3
+   * - 1
+     - 109.728 to 149.634
+     - ``u_tile_2``, ``u_tile_3``
+     - 4 to 7
+   * - 2
+     - 161.568 to 201.474
+     - ``u_tile_4``, ``u_tile_5``
+     - 8 to 11
+   * - 3
+     - 213.408 to 253.314
+     - ``u_tile_6``
+     - 12, 13
+   * - 4
+     - 265.248 to 305.154
+     - ``u_tile_7``
+     - 14, 15
+   * - 5
+     - 317.088 to 356.994
+     - ``u_tile_8``
+     - 16, 17
+   * - 6
+     - 368.928 to 408.834
+     - ``u_tile_9``
+     - 18, 19
+   * - 7
+     - 420.768 to 460.674
+     - ``u_tile_10``
+     - 20, 21
+   * - 8
+     - 472.608 to 512.514
+     - ``u_tile_11``
+     - 22, 23
+
+The block's pins keep release 1.2's sides and layers. Only their places
+follow the new columns and the new notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Pins
+     - Edge and place
+     - Layer
+   * - Scores and gradients (``score_s``, ``score_dp``, ``grad_data``)
+     - South edge, each lane under its tile's column
+     - M5
+   * - Beat control (``score_valid``, ``score_ready``, ``score_row``,
+       ``score_col``, ``grad_valid``, ``grad_credit``, 21 pins)
+     - South edge, under the channel between columns 2 and 3 (x 201.474
+       to 213.408 µm)
+     - M5
+   * - ``clk``, ``rst_n``
+     - The notch's horizontal edge, within 2 µm east of its inner corner
+     - M5
+   * - Mask write handshake and address (13 pins)
+     - The notch's horizontal edge, from 2 to 40 µm east of its inner
+       corner
+     - M5
+   * - ``mask_wr_data``
+     - The notch's vertical edge, beside the banks, from y 123.12 µm up
+     - M4
+   * - ``scan_en``, ``test_mode``, chains of the south-row tiles, chains
+       48 to 51 (82 pins)
+     - West edge, beside the south row (y 8.64 to 113.13 µm)
+     - M4
+   * - Register ring, ``ring_clk``, ``ring_rst_n``, chain 52, statistics
+       loads, chains of the north-row tiles (199 pins)
+     - West edge, beside the north row and the north trunk (y 123.12 µm
+       up)
+     - M4
+   * - ``VDD``, ``VSS``
+     - Straps over the whole block
+     - M9
+
+The densest stretch of the south edge is still under a column of two
+tiles, where four lanes of 80 pins share the 39.9 µm under the column on
+every second M5 track, as under columns 0 to 4 in release 1.2. The notch's
+inner corner now lies over the tile of column 5, so ``clk``, ``rst_n`` and
+the mask write handshake and address land on the 5.67 µm strip east of the
+corner, and their wires run west along it to the spine and the hub. The
+clock tree is built from the corner as before.
