@@ -2077,3 +2077,81 @@ inner corner now lies over the tile of column 5, so ``clk``, ``rst_n`` and
 the mask write handshake and address land on the 5.67 µm strip east of the
 corner, and their wires run west along it to the spine and the hub. The
 clock tree is built from the corner as before.
+
+Power grid and bumps
+--------------------
+
+The top's grid is release 1.2's, strap for strap, laid over the new
+outline (section Power grid). The tile rows stand at the released heights,
+and M6 runs at 2.16 µm over every tile from the tile's own origin, so each
+of the twelve tiles meets the same crossings as the sixteen did.
+
+The finish stage keeps release 1.2's bump rule. The package lands on the M9
+straps through 16 µm micro-bumps, in one square array of 43.2 µm pitch for
+each rail, on every other strap of that rail. The two arrays are staggered
+by about half a pitch both ways (21.6 µm in y, and 18.6 µm in x, where the
+straps fall). The rows are centred on the die, and a bump whose pad would
+leave the die or enter the notch is left out. The number of bumps thus
+follows from the outline, and the finish stage reports it.
+
+At H = 237.6 µm the rule gives five rows a rail instead of six, with VDD
+centres at y 21.6 + 43.2j and VSS centres at y 43.2 + 43.2j. East of the
+notch's vertical edge three VDD rows stay, but only two VSS rows (y 43.2
+and 86.4 µm), because the third falls in the notch. Release 1.2 kept three
+of each there. With the straps where release 1.2's grid puts them, the rule
+gives 55 VDD and 45 VSS bumps, against 66 and 63.
+
+The IR limit stays split as before, 1% in the tile and 2% at the top on
+each rail. The top's analysis takes each tile at 12.4 mW, each bank
+at 2.0 mW and the statistics macro at 1.0 mW, as in release 1.2. Each tile
+sees the grid that it saw in release 1.2, and the bumps per tile hardly
+change (100 for twelve tiles against 129 for sixteen), so we expect the
+top's drop near release 1.2's 1.42% on VDD and 1.45% on VSS. The place to
+watch is VSS in the tiles under the notch, which are fed by two rows of
+bumps instead of three.
+
+Power
+-----
+
+We derive the power at the workload, the full-rate pass over one score
+tile, from release 1.2's 252.2 mW as run 19 splits it. Release 1.2's tile is
+release 1.1's, and its ECO added only 52 cells to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part, at the workload
+     - Release 1.2, 16 tiles
+     - Plan, 12 tiles
+   * - Tiles
+     - 196.2 mW
+     - 147.2 mW
+   * - SRAMs, Liberty power and the stated 2.0 and 1.0 mW
+     - 45.4 mW
+     - 45.4 mW
+   * - Top's own cells
+     - 10.6 mW
+     - 10.6 mW at most
+   * - Block
+     - 252.2 mW
+     - about 203 mW
+
+Every tile still takes one beat a cycle at the workload, so each draws what
+it drew in release 1.2 (12.3 mW), and the tiles' part scales by 12/16. The
+top's own cells now carry 24 lanes of port registers and buses instead of
+32, the lane buses of three north tiles instead of five and a clock tree to
+twelve tile pins, so their part should fall. The banks, on the other hand,
+read a second word in 11 of every 43 beats, where release 1.2's pass read
+none, so their read power can rise by up to about a quarter. We take both
+parts at release 1.2's figures, which puts the block near 200 mW, about
+203 mW. The sign-off's power at the workload will give the figure.
+
+Budgets
+-------
+
+The block's budgets hold unchanged: the static IR drop of 3% per rail
+(1% in the tile and 2% at the top), at most 22 cycles of latency with 16
+planned, the Vt shares per tile and for the block, the routing layers and
+every timing figure. The derivative's own goals are a bounding box of at
+most 136,000 µm² and 5,504 cycles for a 128 x 1,024 score tile.
