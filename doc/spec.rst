@@ -1710,9 +1710,9 @@ like any other, with the keep bits of columns 0 to 7, the row's statistics
 and whatever S and dP the engine drives on them. Columns 0 to 7 already
 came back with the row's first beat, so the engine must drop the gradients
 of lanes 16 to 23 of the beat at 1,008. If it drives the operands of
-columns 0 to 7 again on those lanes, the dropped gradients repeat
-the first beat's. It returns one credit for that beat like any other,
-because credits count beats. A 128 x 1,024 score tile thus takes
+columns 0 to 7 again on those lanes, the dropped gradients repeat the
+first beat's. It returns one credit for that beat like any other, because
+credits count beats. A 128 x 1,024 score tile thus takes
 128 x 43 = 5,504 beats and as many cycles, which is 23.8 new elements a
 cycle on average.
 
@@ -1795,9 +1795,9 @@ macro under the western pair take 107.52 µm and end at 230.64 µm, inside
 the core's top at 237.06 µm.
 
 Going up from the south edge, the strip ends at 8.64 µm on the 2.16 µm
-grid and the south row at 113.13 µm. The north row is placed at the planned
-channel rounded down to the grid, at 123.12 µm, which leaves a 9.99 µm
-spine as in release 1.2. The north row ends at 227.61 µm, and the 9.99 µm
+grid and the south row at 113.13 µm. The north row starts one planned
+channel higher, rounded down to the grid, at 123.12 µm, which leaves a
+9.99 µm spine as in release 1.2. The north row ends at 227.61 µm, and the 9.99 µm
 above it is the north trunk.
 
 Across, the channels are held at 12 µm and the column pitch is rounded down
@@ -2102,8 +2102,8 @@ of each there. With the straps where release 1.2's grid puts them, the rule
 gives 55 VDD and 45 VSS bumps, against 66 and 63.
 
 The IR limit stays split as before, 1% in the tile and 2% at the top on
-each rail. The top's analysis takes each tile at 12.4 mW, each bank
-at 2.0 mW and the statistics macro at 1.0 mW, as in release 1.2. Each tile
+each rail. The top's analysis takes each tile at 12.4 mW, each bank at
+2.0 mW and the statistics macro at 1.0 mW, as in release 1.2. Each tile
 sees the grid that it saw in release 1.2, and the bumps per tile hardly
 change (100 for twelve tiles against 129 for sixteen), so we expect the
 top's drop near release 1.2's 1.42% on VDD and 1.45% on VSS. The place to
