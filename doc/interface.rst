@@ -286,6 +286,47 @@ ports and ``scan_en`` included, with a minimum of 0, which leaves 6.973 ns
 inside. The resets then reach their registers directly and are timed like the
 other inputs.
 
+Ports of abt_top12
+------------------
+
+The 12-tile derivative, ``abt_top12``, has the ports of ``abt_top`` with
+the widths below. Every other port keeps its width, clock, edge and
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - ``abt_top``
+     - ``abt_top12``
+   * - ``score_s``
+     - 1024
+     - 768
+   * - ``score_dp``
+     - 1024
+     - 768
+   * - ``grad_data``
+     - 512
+     - 384
+   * - ``scan_in``
+     - 69
+     - 53
+   * - ``scan_out``
+     - 69
+     - 53
+
+Lane i keeps its bits in the score buses and ``grad_data`` for i = 0 to 23,
+and a beat carries 24 gradients. A beat at offset c still covers columns
+(c + i) mod 1024 of its row, so the beat at offset 1,008 that ends a
+row-major pass carries columns 1,008 to 1,023 on lanes 0 to 15 and columns
+0 to 7 of the same row on lanes 16 to 23. Those eight gradients are computed
+like any other, and the matmul engine drops them (the specification,
+section 12-tile derivative). Scan chains 0 to 51 run on ``clk`` with the
+nominal 100 ps and chain 52 on ``ring_clk`` with 1.5 ns, and every chain
+takes 3 ns in the shift mode. Section Ready gives the derivative's bounds
+at 24 lanes and section Registers its ``CONFIG`` value.
+
 Ports of abt_tile
 =================
 
@@ -383,7 +424,8 @@ Score and gradient streams
 ==========================
 
 A beat accepted at edge k gives ``grad_valid`` high in cycle k + 16, for
-exactly one cycle, with that beat's 32 gradients on ``grad_data``.
+exactly one cycle, with that beat's gradients on ``grad_data`` (32, or 24
+in ``abt_top12``).
 ``grad_valid`` is low in every other cycle. The latency is the same for every
 beat, whatever the traffic, the offsets or the special values. While
 ``grad_valid`` is low ``grad_data`` holds its last value, and a testbench
@@ -524,16 +566,31 @@ edge e-1, if any, is not a row start, and ``stat_wr_ready`` is high again in
 cycle e.
 
 Neither wait has a bound of its own. Each beat that reads the waiting word's
-bank (or, for a load, starts a row) delays the write by one more cycle. Two
-streams show the range.
+bank (or, for a load, starts a row) delays the write by one more cycle.
+These streams show the range.
 
-* Row by row at offsets 0, 32, 64 and so on, each bank is read by two
-  successive beats in sixteen, and each row has one row start in 32 beats. A
-  write waits at most two cycles (``mask_wr_ready`` low for at most three),
-  and a load at most one (``stat_wr_ready`` low for at most two).
+* At 32 lanes, row by row at offsets 0, 32, 64 and so on, each bank is read
+  by two successive beats in sixteen, and each row has one row start in 32
+  beats. A write waits at most two cycles (``mask_wr_ready`` low for at
+  most three), and a load at most one (``stat_wr_ready`` low for at most
+  two).
+* At 24 lanes (``abt_top12``), row by row at offsets 0, 24, 48 and so on up
+  to 1,008, a beat also reads the next word when c[5:0] is above 40, and
+  up to four successive beats read one bank. A write waits at most four
+  cycles (``mask_wr_ready`` low for at most five). A load still waits at
+  most one cycle, with one row start in 43 beats.
 * In a pass down one column (a fixed offset, rows 0 to 127), every beat reads
   the same bank and every beat is a row start. A write or a load accepted
   with the first beat waits 128 cycles, and its ready is low for 129.
+
+For example, at 24 lanes take a write to bank 0 accepted at edge j
+together with the beat at offset 1,008 of row r, which reads word 15 (bank
+7) and word 0 (bank 0) of row r. The beats at offsets 0, 24 and 48 of row
+r+1, accepted at edges j+1 to j+3, read word 0 of that row, also in bank 0.
+The beat at 72, accepted at edge j+4, reads only bank 1, so the write goes
+into bank 0 at edge j+5, and ``mask_wr_ready`` is low in cycles j to j+4
+and high again in cycle j+5. Offsets 48, 72, 96 and 120 of any row read
+bank 1 in the same way.
 
 Where requests meet
 ===================
@@ -712,7 +769,8 @@ Registers
      - RO
      - constant
      - [7:0] ``LANES``, [15:8] ``LATENCY``, [23:16] ``GRAD_CREDITS``,
-       [31:24] ``NUM_TILES``. Reads 0x10201020.
+       [31:24] ``NUM_TILES``. Reads 0x10201020, and 0x0C201018 in
+       ``abt_top12`` (12 tiles, 32 credits, latency 16, 24 lanes).
    * - 0x01
      - ``CONTROL``
      - RW
