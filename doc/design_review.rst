@@ -473,3 +473,83 @@ which of them held.
        spent the setup margin down to the bar and every later LVT round
        was then taken back, so the SLVT step now stops 5 ps short of it.
      - Recovery reports, ``make vt-shares GRADE=1200`` (run 26)
+
+12-tile derivative
+==================
+
+The plan of the 12-tile derivative (specification, section 12-tile
+derivative) was worked through against release 1.2's RTL, constraints and
+floorplan scripts before the derivative's RTL patch and scripts were
+written. The four faults below came out of that work, and the plan now
+carries their fixes. None of the runs that cover them has been made yet,
+so the last column gives the planned test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``rtl/abt_top.sv`` names ``u_tile_0`` to ``u_tile_15`` one by one,
+       with buses written for sixteen tiles, so ``NUM_TILES`` = 12 still
+       builds sixteen tiles, four of them idle, and the floorplan stops on
+       16 tiles for 12 slots. Putting four tiles under a generate condition
+       renames them at 16 tiles (``genblk1.u_tile_12``), which changes the
+       netlists of releases 1.1 to 1.3 and the ECO's references to
+       ``u_tile_14``. The frozen RTL also lacks keep_all, which lives in
+       the ECO's patch.
+     - serious
+     - The derivative's RTL is a patch of its own on a copy of the sources,
+       applied after the keep_all patch. It names the module
+       ``abt_top12`` and instantiates exactly twelve tiles. ``rtl/`` stays
+       as it is.
+     - Planned: the 16-tile netlists and layouts of releases 1.2 and 1.3
+       rebuilt byte-identical from the release commit, equivalence of the
+       derivative's netlist with its patched RTL, and the bench at 12
+       tiles
+   * - D2
+     - At 12 tiles there are 53 scan chains, with the ring chain at 52. The
+       constraints put chains 0 to 67 on ``clk`` and chain 68 on
+       ``ring_clk``, and the floorplan places the pins of chains 64 to 68.
+       So the constraints name ports that do not exist, which stops the
+       flow, and the ring chain gets the ``clk`` budget.
+     - minor
+     - Every chain number comes from ``SCAN_CHAINS``: tile chains 0 to
+       4N-1, the top's ``clk`` chains 4N to 4N+3 and the ring chain 4N+4.
+       At 16 tiles the numbers do not change.
+     - Planned: the flow of ``abt_top12`` through global placement in CI,
+       which stops on a constraint that matches nothing, and the scan
+       shift check through all 53 chains
+   * - D3
+     - The notch starts at 0.5H = 118.80 µm and the south tiles end at
+       113.13 µm, so east of the notch's vertical edge the strip above the
+       south row is 5.67 µm, not 9.99 µm. A spine drawn at 9.99 µm there
+       reaches 4.32 µm into the notch. H cannot grow, because one more
+       2.16 µm step gives 137,964 µm², over the goal.
+     - minor
+     - The plan gives the 5.67 µm strip, and the broadcast into the tiles
+       of columns 5 to 8 (about 70 nets) runs on M6 and M7 over the tiles,
+       with its repeaters in the column channels.
+     - Planned: the floorplan check that nothing is placed in the notch,
+       and the worst broadcast paths into columns 5 to 8 at placement
+   * - D4
+     - At 24 lanes a beat reads the second mask word when c[5:0] is above
+       40, and a row-major pass reads bank 0 in four beats running (offset
+       1,008 of row r, then 0, 24 and 48 of row r+1). A buffered write
+       then waits 4 cycles, with ``mask_wr_ready`` low for up to 5, where
+       the interface stated 2 and 3.
+     - minor
+     - The interface gives the 24-lane bounds with this case beside the
+       32-lane ones (section Ready).
+     - Planned: a bench run at 12 tiles that writes bank 0 during that
+       pass and checks the wait against the stated bound
+
+Review of the derivative's plan
+-------------------------------
+
+This plan will be reviewed in the same way as the plans above, by a review
+with no part in it. Its findings will be listed here.
