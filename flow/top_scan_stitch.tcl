@@ -6,9 +6,18 @@ set db [ord::get_db]
 set max_chain 2000
 set column_width 1.5
 
-# Chains of the top's own flops by clock port. Chains 0 to 63 run through
-# the tiles and are wired in the netlist already.
-set chains_of_clock {clk {64 65 66 67} ring_clk {68}}
+# Chains of the top's own flops by clock port. With N tiles, chains 0 to
+# 4N - 1 run through the tiles and are wired in the netlist already; the
+# top's four clk chains and its ring_clk chain follow.
+set scan_chains 0
+foreach term [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$term getName]]} {
+    incr scan_chains
+  }
+}
+set tile_chains [expr {$scan_chains - 5}]
+set chains_of_clock [list clk [list $tile_chains [expr {$tile_chains + 1}] [expr {$tile_chains + 2}] \
+  [expr {$tile_chains + 3}]] ring_clk [list [expr {$tile_chains + 4}]]]
 
 # A chain must not end on a synchronizer's first stage, whose output the
 # scan-out path would then time as a crossing.

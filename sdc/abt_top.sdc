@@ -115,9 +115,9 @@ if {$mode eq "func"} {
 }
 
 # Scan, west edge
-# Chains 0 to 67 run on clk and chain 68 on ring_clk. In shift mode the
-# tester keeps 30% of the period outside, so the top's wires to the tiles
-# have the rest. In the functional mode the chains carry nothing, since
+# With N tiles there are 4N + 5 chains: four a tile and the top's four run on
+# clk, and the last one, 4N + 4, on ring_clk. In shift mode the tester keeps
+# 30% of the period outside, so the top's wires to the tiles have the rest. In the functional mode the chains carry nothing, since
 # scan_en is held low, and the ports keep a nominal 100 ps so that the long
 # wires to the eastern tiles stay constrained without setting the outline.
 if {$mode eq "shift"} {
@@ -125,9 +125,10 @@ if {$mode eq "shift"} {
 } else {
   set scan_outside 100
 }
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_chains_in {}
 set core_chains_out {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_chains_in "scan_in\[$chain\]"
   lappend core_chains_out "scan_out\[$chain\]"
 }
@@ -137,8 +138,8 @@ if {$mode eq "shift"} {
 budget $core input $scan_outside [get_ports $core_chains_in]
 budget $core output $scan_outside [get_ports $core_chains_out]
 set ring_scan_outside [expr {round(0.3 * $ring_period)}]
-budget $ring input $ring_scan_outside [get_ports {scan_in[68]}]
-budget $ring output $ring_scan_outside [get_ports {scan_out[68]}]
+budget $ring input $ring_scan_outside [get_ports "scan_in\[$ring_chain\]"]
+budget $ring output $ring_scan_outside [get_ports "scan_out\[$ring_chain\]"]
 
 # Clock crossings
 # clk and ring_clk are asynchronous. Every crossing passes a two-flop
