@@ -34,18 +34,7 @@ set tile_h [$tile_master getHeight]
 set tile_w_um [microns $tile_w]
 set tile_h_um [microns $tile_h]
 
-# SRAM columns of the hub
-# Three columns face west. The statistics SRAM sits at the foot of the
-# western column, next to the spine where its row statistics are broadcast.
-# Stacked SRAMs stand 0.96 um apart (20 M4 tracks), under the two row
-# halos, so that no short row is left between them without a strap.
-set stacks {
-  {stats bank_0 bank_1}
-  {bank_2 bank_3 bank_4}
-  {bank_5 bank_6 bank_7}
-}
-set stack_gap [expr {round(0.96 * $dbu)}]
-
+# SRAMs of the hub
 set sram_of {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -58,41 +47,115 @@ foreach inst [$block getInsts] {
 if {[dict size $sram_of] != 9} {
   error "expected nine SRAMs, found [dict keys $sram_of]"
 }
-set stack_h 0
-foreach stack $stacks {
-  set height [expr {-$stack_gap}]
-  foreach name $stack {
-    set height [expr {$height + [[[dict get $sram_of $name] getMaster] getHeight] + $stack_gap}]
+set tile_count [llength [get_cells -filter "ref_name == abt_tile" *]]
+
+# SRAM columns of the hub
+# The columns face west. The statistics SRAM sits at the foot of the western
+# column under banks 0 and 1, next to the spine where its row statistics are
+# broadcast; the other banks stand in columns of bank_rows each. Stacked
+# SRAMs stand 0.96 um apart (20 M4 tracks), under the two row halos, so that
+# no short row is left between them without a strap.
+set stack_gap [expr {round(0.96 * $dbu)}]
+
+proc hub_stacks {bank_rows} {
+  set stacks [list {stats bank_0 bank_1}]
+  set stack {}
+  for {set bank 2} {$bank < 8} {incr bank} {
+    lappend stack bank_$bank
+    if {[llength $stack] == $bank_rows} {
+      lappend stacks $stack
+      set stack {}
+    }
   }
-  set stack_h [expr {max($stack_h, $height)}]
+  if {[llength $stack]} {
+    lappend stacks $stack
+  }
+  return $stacks
 }
-set stack_h_um [microns $stack_h]
+
+proc stack_height {stacks} {
+  set stack_h 0
+  foreach stack $stacks {
+    set height [expr {-$::stack_gap}]
+    foreach name $stack {
+      set height [expr {$height + [[[dict get $::sram_of $name] getMaster] getHeight] + $::stack_gap}]
+    }
+    set stack_h [expr {max($stack_h, $height)}]
+  }
+  return $stack_h
+}
 
 # Outline
-# Eleven tile columns across the south row and two tile rows over the south
-# strip. With equal channels c between columns, at both ends and in the
+# The south row holds one tile a column and the north row covers the western
+# columns, with the hub between the last north tile and the notch. With C
+# columns and equal channels c between columns, at both ends and in the
 # spine, the 2.4:1 box gives
-#   W = 11 w + 12 c   and   W = 2.4 (2 (strip + h) + c),
-# so c = (4.8 (strip + h) - 11 w) / 9.6, held between 6 and 12 um. The hub
-# over the spine must also hold the tallest SRAM column: where it does not,
-# the box grows, the channels stay at 12 um at most and the west end, the
-# east margin and the north trunk take the rest.
+#   W = C w + (C + 1) c   and   W = 2.4 (2 (strip + h) + c),
+# so c = (4.8 (strip + h) - C w) / (C + 1 - 2.4), held between 6 and 12 um.
+# The hub over the spine must also hold the tallest SRAM column: where it
+# does not, the box grows, the channels stay at 12 um at most and the west
+# end, the east margin and the north trunk take the rest.
 set strip 8.0
-set columns 11
 set aspect 2.4
 set channel_min 6.0
 set channel_max 12.0
-set channel [expr {(2 * $aspect * ($strip + $tile_h_um) - $columns * $tile_w_um) / (12 - $aspect)}]
-set channel [expr {min($channel_max, max($channel_min, $channel))}]
-set height_um [expr {max(2 * ($strip + $tile_h_um) + $channel, \
-  ($columns * $tile_w_um + 12 * $channel) / $aspect, \
-  $strip + $y_grid + $tile_h_um + $channel + $stack_h_um + 1.08)}]
-set die_h [snap_up $height_um $y_grid]
-set die_w [expr {round($aspect * $die_h)}]
-set die_w [expr {$die_w - $die_w % round($x_grid * $dbu)}]
-set channel [expr {min($channel_max, ([microns $die_w] - $columns * $tile_w_um) / 12)}]
+set port_strip 4.32
+set min_logic_channel 8.0
+set sram_w [[[dict get $sram_of bank_0] getMaster] getWidth]
+
+proc plan_outline {north bank_rows} {
+  global strip aspect channel_min channel_max tile_w tile_w_um tile_h_um x_grid y_grid dbu
+  global port_strip sram_w tile_count
+  set columns [expr {$tile_count - $north}]
+  set stacks [hub_stacks $bank_rows]
+  set stack_h_um [microns [stack_height $stacks]]
+  set channel [expr {(2 * $aspect * ($strip + $tile_h_um) - $columns * $tile_w_um) / ($columns + 1 - $aspect)}]
+  set channel [expr {min($channel_max, max($channel_min, $channel))}]
+  set height_um [expr {max(2 * ($strip + $tile_h_um) + $channel, \
+    ($columns * $tile_w_um + ($columns + 1) * $channel) / $aspect, \
+    $strip + $y_grid + $tile_h_um + $channel + $stack_h_um + 1.08)}]
+  set die_h [snap_up $height_um $y_grid]
+  set die_w [expr {round($aspect * $die_h)}]
+  set die_w [expr {$die_w - $die_w % round($x_grid * $dbu)}]
+  set channel [expr {min($channel_max, ([microns $die_w] - $columns * $tile_w_um) / ($columns + 1))}]
+
+  # The column pitch is rounded down to the placement grid, so that no
+  # channel grows past the planned width; the west end and the east margin
+  # share what is left of the width.
+  set pitch [snap_down [expr {$tile_w_um + $channel}] $x_grid]
+  set west_end [snap [expr {([microns $die_w] - [microns [expr {$columns * $pitch - ($pitch - $tile_w)}]]) / 2}] $x_grid]
+  set notch_x [snap [expr {0.6 * [microns $die_w]}] $x_grid]
+  set hub_x0 [expr {$west_end + ($north - 1) * $pitch + $tile_w}]
+  set hub_columns [llength $stacks]
+  set logic_channel [expr {($notch_x - $hub_x0 - $hub_columns * $sram_w - round($port_strip * $dbu)) / $hub_columns}]
+  return [dict create columns $columns stacks $stacks stack_h_um $stack_h_um channel $channel die_w $die_w \
+    die_h $die_h pitch $pitch west_end $west_end hub_x0 $hub_x0 logic_channel $logic_channel]
+}
+
+# Tiles and hub shape
+# The north row takes as many western columns as leave the hub room west of
+# the notch, with logic channels of at least 8 um, so that the array is as
+# short as it can be. The hub's bank columns are two SRAMs high where that
+# fits, else three high with the box grown for them.
+set plan {}
+for {set north [expr {$tile_count / 2}]} {$north > 0 && $plan eq ""} {incr north -1} {
+  foreach bank_rows {2 3} {
+    set candidate [plan_outline $north $bank_rows]
+    if {[microns [dict get $candidate logic_channel]] >= $min_logic_channel} {
+      set plan $candidate
+      set north_tiles $north
+      break
+    }
+  }
+}
+if {$plan eq ""} {
+  error "no outline leaves the hub logic channels of $min_logic_channel um for $tile_count tiles"
+}
+dict with plan {}
 puts [format "outline %.3f x %.3f um, channel %.3f um, tile %.3f x %.3f um, SRAM column %.3f um" \
   [microns $die_w] [microns $die_h] $channel $tile_w_um $tile_h_um $stack_h_um]
+puts [format "%d tiles: %d columns, %d north tiles, hub of %d SRAM columns" $tile_count $columns $north_tiles \
+  [llength $stacks]]
 
 # Notch, held by the dropout generator: the north-east 0.4 W x 0.5 H
 set notch_x [snap [expr {0.6 * [microns $die_w]}] $x_grid]
@@ -132,32 +195,31 @@ foreach row [$block getRows] {
 }
 
 # Columns and rows
-# The column pitch and the spine are rounded down to the placement grid, so
-# that no channel grows past the planned width; the west end and the east
-# margin share what is left of the width.
 set south_y [snap_up $strip $y_grid]
 set north_y [snap_down [expr {[microns $south_y] + $tile_h_um + $channel}] $y_grid]
-set pitch [snap_down [expr {$tile_w_um + $channel}] $x_grid]
-set west_end [snap [expr {([microns $die_w] - [microns [expr {$columns * $pitch - ($pitch - $tile_w)}]]) / 2}] $x_grid]
 set column_x {}
 for {set k 0} {$k < $columns} {incr k} {
   lappend column_x [expr {$west_end + $k * $pitch}]
 }
 
 # Tile slots
-# Tiles are numbered by column from west to east, south tile first. The
-# north row covers the five western columns:
+# Tiles are numbered by column from west to east, south tile first, and the
+# north row covers the western columns. At 16 tiles:
 #   column      0   1   2   3   4   5   6   7   8   9  10
 #   north row   1   3   5   7   9
 #   south row   0   2   4   6   8  10  11  12  13  14  15
+# and at 12:
+#   column      0   1   2   3   4   5   6   7   8
+#   north row   1   3   5
+#   south row   0   2   4   6   7   8   9  10  11
 # Tile t carries lanes 2t and 2t+1, so lanes run west to east in order,
-# four under each of columns 0 to 4 and two under each of columns 5 to 10.
+# four under each north column and two under each of the others.
 set slots {}
 for {set k 0} {$k < $columns} {incr k} {
-  if {$k < 5} {
+  if {$k < $north_tiles} {
     lappend slots [list [expr {2 * $k}] $k south] [list [expr {2 * $k + 1}] $k north]
   } else {
-    lappend slots [list [expr {$k + 5}] $k south]
+    lappend slots [list [expr {$k + $north_tiles}] $k south]
   }
 }
 
@@ -174,7 +236,6 @@ foreach slot $slots {
   $inst setPlacementStatus FIRM
   dict set tile_of_slot $column $row $index
 }
-set tile_count [llength [get_cells -filter "ref_name == abt_tile" *]]
 if {$tile_count != [llength $slots]} {
   error "$tile_count tiles in the netlist for [llength $slots] slots"
 }
@@ -184,17 +245,7 @@ if {$tile_count != [llength $slots]} {
 # Each SRAM column has a logic channel on its pin side for the address and
 # data logic and the hold buffers. A strip along the notch edge takes the
 # mask write port.
-set hub_x0 [expr {[lindex $column_x 4] + $tile_w}]
 set hub_y0 $north_y
-set port_strip 4.32
-set min_logic_channel 8.0
-
-set sram_w [[[dict get $sram_of bank_0] getMaster] getWidth]
-set hub_w [expr {$notch_x - $hub_x0}]
-set logic_channel [expr {($hub_w - 3 * $sram_w - round($port_strip * $dbu)) / 3}]
-if {[microns $logic_channel] < $min_logic_channel} {
-  error [format "the hub's logic channels are %.3f um, under %.1f um" [microns $logic_channel] $min_logic_channel]
-}
 set column 0
 foreach stack $stacks {
   incr column
@@ -310,7 +361,8 @@ for {set k 0} {$k < $columns} {incr k} {
 
 # Beat control, south edge under the channel west of the hub's column
 set control [concat score_valid score_ready [slice score_row 0 7] [slice score_col 0 10] grad_valid grad_credit]
-place_pin_row $control M5 south [expr {[lindex $column_x 4] + $tile_w}] [lindex $column_x 5]
+place_pin_row $control M5 south [expr {[lindex $column_x [expr {$north_tiles - 1}]] + $tile_w}] \
+  [lindex $column_x $north_tiles]
 
 # Test, ring and statistics ports, west edge
 # Each tile's chain pins stand in the tile row that holds it. The ring and
@@ -327,12 +379,14 @@ foreach slot $slots {
     lappend north_chains {*}$pins
   }
 }
-set top_chains [concat [slice scan_in 64 4] [slice scan_out 64 4]]
+set tile_chains [expr {4 * $tile_count}]
+set top_chains [concat [slice scan_in $tile_chains 4] [slice scan_out $tile_chains 4]]
 place_pin_row [concat scan_en test_mode $south_chains $top_chains] M4 west \
   $south_y [expr {$south_y + $tile_h}]
 
 set ring [concat ring_rst_n ring_clk ring_in_valid [slice ring_in_data 0 48] \
-  ring_out_valid [slice ring_out_data 0 48] scan_in\[68\] scan_out\[68\]]
+  ring_out_valid [slice ring_out_data 0 48] [slice scan_in [expr {$tile_chains + 4}] 1] \
+  [slice scan_out [expr {$tile_chains + 4}] 1]]
 set stats [concat stat_wr_valid stat_wr_ready [slice stat_wr_row 0 7] [slice stat_wr_data 0 64]]
 place_pin_row [concat $ring $stats $north_chains] M4 west $north_y [expr {$die_h - $core_y}]
 
@@ -363,6 +417,8 @@ puts $report [format "tile %.3f x %.3f um, column pitch %.3f um, channel %.3f um
 puts $report [format "south row at y %.3f um, north row at y %.3f um, spine %.3f um" \
   [microns $south_y] [microns $north_y] [microns [expr {$north_y - $south_y - $tile_h}]]]
 puts $report [format "hub from x %.3f um, logic channels %.3f um" [microns $hub_x0] [microns $logic_channel]]
+puts $report [format "%d tiles in %d columns, %d of them north, hub of %d SRAM columns, spine east of the notch corner %.3f um" \
+  $tile_count $columns $north_tiles [llength $stacks] [microns [expr {$notch_y - $south_y - $tile_h}]]]
 close $report
 
 write_stage

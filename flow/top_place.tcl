@@ -71,21 +71,44 @@ proc anchor {name box cells} {
     {*}[lmap v $box {microns $v}]]
 }
 
-set column_4 [[$block findInst u_tile_8] getBBox]
-set column_5 [[$block findInst u_tile_10] getBBox]
-set north_west [[$block findInst u_tile_1] getBBox]
+# Tiles that frame the anchors
+# The north row stands over the western columns. The channel between the
+# last north column and the next one east runs from the south edge up to
+# the hub.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "abt_tile"} {
+    lappend tiles [concat [$inst getLocation] [list $inst]]
+  }
+}
+set tiles [lsort -integer -index 0 [lsort -integer -index 1 $tiles]]
+set south_y [lindex [lsort -integer -index 1 $tiles] 0 1]
+set south_row {}
+set north_row {}
+foreach tile $tiles {
+  if {[lindex $tile 1] == $south_y} {
+    lappend south_row $tile
+  } else {
+    lappend north_row $tile
+  }
+}
+set hub_west_x [lindex $north_row end 0]
+set column_east_index [expr {[lsearch -integer -index 0 $south_row $hub_west_x] + 1}]
+set hub_west_column [[lindex [lsearch -inline -integer -index 0 $south_row $hub_west_x] 2] getBBox]
+set hub_east_column [[lindex $south_row $column_east_index 2] getBBox]
+set north_west [[lindex $north_row 0 2] getBBox]
+set north_hub_column [[lindex $north_row end 2] getBBox]
 set core [$block getCoreArea]
 
 set beat_control [registers_of clk {
   u_score_in.score_ready* u_score_in.free_credits* u_score_in.credit_overflow* u_score_in.beat_stalled*
   u_grad_out.grad_valid* u_ring_node.*
 }]
-anchor beat_control [list [expr {[$column_4 xMax] - round(10 * $dbu)}] [$core yMin] \
-  [expr {[$column_5 xMin] + round(10 * $dbu)}] [expr {[$column_5 yMin] + round(12 * $dbu)}]] $beat_control
+anchor beat_control [list [expr {[$hub_west_column xMax] - round(10 * $dbu)}] [$core yMin] \
+  [expr {[$hub_east_column xMin] + round(10 * $dbu)}] [expr {[$hub_east_column yMin] + round(12 * $dbu)}]] $beat_control
 
-set north_column_4 [[$block findInst u_tile_9] getBBox]
 set core_reset [registers_of clk {u_core_reset_sync.*}]
-anchor core_reset [list [$column_4 xMax] [$column_4 yMax] [$column_5 xMin] [$north_column_4 yMin]] $core_reset
+anchor core_reset [list [$hub_west_column xMax] [$hub_west_column yMax] [$hub_east_column xMin] [$north_hub_column yMin]] $core_reset
 
 set ring_side [registers_of ring_clk *]
 anchor ring_side [list [$core xMin] [$north_west yMin] [$north_west xMin] [$core yMax]] $ring_side
