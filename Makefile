@@ -87,6 +87,20 @@ abt_top_SDC := sdc/abt_top.sdc
 abt_top_BLACKBOXES := abt_tile
 abt_top_MACRO_LIBS := $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
+# The 12-tile derivative: release 1.2's sources with the keep_all patches and
+# its own, in a copy (derivatives/abt_top12.mk), around release 1.2's tile
+TOP12_SRC := build/abt_top12/src
+abt_top12_RTL := $(foreach unit,$(TOP_UNITS),$(TOP12_SRC)/rtl/$(unit).sv)
+abt_top12_SDC := $(abt_top_SDC)
+abt_top12_BLACKBOXES := $(abt_top_BLACKBOXES)
+abt_top12_MACRO_LIBS := $(abt_top_MACRO_LIBS)
+ifeq ($(LEVEL)$(if $(GRADE),_grade),abt_top12_grade)
+$(error the 12-tile derivative has no speed grade)
+endif
+
+# Levels that stand around the tiles
+TOP_LEVELS := abt_top abt_top12
+
 RTL_FILES = $($(LEVEL)_RTL)
 SDC_FILES = $($(LEVEL)_SDC)
 
@@ -145,7 +159,7 @@ $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 # Leakage recovery: LVT cells go to their RVT twins wherever setup allows,
 # on the routed wires, at the levels named here.
-RECOVER_LEVELS ?= abt_tile abt_top
+RECOVER_LEVELS ?= abt_tile abt_top abt_top12
 $(eval $(call pnr_stage,recover,$(OUT)/eco.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,finish,$(OUT)/$(if $(filter $(LEVEL),$(RECOVER_LEVELS)),recover,eco).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 
@@ -166,7 +180,7 @@ $(OUT)/$(LEVEL).gds: $(OUT)/gds.sum
 # constraints without the driving cells, which write_timing_model would count
 # into every arc. The abstract comes with the slow corner.
 VIEWS := $(OUT)/views
-ifneq ($(LEVEL),abt_top)
+ifeq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 $(VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $^ > $@
@@ -181,7 +195,7 @@ $(VIEWS)/$(LEVEL)_$(1).lib $(3) &: $(OUT)/views_$(1).sum
 	  $(PNR) $(PNR_LOG) $(OUT)/views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/views_$(1).log; exit 1; }
 endef
 # The top's views also need the tile's views and the SRAMs' (flow/top.mk).
-ifneq ($(LEVEL),abt_top)
+ifeq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 $(eval $(call view_stage,ss,$(SLOW_LIBS),$(VIEWS)/$(LEVEL).lef))
 $(eval $(call view_stage,ff,$(FAST_LIBS)))
 $(eval $(call view_stage,tt,$(TYPICAL_LIBS)))
@@ -190,9 +204,9 @@ endif
 # Leakage
 # One session a corner, before and after the recovery. The tile's timing
 # views hold no leakage, so the top's figures leave the tiles out.
-LEAKAGE_BEFORE := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_eco.odb,$(OUT)/eco.odb)
-LEAKAGE_AFTER := $(if $(filter abt_top,$(LEVEL)),$(OUT)/top_finish.odb,$(OUT)/finish.odb)
-LEAKAGE_ENV = $(if $(filter abt_top,$(LEVEL)),LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB)")
+LEAKAGE_BEFORE := $(if $(filter $(TOP_LEVELS),$(LEVEL)),$(OUT)/top_eco.odb,$(OUT)/eco.odb)
+LEAKAGE_AFTER := $(if $(filter $(TOP_LEVELS),$(LEVEL)),$(OUT)/top_finish.odb,$(OUT)/finish.odb)
+LEAKAGE_ENV = $(if $(filter $(TOP_LEVELS),$(LEVEL)),LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB)")
 $(eval $(call inputs_sum,leakage,$(LEAKAGE_BEFORE) $(LEAKAGE_AFTER) flow/leakage.tcl flow/open.tcl tools/tools.mk,$(PNR)))
 $(REPORTS)/leakage.txt: $(OUT)/leakage.sum
 	@mkdir -p $(REPORTS)
@@ -409,6 +423,9 @@ include ci.mk
 # ECOs on the frozen layouts, each with its make include. They come before
 # the checks, which read the ECO's RTL list.
 include $(wildcard eco/*.mk)
+
+# Derivatives of the released block, each with its make include
+include $(wildcard derivatives/*.mk)
 
 # The project's own checks, each with its make include
 include $(wildcard checks/*.mk)

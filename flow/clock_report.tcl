@@ -60,7 +60,7 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
   }
   dict set groups "$clock registers" [list $clock $registers]
 }
-if {$::env(DESIGN) eq "abt_top"} {
+if {$::env(DESIGN) in {abt_top abt_top12}} {
   dict set groups "clk tile pins" [list clk [get_pins u_tile_*/clk]]
   dict set groups "clk SRAM pins" [list clk [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]]
 }

@@ -2,7 +2,7 @@
 # next higher threshold (SLVT to LVT, then LVT to RVT) wherever setup allows
 
 set ::clock_tree_built 1
-if {$::env(DESIGN) eq "abt_top"} {
+if {$::env(DESIGN) in {abt_top abt_top12}} {
   source flow/top_corners.tcl
 } else {
   source flow/corners.tcl

@@ -1,4 +1,4 @@
-# abt_top layout stages
+# Layout stages of the tops, abt_top and abt_top12
 #
 # Included at the end of the Makefile, which sets the level's synthesis
 # inputs; the stages here add the tile's and the SRAMs' views.
@@ -16,7 +16,7 @@ TILE_STANDIN_SIZE := --width 51 --height 131
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-ifeq ($(LEVEL),abt_top)
+ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 
 TOP_LEFS := $(SRAM_LEFS) $(TILE_LEF)
 TOP_COMMON := flow/open.tcl $(SDC_FILES) tools/tools.mk tools/cts_options.tcl tools/repair_options.tcl
@@ -61,7 +61,7 @@ $(eval $(call top_stage,top_route_detail,$(OUT)/top_route_global.odb,flow/top_ro
 $(eval $(call top_stage,top_eco_shift,$(OUT)/top_route_detail.odb,flow/top_eco.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS) SIGNOFF_MODE=shift))
 $(eval $(call top_stage,top_eco,$(OUT)/top_eco_shift.odb,flow/top_eco.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
 $(eval $(call top_stage,top_recover,$(OUT)/top_eco.odb,flow/recover.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
-$(eval $(call top_stage,top_finish,$(OUT)/$(if $(filter abt_top,$(RECOVER_LEVELS)),top_recover,top_eco).odb,flow/top_finish.tcl,$(TOP_CORNER_INPUTS) $(OUT)/synth.v,$(TOP_CORNERS) SYNTH_NETLIST=$(OUT)/synth.v))
+$(eval $(call top_stage,top_finish,$(OUT)/$(if $(filter $(LEVEL),$(RECOVER_LEVELS)),top_recover,top_eco).odb,flow/top_finish.tcl,$(TOP_CORNER_INPUTS) $(OUT)/synth.v,$(TOP_CORNERS) SYNTH_NETLIST=$(OUT)/synth.v))
 
 # Stream
 # The tiles come from their own GDS. The SRAMs have no layout in the kit and
@@ -74,7 +74,7 @@ $(OUT)/top_gds.sum: $(OUT)/top_finish.odb $(TOP_GDS_INPUTS) FORCE
 	@{ echo '$(PYTHON_EXE)'; sha256sum $(TOP_GDS_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "top_gds: inputs changed"; fi
 $(OUT)/top_final.gds: $(OUT)/top_gds.sum
-	DESIGN=abt_top DEF=$(OUT)/top_finish.def LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" GDS_FILES="$(GDS_FILES)" \
+	DESIGN=$(LEVEL) DEF=$(OUT)/top_finish.def LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" GDS_FILES="$(GDS_FILES)" \
 	  BLOCK_GDS_FILES="$(TILE_GDS)" EMPTY_CELLS="fakeram_256x64 fakeram7_128x64" LAYER_MAP=$(LAYER_MAP) OUTPUT=$@ \
 	  $(PYTHON_EXE) flow/top_gds.py > $(OUT)/top_gds.log 2>&1 || { tail -20 $(OUT)/top_gds.log; exit 1; }
 
@@ -84,23 +84,23 @@ $(OUT)/top_final.gds: $(OUT)/top_gds.sum
 # driving cells. The abstract comes with the slow corner.
 TOP_VIEWS := $(OUT)/views
 TILE_VIEW_LIB = $(TILE_OUT)/views/abt_tile_$(1).lib
-$(TOP_VIEWS)/abt_top.sdc: $(SDC_FILES)
+$(TOP_VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $^ > $@
 
 # Arguments: corner, its libraries, the abstract if this session writes it.
 define top_view_stage
-$(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/abt_top.sdc FORCE
+$(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/$(LEVEL).sdc FORCE
 	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3) $(GRADE_SETTINGS))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
-	  $(TOP_VIEWS)/abt_top.sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk; } > $$@.new
+	  $(TOP_VIEWS)/$(LEVEL).sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "top_views_$(1): inputs changed"; fi
-$(TOP_VIEWS)/abt_top_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/abt_top.sdc
+$(TOP_VIEWS)/$(LEVEL)_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/$(LEVEL).sdc
 	@mkdir -p $(REPORTS) $$(@D)
 	VIEW_CORNER=$(1) LIB_FILES="$(2)" MACRO_LIBS="$(MACRO_LIBS) $(call TILE_VIEW_LIB,$(1))" LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" \
-	  SDC_FILES=$(TOP_VIEWS)/abt_top.sdc ABSTRACT=$(3) INPUT=$(OUT)/top_finish.odb OUTPUT=$(TOP_VIEWS)/abt_top_$(1).lib \
+	  SDC_FILES=$(TOP_VIEWS)/$(LEVEL).sdc ABSTRACT=$(3) INPUT=$(OUT)/top_finish.odb OUTPUT=$(TOP_VIEWS)/$(LEVEL)_$(1).lib \
 	  $(PNR) $(PNR_LOG) $(OUT)/top_views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/top_views_$(1).log; exit 1; }
 endef
-$(eval $(call top_view_stage,ss,$(SLOW_LIBS),$(TOP_VIEWS)/abt_top.lef))
+$(eval $(call top_view_stage,ss,$(SLOW_LIBS),$(TOP_VIEWS)/$(LEVEL).lef))
 $(eval $(call top_view_stage,ff,$(FAST_LIBS)))
 $(eval $(call top_view_stage,tt,$(TYPICAL_LIBS)))
 
@@ -116,28 +116,28 @@ top-check: $(OUT)/top_place_detail.odb
 	python3 flow/check_top_floorplan.py --def $(OUT)/top_place_detail.def --lef $(TOP_LEFS) $(CELL_LEFS)
 
 # The picture needs the layout viewer command of tools/tools.mk.
-$(OUT)/abt_top_placed.png: $(OUT)/top_place_detail.odb flow/top_picture.tcl
+$(OUT)/$(LEVEL)_placed.png: $(OUT)/top_place_detail.odb flow/top_picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
 	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(OUT)/top_place_detail.def PICTURE_FILE=$@ \
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(OUT)/top_picture.log 2>&1 || { tail -10 $(OUT)/top_picture.log; exit 1; }
 
-$(OUT)/abt_top_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
+$(OUT)/$(LEVEL)_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
 	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(OUT)/top_finish.def PICTURE_FILE=$@ \
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(OUT)/top_routed_picture.log 2>&1 || { tail -10 $(OUT)/top_routed_picture.log; exit 1; }
 
 # The small picture that runs/ keeps, one pixel a micron
-runs/abt_top$(GRADE_SUFFIX)_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
+runs/$(LEVEL)$(GRADE_SUFFIX)_routed.png: $(OUT)/top_finish.odb flow/top_picture.tcl
 	$(if $(LAYOUT_VIEW),,$(error tools/tools.mk defines no LAYOUT_VIEW command))
 	LEF_FILES="$(CELL_LEFS_ALL)" DEF=$(OUT)/top_finish.def PICTURE_FILE=$@ PICTURE_RESOLUTION=1.0 \
 	  $(LAYOUT_VIEW) flow/top_picture.tcl > $(OUT)/top_runs_picture.log 2>&1 || { tail -10 $(OUT)/top_runs_picture.log; exit 1; }
 
-top-runs-picture: runs/abt_top$(GRADE_SUFFIX)_routed.png
+top-runs-picture: runs/$(LEVEL)$(GRADE_SUFFIX)_routed.png
 top-synth: $(OUT)/synth.v
 top-floorplan: $(OUT)/top_floorplan.odb
 top-pdn: $(OUT)/top_pdn.odb
 top-place: $(OUT)/top_place_detail.odb
-top-picture: $(OUT)/abt_top_placed.png
+top-picture: $(OUT)/$(LEVEL)_placed.png
 top-cts: $(OUT)/top_cts.odb
 top-repair-timing: $(OUT)/top_repair_timing.odb
 top-route-global: $(OUT)/top_route_global.odb
@@ -146,8 +146,8 @@ top-eco: $(OUT)/top_eco.odb
 top-recover: $(OUT)/top_recover.odb
 top-finish: $(OUT)/top_finish.odb
 top-gds: $(OUT)/top_final.gds
-top-routed-picture: $(OUT)/abt_top_routed.png
-top-views: $(TOP_VIEWS)/abt_top.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/abt_top_$(corner).lib)
+top-routed-picture: $(OUT)/$(LEVEL)_routed.png
+top-views: $(TOP_VIEWS)/$(LEVEL).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(LEVEL)_$(corner).lib)
 
 else
 
@@ -156,6 +156,10 @@ top-synth top-floorplan top-pdn top-place top-check top-picture top-runs-picture
 	$(MAKE) LEVEL=abt_top $@
 
 endif
+
+# The same stages of the 12-tile derivative: make top12-place and so on
+top12-%:
+	$(MAKE) LEVEL=abt_top12 top-$*
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-picture top-cts top-repair-timing top-route-global \
   top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views
