@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed abt_top to its floorplan targets."""
+"""Hold a placed top, abt_top or abt_top12, to its floorplan targets."""
 
 import argparse
 import re
@@ -8,7 +8,6 @@ from fnmatch import fnmatch
 
 ASPECT = 2.4
 NOTCH_WIDTH, NOTCH_HEIGHT = 0.4, 0.5
-COLUMNS, NORTH_COLUMNS = 11, 5
 STRIP = 8.0
 MAX_CHANNEL = 12.0
 MIN_LOGIC_CHANNEL = 8.0
@@ -151,20 +150,20 @@ def covers(rects, box):
     return any(r[0] <= box[0] and r[1] <= box[1] and r[2] >= box[2] and r[3] >= box[3] for r in rects)
 
 
-def expected_slots():
+def expected_slots(columns, north_columns):
     """Tiles by column from west to east, south tile first."""
     slots = {}
     index = 0
-    for column in range(COLUMNS):
+    for column in range(columns):
         slots[index] = (column, "south")
         index += 1
-        if column < NORTH_COLUMNS:
+        if column < north_columns:
             slots[index] = (column, "north")
             index += 1
     return slots
 
 
-def check(design, sizes):
+def check(design, sizes, columns, north_columns, hub_columns):
     faults = []
     x0, y0, width, height = design["die"]
     if (x0, y0) != (0, 0):
@@ -213,7 +212,7 @@ def check(design, sizes):
             tiles[int(match.group(1))] = name
             if orient != "N":
                 faults.append(f"{name} is in orientation {orient}, not N")
-    slots = expected_slots()
+    slots = expected_slots(columns, north_columns)
     if sorted(tiles) != sorted(slots):
         faults.append(f"tiles {sorted(tiles)} do not fill the slots {sorted(slots)}")
         return faults
@@ -230,11 +229,11 @@ def check(design, sizes):
     for row, ys in row_y.items():
         if max(ys) - min(ys) > 1e-6:
             faults.append(f"tiles of the {row} row stand at different y: {ys}")
-    xs = [column_x[c][0] for c in range(COLUMNS)]
+    xs = [column_x[c][0] for c in range(columns)]
     south_y, north_y = row_y["south"][0], row_y["north"][0]
     if south_y < STRIP:
         faults.append(f"south row at y {south_y:.3f} um leaves no {STRIP} um strip")
-    for c in range(COLUMNS - 1):
+    for c in range(columns - 1):
         gap = xs[c + 1] - xs[c] - tile_w
         if not 0 < gap <= MAX_CHANNEL:
             faults.append(f"channel between columns {c} and {c + 1} is {gap:.3f} um")
@@ -243,11 +242,11 @@ def check(design, sizes):
         faults.append(f"spine between the tile rows is {spine:.3f} um")
     if south_y + tile_h > notch_y:
         faults.append("the south row reaches into the notch")
-    if xs[NORTH_COLUMNS - 1] + tile_w > notch_x or north_y + tile_h > height:
+    if xs[north_columns - 1] + tile_w > notch_x or north_y + tile_h > height:
         faults.append("the north row reaches into the notch or beyond the die")
 
     # SRAMs in the hub
-    hub = (xs[NORTH_COLUMNS - 1] + tile_w, north_y, notch_x + SNAP, height)
+    hub = (xs[north_columns - 1] + tile_w, north_y, notch_x + SNAP, height)
     counts = {}
     sram_boxes = []
     for name, (master, x, y, orient) in design["components"].items():
@@ -262,8 +261,8 @@ def check(design, sizes):
             faults.append(f"{name} at {b[0]:.3f}, {b[1]:.3f} lies outside the hub")
     if counts != SRAMS:
         faults.append(f"SRAMs {counts}, expected {SRAMS}")
-    if len({round(b[0], 3) for _, b in sram_boxes}) != 3:
-        faults.append("the SRAMs do not stand in three columns")
+    if len({round(b[0], 3) for _, b in sram_boxes}) != hub_columns:
+        faults.append(f"the SRAMs do not stand in {hub_columns} columns")
     blocks = [box(n) for n, (m, *_r) in design["components"].items() if m in sizes and (m in SRAMS or m == "abt_tile")]
     for name, b in sram_boxes:
         probe = (b[0] - MIN_LOGIC_CHANNEL, b[1], b[0], b[3])
@@ -332,11 +331,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the tile, the SRAMs and the cells")
+    parser.add_argument("--columns", type=int, default=11, help="tile columns of the south row")
+    parser.add_argument("--north-columns", type=int, default=5, help="western columns with a north tile")
+    parser.add_argument("--hub-columns", type=int, default=3, help="SRAM columns of the hub")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     sizes = read_sizes(args.lef)
-    faults = check(design, sizes)
+    faults = check(design, sizes, args.columns, args.north_columns, args.hub_columns)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
