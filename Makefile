@@ -360,6 +360,19 @@ TOP_SIGNOFF_NAME ?= abt_top_eco
 TILE_BUILD ?= build/abt_tile$(GRADE_SUFFIX)
 TILE_SIGNOFF_NAME ?= abt_tile$(GRADE_SUFFIX)
 
+# The top's cell, as its routed DEF names it. The checks take the top's name
+# and its tile placements from the design, so that they serve the 16-tile
+# top and a derivative alike. A check that needs the name fails where the
+# DEF is missing.
+TOP_DEF = $(TOP_BUILD)/top_finish.def
+def_design = $(shell sed -n '/^DESIGN /{s/^DESIGN \([^ ;]*\).*/\1/p;q}' $(1) 2>/dev/null)
+TOP_DESIGN := $(call def_design,$(TOP_DEF))
+top_design_known = $(if $(TOP_DESIGN),,$(error $(TOP_DEF) names no design, so the top's checks cannot run))
+
+# Each check writes into its own folder, build/CHECK with this suffix: the
+# grade's, or another one given for another top.
+CHECKS_SUFFIX ?= $(GRADE_SUFFIX)
+
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input
 CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS))

@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/abt_tile
 
-FLAT_OUT := build/flat_timing$(GRADE_SUFFIX)
+FLAT_OUT := build/flat_timing$(CHECKS_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_NETLISTS := $(TOP_BUILD)/top_finish.v $(TILE_BUILD)/finish.v

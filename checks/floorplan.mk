@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/abt_tile
 
-FLOORPLAN_SELFTEST := build/floorplan_selftest$(GRADE_SUFFIX)
+FLOORPLAN_SELFTEST := build/floorplan_selftest$(CHECKS_SUFFIX)
 FLOORPLAN_CELL_LEFS = $(TECH_LEF) $(CELL_LEFS)
 FLOORPLAN_TOP_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TILE_BUILD)/views/abt_tile.lef
 

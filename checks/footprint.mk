@@ -26,7 +26,7 @@ footprint-reference:
 # edge or put on another layer, on a wider tile, on a moved top pin, and on
 # a tile abstract without pins, with a shape it cannot read, cut short or
 # missing, each for that reason.
-FOOTPRINT_SELFTEST := build/footprint_selftest$(GRADE_SUFFIX)
+FOOTPRINT_SELFTEST := build/footprint_selftest$(CHECKS_SUFFIX)
 FOOTPRINT_TILE_PIN := grad[3]
 FOOTPRINT_TOP_PIN := grad_data[5]
 FOOTPRINT_TILE_CASES := pin_moved pin_layer size no_pins garbled truncated obs_only

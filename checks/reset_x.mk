@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/abt_tile
 
-RESET_X_OUT := build/reset_x$(GRADE_SUFFIX)
+RESET_X_OUT := build/reset_x$(CHECKS_SUFFIX)
 RESET_X_BENCH := tb/abt_reset_x_tb.sv
 RESET_X_SEED ?= 1
 RESET_X_WALL_S ?= 1200

@@ -3,7 +3,7 @@
 TILE_BUILD ?= build/abt_tile
 TILE_SIGNOFF_NAME ?= abt_tile
 
-SDC_VIEWS_OUT := build/sdc_views$(GRADE_SUFFIX)
+SDC_VIEWS_OUT := build/sdc_views$(CHECKS_SUFFIX)
 SDC_VIEWS_LEVELS := abt_tile abt_top
 SDC_VIEWS_MODES := func shift
 SDC_VIEWS_SIGNOFF := build/signoff

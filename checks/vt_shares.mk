@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/abt_tile
 
-VT_CHECKS := build/checks$(GRADE_SUFFIX)
+VT_CHECKS := build/checks$(CHECKS_SUFFIX)
 VT_REPORT := $(VT_CHECKS)/vt_report.txt
 VT_ARGS := --tile $(TILE_BUILD)/finish.def --top $(TOP_BUILD)/top_finish.def \
   $(foreach memory,$(MEMORIES),--memory $(memory))
