@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/abt_tile
 
-SCAN_SHIFT_DIR := build/scan_shift$(GRADE_SUFFIX)
+SCAN_SHIFT_DIR := build/scan_shift$(CHECKS_SUFFIX)
 SCAN_SHIFT_CELLS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_SHIFT_MEMORIES := tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v
 SCAN_SHIFT_TILE_NETLIST := $(TILE_BUILD)/finish.v
@@ -19,10 +19,12 @@ scan-shift-tile:
 	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_TILE_NETLIST) \
 	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_DIR)/abt_tile
 
+# The netlist's scan ports give the number of chains. Each is the top's own,
+# in its chain report, or a tile placement's, in the tile's.
 scan-shift-top:
-	$(scan_shift) --design abt_top --netlist $(SCAN_SHIFT_TOP_NETLIST) --netlist $(SCAN_SHIFT_TILE_NETLIST) \
+	$(top_design_known)$(scan_shift) --design $(TOP_DESIGN) --netlist $(SCAN_SHIFT_TOP_NETLIST) --netlist $(SCAN_SHIFT_TILE_NETLIST) \
 	  --chains $(SCAN_SHIFT_TOP_CHAINS) --block abt_tile=$(SCAN_SHIFT_TILE_CHAINS) \
-	  $(addprefix --model ,$(SCAN_SHIFT_MEMORIES)) --work $(SCAN_SHIFT_DIR)/abt_top
+	  $(addprefix --model ,$(SCAN_SHIFT_MEMORIES)) --work $(SCAN_SHIFT_DIR)/$(TOP_DESIGN)
 
 scan-shift: scan-shift-tile scan-shift-top
 
