@@ -1,4 +1,4 @@
-# Flat timing of abt_top, with the routed tile under each placement
+# Flat timing of the top, with the routed tile under each placement
 
 TILE_BUILD ?= build/abt_tile
 
@@ -7,8 +7,9 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_NETLISTS := $(TOP_BUILD)/top_finish.v $(TILE_BUILD)/finish.v
 FLAT_PARASITICS := $(TOP_BUILD)/top_finish.spef $(TILE_BUILD)/finish.spef
+# The judge takes the tile placements that the sessions must time from the
+# top's DEF.
 FLAT_DEF := $(TOP_BUILD)/top_finish.def
-FLAT_PLACEMENTS := 16
 # Sessions with another extraction or other corners picked their reference
 # of the port budgets up to 3.2 ps from the mean clock arrival that this one
 # measures (run 17), so every register within 3.5 ps could serve.
@@ -21,7 +22,7 @@ corner_lib_files = $(or $(if $(filter SS,$(1)),$(SLOW_LIBS)),$(if $(filter FF,$(
 define flat_run
 $(1): flow/flat_timing.tcl $(4) $(FLAT_NETLISTS) $(FLAT_PARASITICS) FORCE
 	@mkdir -p $$(@D)
-	SIGNOFF_MODE=$(2) CORNER=$(3) REFERENCE_TOLERANCE=$(FLAT_REFERENCE_TOLERANCE) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
+	$$(top_design_known)SIGNOFF_MODE=$(2) CORNER=$(3) TOP_DESIGN=$(TOP_DESIGN) REFERENCE_TOLERANCE=$(FLAT_REFERENCE_TOLERANCE) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
 	  SDC_FILES="$(4)" TOP_NETLIST=$(TOP_BUILD)/top_finish.v TILE_NETLIST=$(TILE_BUILD)/finish.v \
 	  TOP_SPEF=$(TOP_BUILD)/top_finish.spef TILE_SPEF=$(TILE_BUILD)/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
 	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
@@ -32,7 +33,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(eval FLAT_REPORTS += $(FLAT_OUT)/$(mode)_$(corner).txt)\
   $(eval $(call flat_run,$(FLAT_OUT)/$(mode)_$(corner).txt,$(mode),$(corner),$(abt_top_SDC)))))
 
-FLAT_JUDGE = python3 checks/flat_timing.py --placements $(FLAT_PLACEMENTS) --def $(FLAT_DEF) \
+FLAT_JUDGE = python3 checks/flat_timing.py --def $(FLAT_DEF) \
   --reference-tolerance $(FLAT_REFERENCE_TOLERANCE)
 
 flat-timing: $(FLAT_REPORTS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge of the flat timing reports of abt_top, one for each mode and corner."""
+"""Judge of the flat timing reports of the top, one for each mode and corner."""
 
 import argparse
 import math
@@ -159,8 +159,11 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
             failures.append(f"{label}: report says {kind} {names}")
 
     placements = [record["name"] for record in records["placement"]]
-    if len(placements) != placements_expected:
-        failures.append(f"{label}: {len(placements)} tile placements, expected {placements_expected}")
+    if len(placements) != len(placements_expected):
+        failures.append(f"{label}: {len(placements)} tile placements, the DEF has {len(placements_expected)}")
+    elif sorted(placements) != sorted(placements_expected):
+        other = sorted(set(placements) - set(placements_expected), key=placement_order)
+        failures.append(f"{label}: tile placements {', '.join(other)} are not in the DEF")
 
     periods = {record["name"]: record["period"] for record in records["clock"]}
     if not periods:
@@ -293,8 +296,8 @@ def main():
     parser.add_argument("--reports", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--placements", type=int, required=True)
-    parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--def", dest="def_file", type=Path, required=True,
+                        help="the top's routed DEF, whose tile placements the sessions must time")
     parser.add_argument("--reference-tolerance", type=float, required=True)
     parser.add_argument("--summary", type=Path)
     args = parser.parse_args()
@@ -303,6 +306,8 @@ def main():
     lines = []
     try:
         locations, notch_x = read_locations(args.def_file)
+        if not locations:
+            failures.append(f"{args.def_file}: no tile placements")
     except ReportError as error:
         failures.append(str(error))
         locations, notch_x = {}, None
@@ -313,7 +318,7 @@ def main():
             path = args.reports / f"{mode}_{corner}.txt"
             try:
                 records = read_report(path)
-                results[(mode, corner)] = judge_run(records, mode, corner, args.placements,
+                results[(mode, corner)] = judge_run(records, mode, corner, list(locations),
                                                     args.reference_tolerance, failures)
             except ReportError as error:
                 failures.append(f"{mode} {corner}: {error}")

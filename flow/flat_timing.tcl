@@ -1,4 +1,4 @@
-# abt_top timed flat, with the routed tile netlist under every placement
+# The top timed flat, with the routed tile netlist under every placement
 
 set start [clock milliseconds]
 set report [open $::env(REPORT).new w]
@@ -23,7 +23,7 @@ foreach lib $::env(MACRO_LIBS) {
 # Netlists
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design abt_top
+link_design $::env(TOP_DESIGN)
 
 record mode $::env(SIGNOFF_MODE)
 record corner $::env(CORNER)
