@@ -8,14 +8,15 @@ VT_ARGS := --tile $(TILE_BUILD)/finish.def --top $(TOP_BUILD)/top_finish.def \
   $(foreach memory,$(MEMORIES),--memory $(memory))
 
 # Reads the routed DEFs as built; a missing one fails the check. The report
-# also gives each level's leakage before and after recovery. The top flow
+# also gives each level's leakage before and after recovery. The top's
+# leakage is made at the level of the cell that its DEF names. The top flow
 # has rules for its own folder alone, so the leakage of a top built
 # elsewhere (an ECO) must come with that build, and the frozen top's stages
 # are not run for it.
 vt-shares:
 	@mkdir -p $(dir $(VT_REPORT))
 	$(MAKE) --no-print-directory LEVEL=abt_tile $(TILE_BUILD)/reports/leakage.txt
-	$(MAKE) --no-print-directory LEVEL=abt_top $(TOP_BUILD)/reports/leakage.txt
+	$(top_design_known)$(MAKE) --no-print-directory LEVEL=$(TOP_DESIGN) $(TOP_BUILD)/reports/leakage.txt
 	python3 checks/vt_shares.py $(VT_ARGS) --tile-leakage $(TILE_BUILD)/reports \
 	  --top-leakage $(TOP_BUILD)/reports --report $(VT_REPORT)
 

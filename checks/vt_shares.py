@@ -71,23 +71,24 @@ def read_leakage(folder, stage, corner):
     return counts, leakage
 
 
-def leakage_lines(tile_folder, top_folder, placements_of_tile):
+def leakage_lines(tile_folder, top_folder, top_cells, placements_of_tile):
     """Leakage of the tile, the top's own cells and the block, before and after recovery."""
+    width = max(18, len(top_cells))
     lines = ["", "Leakage of the logic cells before and after recovery, uW (SRAMs not counted)",
-             "Corner  Level                before     after   RVT before  RVT after  SLVT after"]
+             f"Corner  {'Level':{width}s}   before     after   RVT before  RVT after  SLVT after"]
     for corner in CORNERS:
         figures = {}
-        for level, folder in (("abt_tile", tile_folder), ("abt_top own cells", top_folder)):
+        for level, folder in (("abt_tile", tile_folder), (top_cells, top_folder)):
             for stage in STAGES:
                 figures[level, stage] = read_leakage(folder, stage, corner)
         for stage in STAGES:
             tile_counts, tile_leakage = figures["abt_tile", stage]
-            top_counts, top_leakage = figures["abt_top own cells", stage]
+            top_counts, top_leakage = figures[top_cells, stage]
             figures["block", stage] = (
                 Counter({f: top_counts[f] + placements_of_tile * tile_counts[f] for f in FLAVOURS}),
                 Counter({f: top_leakage[f] + placements_of_tile * tile_leakage[f] for f in FLAVOURS}))
-        for level in ("abt_tile", "abt_top own cells", "block"):
-            row = f"{corner:6s}  {level:18s}"
+        for level in ("abt_tile", top_cells, "block"):
+            row = f"{corner:6s}  {level:{width}s}"
             for stage in STAGES:
                 row += f" {sum(figures[level, stage][1].values()):9.3f}"
             for stage in STAGES:
@@ -100,13 +101,17 @@ def leakage_lines(tile_folder, top_folder, placements_of_tile):
 
 
 def read_masters(path):
-    """Master name of every component in a DEF."""
+    """The design's name and the master name of every component in a DEF."""
+    design = None
     masters = []
     declared = None
     inside = False
     with open(path) as text:
         for line in text:
             if not inside:
+                match = re.match(r"^DESIGN\s+(\S+)\s*;", line)
+                if match and design is None:
+                    design = match.group(1)
                 match = re.match(r"^COMPONENTS\s+(\d+)\s*;", line)
                 if match:
                     declared = int(match.group(1))
@@ -124,7 +129,9 @@ def read_masters(path):
         raise DefError(f"{path}: COMPONENTS section not closed")
     if len(masters) != declared:
         raise DefError(f"{path}: {len(masters)} components read, {declared} declared")
-    return masters
+    if design is None:
+        raise DefError(f"{path}: no DESIGN")
+    return design, masters
 
 
 def classify(masters, macros):
@@ -154,7 +161,7 @@ def shares(counts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile", required=True, help="routed DEF of abt_tile")
-    parser.add_argument("--top", required=True, help="routed DEF of abt_top")
+    parser.add_argument("--top", required=True, help="routed DEF of the top, which names its cell")
     parser.add_argument("--tile-master", default="abt_tile")
     parser.add_argument("--memory", action="append", default=[], help="SRAM master, not counted")
     parser.add_argument("--report", help="file for the Vt report")
@@ -163,8 +170,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        tile_masters = read_masters(args.tile)
-        top_masters = read_masters(args.top)
+        _, tile_masters = read_masters(args.tile)
+        top_name, top_masters = read_masters(args.top)
     except (OSError, DefError) as error:
         print(f"vt_shares: FAIL: {error}")
         return 1
@@ -176,16 +183,18 @@ def main():
     block = Counter({flavour: top[flavour] + placements_of_tile * tile[flavour] for flavour in FLAVOURS})
 
     failures = []
-    for level, unknown in (("abt_tile", tile_unknown), ("abt_top", top_unknown)):
+    for level, unknown in (("abt_tile", tile_unknown), (top_name, top_unknown)):
         for master, count in sorted(unknown.items()):
             failures.append(f"{level}: {count} instances of {master}, which is neither a kit cell nor a macro")
     if placements_of_tile == 0:
-        failures.append(f"abt_top: no placement of {args.tile_master}")
+        failures.append(f"{top_name}: no placement of {args.tile_master}")
 
-    lines = ["Level               Cells     RVT      LVT     SLVT"]
-    for level, counts, judged in (("abt_tile", tile, True), ("abt_top own cells", top, False), ("block", block, True)):
+    top_cells = f"{top_name} own cells"
+    width = max(18, len(top_cells))
+    lines = [f"{'Level':{width}s}  Cells     RVT      LVT     SLVT"]
+    for level, counts, judged in (("abt_tile", tile, True), (top_cells, top, False), ("block", block, True)):
         total, share = shares(counts)
-        lines.append(f"{level:18s} {total:7d}  " + "  ".join(f"{share[flavour]:5.1f}%" for flavour in FLAVOURS))
+        lines.append(f"{level:{width}s} {total:7d}  " + "  ".join(f"{share[flavour]:5.1f}%" for flavour in FLAVOURS))
         if total == 0:
             failures.append(f"{level}: no logic cells counted")
             continue
@@ -200,7 +209,7 @@ def main():
         failures.append("leakage: both --tile-leakage and --top-leakage are needed")
     elif args.tile_leakage:
         try:
-            lines += leakage_lines(args.tile_leakage, args.top_leakage, placements_of_tile)
+            lines += leakage_lines(args.tile_leakage, args.top_leakage, top_cells, placements_of_tile)
         except (OSError, LeakageError) as error:
             failures.append(f"leakage: {error}")
     report = "\n".join(lines) + "\n"
