@@ -405,7 +405,7 @@ handoff:
 handoff-grade:
 	$(MAKE) LEVEL=abt_tile gds views
 	$(MAKE) LEVEL=abt_top $(TOP_HANDOFF_BUILT)
-	$(MAKE) vt-shares $(SDC_VIEWS)
+	$(MAKE) vt-shares sdc-views-files
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/abt_tile $(HANDOFF_DIR)/abt_top
 	cp $(TILE_BUILD)/abt_tile.gds $(TILE_BUILD)/views/abt_tile.lef $(TILE_BUILD)/views/abt_tile_*.lib $(HANDOFF_DIR)/abt_tile/

@@ -4,17 +4,18 @@ TILE_BUILD ?= build/abt_tile
 TILE_SIGNOFF_NAME ?= abt_tile
 
 SDC_VIEWS_OUT := build/sdc_views$(CHECKS_SUFFIX)
-SDC_VIEWS_LEVELS := abt_tile abt_top
+# The top's level is the cell that its DEF names.
+SDC_VIEWS_LEVELS := abt_tile $(TOP_DESIGN)
 SDC_VIEWS_MODES := func shift
 SDC_VIEWS_SIGNOFF := build/signoff
 SDC_VIEWS_DB_abt_tile := $(TILE_BUILD)/finish.odb
-SDC_VIEWS_DB_abt_top := $(TOP_BUILD)/top_finish.odb
+SDC_VIEWS_DB_$(TOP_DESIGN) := $(TOP_BUILD)/top_finish.odb
 SDC_VIEWS_RUN_abt_tile := $(TILE_SIGNOFF_NAME)
-SDC_VIEWS_RUN_abt_top := $(TOP_SIGNOFF_NAME)
+SDC_VIEWS_RUN_$(TOP_DESIGN) := $(TOP_SIGNOFF_NAME)
 
 # Arguments: level, corner (SS or FF).
 sdc_views_libs = $(if $(filter SS,$(2)),$(SLOW_LIBS),$(FAST_LIBS))
-sdc_views_macros = $($(1)_MACRO_LIBS) $(if $(filter abt_top,$(1)),$(TILE_BUILD)/views/abt_tile_$(if $(filter SS,$(2)),ss,ff).lib)
+sdc_views_macros = $($(1)_MACRO_LIBS) $(if $(filter-out abt_tile,$(1)),$(TILE_BUILD)/views/abt_tile_$(if $(filter SS,$(2)),ss,ff).lib)
 
 # Each view is written with the slow and the fast corner, which together
 # pick the reference register. The runs take seconds and always run again.
@@ -54,8 +55,13 @@ $(foreach level,$(SDC_VIEWS_LEVELS),$(foreach mode,$(SDC_VIEWS_MODES),\
 
 SDC_VIEWS_JUDGE = python3 checks/sdc_views.py
 
+# The written views alone, for the hand-off. The top's level comes from its
+# DEF, so they are named by a make started after the top's build.
+sdc-views-files: $(SDC_VIEWS)
+	$(top_design_known)
+
 sdc-views: $(SDC_VIEWS_REPORTS)
-	$(SDC_VIEWS_JUDGE) --levels $(SDC_VIEWS_LEVELS) --runs $(foreach level,$(SDC_VIEWS_LEVELS),$(SDC_VIEWS_RUN_$(level))) \
+	$(top_design_known)$(SDC_VIEWS_JUDGE) --levels $(SDC_VIEWS_LEVELS) --runs $(foreach level,$(SDC_VIEWS_LEVELS),$(SDC_VIEWS_RUN_$(level))) \
 	  --modes $(SDC_VIEWS_MODES) --reports $(SDC_VIEWS_OUT) --sdc $(SDC_VIEWS_OUT) --signoff $(SDC_VIEWS_SIGNOFF) \
 	  --summary $(SDC_VIEWS_OUT)/summary.txt
 
@@ -112,4 +118,4 @@ sdc-views-selftest: $(foreach fault,$(SDC_VIEWS_FAULTS) other_layout,$(foreach c
 	@echo "sdc-views-selftest: the check failed on each bad input, for its reason"
 
 .NOTPARALLEL: sdc-views sdc-views-selftest
-.PHONY: sdc-views sdc-views-selftest
+.PHONY: sdc-views sdc-views-files sdc-views-selftest
