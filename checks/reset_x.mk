@@ -23,11 +23,13 @@ RESET_X_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -v -o $(1))
 
 # One run of the bench. It leaves the exit status in VIEW/status and prints
 # the bench's summary, its first errors, the run time and the peak memory.
+# The top's bench drives the module that places the tile, with as many
+# tiles as it places.
 # Arguments: view, bench top, sources, netlists.
 define reset_x_run
 	@rm -rf $(RESET_X_OUT)/$(1)
 	@mkdir -p $(RESET_X_OUT)/$(1)
-	@python3 checks/reset_x.py --out $(RESET_X_OUT)/$(1) --bench $(RESET_X_BENCH) \
+	@python3 checks/reset_x.py --out $(RESET_X_OUT)/$(1) --bench $(RESET_X_BENCH) $(if $(filter abt_reset_x_tb,$(2)),--tile abt_tile) \
 	  $(addprefix --source ,$(3)) $(addprefix --netlist ,$(4)) $(addprefix --model ,$(RESET_X_CELL_MODELS))
 	@echo "reset-x $(1): the simulator on $(RESET_X_OUT)/$(1)/files.f, top $(2), seed $(RESET_X_SEED)"
 	@status=0; \

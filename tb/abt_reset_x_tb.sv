@@ -1,11 +1,17 @@
-// Reset from an unknown start: control outputs of abt_top, and the tile's valid chain
+// Reset from an unknown start: control outputs of the top, and the tile's valid chain
 
 `timescale 1ps/1ps
 
+// The top under test (ABT_TOP) and its tile count (ABT_TILES) come from the
+// check, which finds them in the sources or netlists. A run of the tile alone
+// leaves both out.
+`ifdef ABT_TOP
+
 module abt_reset_x_tb;
 
-  localparam int CHAINS = 69;
-  localparam int LANES = 32;
+  // Four chains a tile, the top's four clk chains and its ring_clk chain
+  localparam int CHAINS = 4 * `ABT_TILES + 5;
+  localparam int LANES = 2 * `ABT_TILES;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_PERIOD_PS = 5000;
@@ -55,7 +61,7 @@ module abt_reset_x_tb;
   logic ring_out_valid;
   logic [47:0] ring_out_data;
 
-  abt_top dut (
+  `ABT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -243,6 +249,8 @@ module abt_reset_x_tb;
   end
 
 endmodule
+
+`endif
 
 
 // The tile has no control output, so we check its valid chain through grad.
