@@ -193,6 +193,27 @@ if {$net ne $tap} {
   puts [format "SRAM tree moved up to %s" [$net getName]]
 }
 
+# Beside a driver far from the hub, the root drives a long wire to the
+# SRAMs' own tree, so they can still arrive late: the root then moves up
+# one net at a time until they no longer do.
+lassign [balance] register_mean sram_mean
+while {$sram_mean > $register_mean + $pad_step / 2} {
+  set driver [driver_of [[$sram_root findITerm A] getNet]]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} break
+  set net [[[$driver getInst] findITerm A] getNet]
+  set input [$sram_root findITerm A]
+  $input disconnect
+  $input connect $net
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    $sram_root setLocation {*}[[$driver getInst] getLocation]
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  lassign [balance] register_mean sram_mean
+  puts [format "SRAM tree moved up to %s: registers %.1f ps, SRAMs %.1f ps" [$net getName] $register_mean $sram_mean]
+}
+
 set pads 0
 lassign [balance] register_mean sram_mean
 while {$sram_mean < $register_mean - $pad_step / 2} {
