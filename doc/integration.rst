@@ -734,6 +734,550 @@ leakage at SS rather than at TT. The tile's worst flat path is inside
 ``u_tile_14`` (+12.1 ps, on the exp2's input), 17 ps less than the tile
 alone reads. The difference was not traced.
 
+12-tile derivative
+==================
+
+Release 1.4 adds ``abt_top12`` for a tensor cluster whose matmul engine has
+24 lanes. It has release 1.2's function, keep_all included, at 889 ps. It
+takes one beat of 24 score lanes a cycle and returns 24 gradients 16 cycles
+later. Twelve placements of release 1.2's ``abt_tile`` stand under a new
+top in an L outline of its own. The tile, its views and their sums are
+release 1.2's, so only the top's files are new. The top is built by the
+tops' stages with ``LEVEL=abt_top12`` into ``build/abt_top12``. The rules of
+the sections above on clocks, resets, credits, the register ring and test
+hold unless this section says otherwise. The specification, section 12-tile
+derivative, derives the sizes.
+
+The pin and bump places below were measured on the derivative's placed
+and finished layouts, whose pins are identical. Its timing, its power at
+the workload and its IR drop come from its sign-off, which run 30 records,
+and are not given here.
+
+Outline and notch
+-----------------
+
+The die is 570.240 x 237.600 µm, a bounding box of 135,489 µm² at 2.4:1.
+The notch takes the north-east corner from (342.144, 118.800) µm and is
+228.096 x 118.800 µm, so the L itself covers 108,391 µm².
+
+Nine columns of tiles stand at a pitch of 51.840 µm from x 57.888 µm, with
+11.934 µm channels between them. The south row (y 8.640 to 113.130 µm) holds
+one tile a column, and the north row (y 123.120 to 227.610 µm) three tiles,
+in columns 0 to 2. The SRAM hub fills the north part between the last north
+tile and the notch (x 201.474 to 342.144 µm), with four SRAM columns two
+macros high, and the ring node sits at the west end. The notch's horizontal
+edge is only 5.67 µm above the south row. The tiles of columns 6 to 8 lie
+wholly under the notch, and the inner corner stands above the tile of
+column 5 (``u_tile_8``, x 317.088 to 356.994 µm).
+
+The notch belongs to the cluster's dropout generator, which may use any
+layer there. The block keeps out of it entirely, with no cell, wire, supply
+strap or bump inside. In the finished DEF no cell origin and no routed point
+lies in the notch, and the M9 straps under it end at y 117.8 µm, 1 µm short
+of its edge. The block's only shapes on the notch boundary are the pins of
+the clock, the core reset and the mask writes, which end on the edge from
+the block's side. Over the rest of the L the block uses M1 to M9, as in
+release 1.2, so the chip has no free layer for its own signals there.
+
+Note that the abstract does not show the L. The abstracts are written with
+every occupied layer blocked over the whole bounding box. Release 1.2's has
+blockages from (0, 0) to its far corner on M1 to M9 and Pad, over the notch
+and the pins on its edges as well, and the derivative's abstract comes from
+the same step. A chip floorplan that places the dropout generator in the
+notch, or routes to the pins on the notch edges, must first cut the notch
+out of those blockages.
+
+Pins
+----
+
+The pins keep release 1.2's edges and layers, and their places follow the
+new columns and the new notch. Every signal pin is 0.024 µm wide and
+0.096 µm deep and ends on its edge. The figures are pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Pins
+     - Edge and place (µm)
+     - Pitch (µm)
+     - Layer
+   * - Scores and gradients (``score_s``, ``score_dp``, ``grad_data``,
+       1,920 pins)
+     - South edge, each lane under its tile's column (below)
+     - 0.096 or 0.240
+     - M5
+   * - Beat control (``score_valid``, ``score_ready``, ``score_row``,
+       ``score_col``, ``grad_valid``, ``grad_credit``, 21 pins, in that
+       order)
+     - South edge, x 202.188 to 212.748, under the channel between
+       columns 2 and 3
+     - 0.528
+     - M5
+   * - ``clk``, ``rst_n``
+     - The notch's horizontal edge (y 118.800), at x 342.636 and 343.644
+     -
+     - M5
+   * - ``mask_wr_valid``, ``mask_wr_ready``, ``mask_wr_addr`` (13 pins,
+       in that order)
+     - The notch's horizontal edge, x 345.900 to 380.460
+     - 2.880
+     - M5
+   * - ``mask_wr_data`` (64 pins)
+     - The notch's vertical edge (x 342.144), y 124.140 to 236.028, bit 0
+       at the foot
+     - 1.776
+     - M4
+   * - ``scan_en``, ``test_mode``, chains of the south-row tiles, chains
+       48 to 51 (82 pins)
+     - West edge, y 10.332 to 111.420, beside the south row
+     - 1.248
+     - M4
+   * - Register ring, ``ring_clk``, ``ring_rst_n``, chain 52, statistics
+       loads, chains of the north-row tiles (199 pins)
+     - West edge, y 127.836 to 232.380, beside the north row
+     - 0.528
+     - M4
+   * - ``VDD``, ``VSS``
+     - Straps over the L (section Supply bumps of the derivative)
+     -
+     - M9
+
+The lanes run from west to east along the south edge in the matmul engine's
+order, each under the column of the tile that computes it. Tiles are
+numbered by column, the south tile of a column first, and tile t computes
+lanes 2t and 2t+1. Columns 0 to 2 hold two tiles and so four lanes, on
+every second M5 track (0.096 µm). Columns 3 to 8 hold one tile and two
+lanes, on every fifth track (0.240 µm). Within a lane the 80 pins run west
+to east as its 32 bits of ``score_s``, its 32 bits of ``score_dp`` and its
+16 bits of ``grad_data``, each from bit 0 up. So lane i carries
+``score_s`` and ``score_dp`` bits [32i+31:32i] and ``grad_data`` bits
+[16i+15:16i].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 24 20 22
+
+   * - Lane
+     - Column
+     - Tile
+     - ``score_s``, ``score_dp``
+     - ``grad_data``
+     - x of the pins (µm)
+   * - 0
+     - 0
+     - ``u_tile_0``
+     - [31:0]
+     - [15:0]
+     - 62.556 to 70.140
+   * - 1
+     - 0
+     - ``u_tile_0``
+     - [63:32]
+     - [31:16]
+     - 70.236 to 77.820
+   * - 2
+     - 0
+     - ``u_tile_1``
+     - [95:64]
+     - [47:32]
+     - 77.916 to 85.500
+   * - 3
+     - 0
+     - ``u_tile_1``
+     - [127:96]
+     - [63:48]
+     - 85.596 to 93.180
+   * - 4
+     - 1
+     - ``u_tile_2``
+     - [159:128]
+     - [79:64]
+     - 114.396 to 121.980
+   * - 5
+     - 1
+     - ``u_tile_2``
+     - [191:160]
+     - [95:80]
+     - 122.076 to 129.660
+   * - 6
+     - 1
+     - ``u_tile_3``
+     - [223:192]
+     - [111:96]
+     - 129.756 to 137.340
+   * - 7
+     - 1
+     - ``u_tile_3``
+     - [255:224]
+     - [127:112]
+     - 137.436 to 145.020
+   * - 8
+     - 2
+     - ``u_tile_4``
+     - [287:256]
+     - [143:128]
+     - 166.236 to 173.820
+   * - 9
+     - 2
+     - ``u_tile_4``
+     - [319:288]
+     - [159:144]
+     - 173.916 to 181.500
+   * - 10
+     - 2
+     - ``u_tile_5``
+     - [351:320]
+     - [175:160]
+     - 181.596 to 189.180
+   * - 11
+     - 2
+     - ``u_tile_5``
+     - [383:352]
+     - [191:176]
+     - 189.276 to 196.860
+   * - 12
+     - 3
+     - ``u_tile_6``
+     - [415:384]
+     - [207:192]
+     - 214.284 to 233.244
+   * - 13
+     - 3
+     - ``u_tile_6``
+     - [447:416]
+     - [223:208]
+     - 233.484 to 252.444
+   * - 14
+     - 4
+     - ``u_tile_7``
+     - [479:448]
+     - [239:224]
+     - 266.124 to 285.084
+   * - 15
+     - 4
+     - ``u_tile_7``
+     - [511:480]
+     - [255:240]
+     - 285.324 to 304.284
+   * - 16
+     - 5
+     - ``u_tile_8``
+     - [543:512]
+     - [271:256]
+     - 317.964 to 336.924
+   * - 17
+     - 5
+     - ``u_tile_8``
+     - [575:544]
+     - [287:272]
+     - 337.164 to 356.124
+   * - 18
+     - 6
+     - ``u_tile_9``
+     - [607:576]
+     - [303:288]
+     - 369.804 to 388.764
+   * - 19
+     - 6
+     - ``u_tile_9``
+     - [639:608]
+     - [319:304]
+     - 389.004 to 407.964
+   * - 20
+     - 7
+     - ``u_tile_10``
+     - [671:640]
+     - [335:320]
+     - 421.644 to 440.604
+   * - 21
+     - 7
+     - ``u_tile_10``
+     - [703:672]
+     - [351:336]
+     - 440.844 to 459.804
+   * - 22
+     - 8
+     - ``u_tile_11``
+     - [735:704]
+     - [367:352]
+     - 473.484 to 492.444
+   * - 23
+     - 8
+     - ``u_tile_11``
+     - [767:736]
+     - [383:368]
+     - 492.684 to 511.644
+
+``clk`` and ``rst_n`` stand 0.49 and 1.50 µm east of the notch's inner
+corner, and the block builds its clock tree from there as before. The mask write
+handshake and address follow them east along the same edge, and the write
+data face the banks on the vertical edge, so the dropout generator meets all
+of its pins on the two notch edges.
+
+The west edge holds two groups, each from south to north in the order
+below, with every bus from bit 0 up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pins
+     - y (µm)
+   * - ``scan_en``, ``test_mode``
+     - 10.332, 11.580
+   * - For ``u_tile_0``, ``u_tile_2``, ``u_tile_4`` and ``u_tile_6`` to
+       ``u_tile_11`` in turn, ``scan_in[4t+3:4t]`` and then
+       ``scan_out[4t+3:4t]``
+     - 12.828 to 101.436
+   * - ``scan_in[51:48]``, ``scan_out[51:48]``
+     - 102.684 to 111.420
+   * - ``ring_rst_n``, ``ring_clk``
+     - 127.836, 128.364
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 128.892 to 154.236
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 154.764 to 180.108
+   * - ``scan_in[52]``, ``scan_out[52]``
+     - 180.636, 181.164
+   * - ``stat_wr_valid``, ``stat_wr_ready``, ``stat_wr_row``,
+       ``stat_wr_data``
+     - 181.692 to 219.708
+   * - For ``u_tile_1``, ``u_tile_3`` and ``u_tile_5`` in turn,
+       ``scan_in[4t+3:4t]`` and then ``scan_out[4t+3:4t]``
+     - 220.236 to 232.380
+
+Streams at 24 lanes
+-------------------
+
+Lane i of a beat at column offset c still handles column (c + i) mod 1,024
+of the beat's row. A row-major pass therefore sends 43 beats a row, at
+offsets 0, 24 and so on up to 1,008, and a 128 x 1,024 score tile takes
+5,504 cycles. The beat at 1,008 carries columns 1,008 to 1,023 on lanes 0
+to 15 and columns 0 to 7 of the same row on lanes 16 to 23. The block
+computes those eight lanes like any other, and the matmul engine must drop
+their gradients, because columns 0 to 7 came back with the row's first
+beat. The receiver still returns one credit for that beat, since credits
+count beats.
+
+At 24 lanes the mask store reads a second word in 11 of the 43 beats of a
+row, and up to four beats in a row read one bank. A mask write can
+therefore wait 4 cycles in such a pass, with ``mask_wr_ready`` low for up
+to 5, against 2 and 3 at 32 lanes (interface description, section Ready).
+A statistics load still waits at most one cycle. ``CONFIG`` reads
+0x0C201018 (12 tiles, 32 credits, latency 16, 24 lanes).
+
+Clocks and budgets
+------------------
+
+The clocks, the uncertainties and the port budgets are release 1.2's, from
+the same constraints. ``clk`` runs at 889 ps and ``ring_clk`` at 5 ns, and
+in shift mode both run at 10 ns with ``test_mode`` at 1. Each budget counts
+from the mean clock arrival at the top's own registers, as section Port
+budgets explains, and the minimum delay is 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 14 14
+
+   * - Interface
+     - Pins
+     - Clock
+     - Function mode
+     - Shift mode
+   * - Scores
+     - ``score_*``
+     - ``clk``
+     - 356 ps
+     - 3 ns
+   * - Gradients
+     - ``grad_*``
+     - ``clk``
+     - 400 ps
+     - 3 ns
+   * - Mask writes
+     - ``mask_wr_*``
+     - ``clk``
+     - 311 ps
+     - 3 ns
+   * - Statistics loads
+     - ``stat_wr_*``
+     - ``clk``
+     - 444 ps
+     - 3 ns
+   * - Register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.5 ns
+     - 3 ns
+   * - Scan chains 0 to 51
+     - ``scan_in[51:0]``, ``scan_out[51:0]``
+     - ``clk``
+     - 100 ps, nominal
+     - 3 ns
+   * - Scan chain 52
+     - ``scan_in[52]``, ``scan_out[52]``
+     - ``ring_clk``
+     - 1.5 ns
+     - 3 ns
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - asynchronous
+     - 3 ns
+   * - Scan enable
+     - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 3 ns
+
+The reset bounds inside the block are those of release 1.2 (889 ps for
+``rst_n`` and 2.5 ns for ``ring_rst_n``). The clock tree is new, so the
+mean arrival that the budgets count from, and with it the insertion delay
+that the chip's clock balancing must take, need not match release 1.2's.
+Run 30 gives it with the derivative's timing.
+
+Scan
+----
+
+The derivative has 4N + 5 = 53 chains for its N = 12 tiles, each with its
+own ``scan_in`` and ``scan_out`` pin on the west edge. The tiles' chains
+come first, four a tile, then the top's four ``clk`` chains and last the
+``ring_clk`` chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 12 20
+
+   * - Chain index k
+     - Chain
+     - Flops
+     - ``scan_out``
+   * - 4t, for t = 0 to 11
+     - Chain 0 of tile ``u_tile_t``
+     - 600
+     - as shifted in
+   * - 4t + j, for j = 1 to 3
+     - Chain j of tile ``u_tile_t``
+     - 599
+     - inverted
+   * - 48, 49
+     - Chains 0 and 1 of the top's ``clk`` domain
+     - 588 each
+     - as shifted in
+   * - 50, 51
+     - Chains 2 and 3 of the top's ``clk`` domain
+     - 587 each
+     - inverted
+   * - 52
+     - The top's ``ring_clk`` chain (the ring node, with ``CONTROL[1]``)
+     - 157
+     - inverted
+
+The tiles' lengths are release 1.2's. The top's come from the stitch report
+of the derivative's layout, and the ``scan_out`` column follows from them by
+the rule of section Scan (a chain of odd length returns its input
+inverted). The shift check on the derivative's layouts is recorded in run 30.
+
+Supply bumps
+------------
+
+The top's grid is release 1.2's, laid over the new outline. Its M9 straps
+are 2 µm wide, VDD and VSS 3 µm apart in each pair and the pairs 21.6 µm
+apart, with 26 VDD straps from x 8.74 µm and 27 VSS straps from x 5.74 µm.
+The straps west of the notch run the full height, and those under the
+notch end at y 117.8 µm.
+
+The bump rule is release 1.2's. The package lands on the straps through
+16 µm bumps, one square array of 43.2 µm pitch for each rail on every other
+strap of that rail. The rows are centred on the die, and a bump whose pad
+would leave the die or enter the notch is left out. The finish stage writes
+the list into the build folder (``reports/top_bumps_VDD.csv`` and
+``top_bumps_VSS.csv``, and ``top_bumps.toml`` for the sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Rail
+     - Bump centres, x (µm)
+     - Bump centres, y (µm)
+     - Bumps
+   * - VDD
+     - 30.340 + 43.2 i, i = 0 to 12
+     - 21.600 + 43.2 j, j = 0 to 4
+     - 55 (the five columns east of x 342.144 have the three southern
+       rows only)
+   * - VSS
+     - 48.940 + 43.2 i, i = 0 to 11
+     - 43.200 + 43.2 j, j = 0 to 4
+     - 45 (the five columns east of x 342.144 have the two southern rows
+       only)
+
+At the lower height the rule gives five rows a rail instead of six. Under
+the notch only two VSS rows remain, because the third (y 129.6 µm) falls in
+it, so the part of the L under the notch has two rows of VSS bumps where
+release 1.2 had three. The IR figures rest on this plan, and run 30
+gives them. The chip's bumps must be at least as dense.
+
+Differences from the 16-tile block
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``abt_top``, release 1.2
+     - ``abt_top12``
+   * - Tiles, south and north row
+     - 16, 11 and 5
+     - 12, 9 and 3
+   * - Lanes a beat
+     - 32
+     - 24
+   * - ``score_s``, ``score_dp``
+     - 1,024 bits each
+     - 768 bits each
+   * - ``grad_data``
+     - 512 bits
+     - 384 bits
+   * - ``scan_in``, ``scan_out``
+     - 69 bits each, ring chain 68
+     - 53 bits each, ring chain 52
+   * - ``CONFIG``
+     - 0x10201020
+     - 0x0C201018
+   * - Cycles for a 128 x 1,024 score tile
+     - 4,096
+     - 5,504
+   * - Mask write wait in a row-major pass
+     - 2 cycles, ``mask_wr_ready`` low up to 3
+     - 4 cycles, ``mask_wr_ready`` low up to 5
+   * - Die
+     - 611.712 x 254.880 µm
+     - 570.240 x 237.600 µm
+   * - Bounding box and L
+     - 155,913 µm², about 124,750 µm²
+     - 135,489 µm², 108,391 µm²
+   * - Notch
+     - 244.512 x 127.440 µm from (367.200, 127.440) µm
+     - 228.096 x 118.800 µm from (342.144, 118.800) µm
+   * - Hub
+     - Three SRAM columns three high, 93.2 x 131.8 µm
+     - Four SRAM columns two high, 140.7 x 114.5 µm
+   * - Beat control pins
+     - Under the channel between columns 4 and 5
+     - Under the channel between columns 2 and 3
+   * - Supply bumps
+     - 66 VDD, 63 VSS
+     - 55 VDD, 45 VSS
+   * - Power at the workload
+     - 252.2 mW (run 19)
+     - About 203 mW planned (specification, section 12-tile derivative)
+
+The derivative's measured power at the workload is in run 30.
+
 Hand-off files
 ==============
 
