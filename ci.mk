@@ -4,8 +4,12 @@ include tools/equiv.mk
 
 CI_OUT := build/ci
 comma := ,
-CI_STEPS := function-tile function-top checks-rtl flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top \
-  flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200
+# Steps that read only the RTL, and the layout steps. .ci/run runs the two
+# lists side by side; make ci runs them one after the other.
+CI_RTL_STEPS := function-tile function-top function-top12 checks-rtl
+CI_LAYOUT_STEPS := flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top \
+  flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200 flow-top12 early-top12 floorplan-top12 equiv-top12
+CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 # A sign-off run passes here when it exits 0, its last line is SIGNOFF PASS
 # or SIGNOFF PARTIAL and no check failed. The log stays beside the run's
@@ -88,7 +92,34 @@ ci-floorplan-1200: ci-flow-tile-1200 ci-flow-top-1200
 	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_tile check-floorplan
 	$(MAKE) --no-print-directory GRADE=1200 LEVEL=abt_top top-check
 
+# The 12-tile derivative: its function at 24 lanes, its top through
+# placement on release 1.2's tile views, the early check, the floorplan
+# check, and the equivalence of its placed netlist with its patched RTL
+ci-function-top12:
+	$(MAKE) --no-print-directory top12-sources
+	$(call signoff_step,signoff/abt_top12.toml,$(CI_OUT)/top12_function,--only $(CI_FUNCTION))
+
+ci-flow-top12:
+	$(MAKE) --no-print-directory LEVEL=abt_tile views
+	$(MAKE) --no-print-directory LEVEL=abt_top12 top-place
+
+ci-early-top12: ci-flow-top12
+	$(call signoff_step,signoff/abt_top12.toml,$(CI_OUT)/top12_early,--early build/abt_top12/top_place_detail.def)
+
+ci-floorplan-top12: ci-flow-top12
+	$(MAKE) --no-print-directory LEVEL=abt_top12 top-check
+
+ci-equiv-top12: ci-flow-top12
+	$(MAKE) --no-print-directory LEVEL=abt_top12 equiv EQUIV_INPUT=build/abt_top12/top_place_detail.odb \
+	  EQUIV_DIR=$(CI_OUT)/equiv_top12 $(ECO_EQUIV)
+
 ci-steps:
 	@echo $(CI_STEPS)
 
-.PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
+ci-rtl-steps:
+	@echo $(CI_RTL_STEPS)
+
+ci-layout-steps:
+	@echo $(CI_LAYOUT_STEPS)
+
+.PHONY: ci ci-steps ci-rtl-steps ci-layout-steps $(addprefix ci-,$(CI_STEPS))
