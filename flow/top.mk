@@ -81,7 +81,15 @@ $(OUT)/top_final.gds: $(OUT)/top_gds.sum
 # Hand-off views
 # As for the tile, each corner's timing model comes from a session of its
 # own, with the tile's view of that corner, and from constraints without the
-# driving cells. The abstract comes with the slow corner.
+# driving cells. The abstract comes with the slow corner. The derivative's
+# has the notch cut out of its obstructions, so that the chip can place and
+# route there; releases 1.2 and 1.3 keep the abstracts they were handed off
+# with, whose obstructions cover the whole box.
+NOTCH_ABSTRACT_LEVELS := abt_top12
+ifneq ($(filter $(LEVEL),$(NOTCH_ABSTRACT_LEVELS)),)
+NOTCH_ABSTRACT_INPUTS = $(OUT)/top_finish.def flow/abstract_notch.py
+NOTCH_ABSTRACT = python3 flow/abstract_notch.py --def $(OUT)/top_finish.def --lef $(TOP_VIEWS)/$(LEVEL).lef
+endif
 TOP_VIEWS := $(OUT)/views
 TILE_VIEW_LIB = $(TILE_OUT)/views/abt_tile_$(1).lib
 $(TOP_VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
@@ -92,13 +100,14 @@ $(TOP_VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
 define top_view_stage
 $(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/$(LEVEL).sdc FORCE
 	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3) $(GRADE_SETTINGS))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
-	  $(TOP_VIEWS)/$(LEVEL).sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk; } > $$@.new
+	  $(TOP_VIEWS)/$(LEVEL).sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk $(if $(3),$(NOTCH_ABSTRACT_INPUTS)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "top_views_$(1): inputs changed"; fi
 $(TOP_VIEWS)/$(LEVEL)_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/$(LEVEL).sdc
 	@mkdir -p $(REPORTS) $$(@D)
 	VIEW_CORNER=$(1) LIB_FILES="$(2)" MACRO_LIBS="$(MACRO_LIBS) $(call TILE_VIEW_LIB,$(1))" LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" \
 	  SDC_FILES=$(TOP_VIEWS)/$(LEVEL).sdc ABSTRACT=$(3) INPUT=$(OUT)/top_finish.odb OUTPUT=$(TOP_VIEWS)/$(LEVEL)_$(1).lib \
 	  $(PNR) $(PNR_LOG) $(OUT)/top_views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/top_views_$(1).log; exit 1; }
+	$(if $(3),$(NOTCH_ABSTRACT))
 endef
 $(eval $(call top_view_stage,ss,$(SLOW_LIBS),$(TOP_VIEWS)/$(LEVEL).lef))
 $(eval $(call top_view_stage,ff,$(FAST_LIBS)))
