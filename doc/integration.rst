@@ -779,13 +779,13 @@ the clock, the core reset and the mask writes, which end on the edge from
 the block's side. Over the rest of the L the block uses M1 to M9, as in
 release 1.2, so the chip has no free layer for its own signals there.
 
-Note that the abstract does not show the L. The abstracts are written with
-every occupied layer blocked over the whole bounding box. Release 1.2's has
-blockages from (0, 0) to its far corner on M1 to M9 and Pad, over the notch
-and the pins on its edges as well, and the derivative's abstract comes from
-the same step. A chip floorplan that places the dropout generator in the
-notch, or routes to the pins on the notch edges, must first cut the notch
-out of those blockages.
+The derivative's abstract shows the L. Its obstructions, written over every
+occupied layer, are cut to the south part at full width and the west part
+above it (``flow/abstract_notch.py``), so a chip floorplan can place the
+dropout generator in the notch and reach the pins on the notch edges. The
+abstracts of releases 1.2 and 1.3 are left as they were handed off: their
+obstructions cover the whole bounding box, notch included, and a chip that
+uses their notch must cut it out the same way.
 
 Pins
 ----
