@@ -29,6 +29,10 @@ eco-sources: $(ECO_DESIGN)
 ECO_CHECKS := eco-equiv-rtl eco-equiv-base eco-compare eco-tile-unchanged
 ECO_CHECK_SELFTESTS := eco-equiv-selftest
 
+# Settings of the ECO's proofs, which the tops' other proofs take too: both
+# clocks, with scan_en and test_mode held low
+ECO_EQUIV = EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_CLOCKS="clk ring_clk" EQUIV_OPTIONS="control_rule: off" EQUIV_WALL_S=3600
+
 ifeq ($(LEVEL),abt_top)
 
 ECO_REPORTS := $(ECO_OUT)/reports
@@ -127,7 +131,6 @@ $(ECO_REPORTS)/keep_all_compare.txt: $(ECO_OUT)/top_finish.odb $(ECO_BASE) $(ECO
 # Equivalence, with scan_en and test_mode low: the ECO's routed netlist
 # against the new RTL, and, with keep_all tied to 0 at both of its
 # registers' outputs, against release 1.1's routed netlist
-ECO_EQUIV = EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_CLOCKS="clk ring_clk" EQUIV_OPTIONS="control_rule: off" EQUIV_WALL_S=3600
 eco-equiv-rtl: $(ECO_OUT)/top_finish.odb $(ECO_RTL)
 	$(MAKE) --no-print-directory LEVEL=abt_top equiv EQUIV_INPUT=$(ECO_OUT)/top_finish.odb EQUIV_RTL="$(ECO_RTL)" \
 	  EQUIV_DIR=$(ECO_OUT)/equiv_rtl $(ECO_EQUIV)
