@@ -396,6 +396,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, metavar="LEVEL=FILE",
                         help="abstract of one level; LEVEL is its MACRO")
     parser.add_argument("--reference", help="digest of release 1.2's abstracts to compare with")
+    parser.add_argument("--levels", nargs="+", metavar="LEVEL",
+                        help="levels of the reference to compare, by default all of them")
     parser.add_argument("--write-reference", metavar="FILE", help="write the digest of the given abstracts")
     args = parser.parse_args()
     if bool(args.reference) == bool(args.write_reference):
@@ -432,12 +434,19 @@ def main():
     except (OSError, FootprintError) as error:
         failures.append(f"reference: {error}")
         reference = {}
+    compared = set(args.levels) if args.levels else set(reference)
     given = {level for level, _ in sources}
-    for level in sorted(set(reference) - given):
-        failures.append(f"{level}: in the reference but no abstract given")
+    for level in sorted(compared - given):
+        failures.append(f"{level}: in the reference but no abstract given" if level in reference
+                        else f"{level}: to be compared, but no abstract given")
+    for level in sorted(set(reference) - compared):
+        print(f"footprint: {level} of the reference is not compared")
     notes = []
     for level, _ in sources:
         if level not in built:
+            continue
+        if args.levels and level not in compared:
+            failures.append(f"{level}: an abstract is given but the level is not compared")
             continue
         if level not in reference:
             if reference:
