@@ -16,6 +16,11 @@ TILE_STANDIN_SIZE := --width 51 --height 131
 
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
+# Each top's planned tile columns, north columns and SRAM columns, which the
+# floorplan checks' self-test also takes at any level
+TOP_PLAN_abt_top := --columns 11 --north-columns 5 --hub-columns 3
+TOP_PLAN_abt_top12 := --columns 9 --north-columns 3 --hub-columns 4
+
 ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 
 TOP_LEFS := $(SRAM_LEFS) $(TILE_LEF)
@@ -121,9 +126,6 @@ top-hold-report: $(OUT)/top_finish.odb
 	  $(PNR) $(PNR_LOG) $(OUT)/top_hold_report.log flow/top_hold_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/top_hold_report.log; exit 1; }
 	@cat $(REPORTS)/top_hold_buffers.txt
 
-# Each top's planned tile columns, north columns and SRAM columns
-TOP_PLAN_abt_top := --columns 11 --north-columns 5 --hub-columns 3
-TOP_PLAN_abt_top12 := --columns 9 --north-columns 3 --hub-columns 4
 top-check: $(OUT)/top_place_detail.odb
 	python3 flow/check_top_floorplan.py --def $(OUT)/top_place_detail.def --lef $(TOP_LEFS) $(CELL_LEFS) $(TOP_PLAN_$(LEVEL))
 
