@@ -374,24 +374,29 @@ top_design_known = $(if $(TOP_DESIGN),,$(error $(TOP_DEF) names no design, so th
 CHECKS_SUFFIX ?= $(GRADE_SUFFIX)
 
 # The project's own checks on the routed levels, then the self-tests that
-# show each of them failing on a bad input
-CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS))
+# show each of them failing on a bad input. The ECO's top and the 12-tile
+# derivative add their own.
+CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS)) \
+  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECKS))
 CHECK_SELFTESTS = scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest \
-  sdc-views-selftest footprint-selftest $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECK_SELFTESTS))
+  sdc-views-selftest footprint-selftest $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECK_SELFTESTS)) \
+  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECK_SELFTESTS))
+CHECKS_LABEL ?= checks
 checks:
 	@failed=""; \
 	  for check in $(CHECKS) $(CHECK_SELFTESTS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
-	  if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
-	  echo "checks: $(words $(CHECKS)) checks and $(words $(CHECK_SELFTESTS)) self-tests passed"
+	  if [ -n "$$failed" ]; then echo "$(CHECKS_LABEL): failed:$$failed"; exit 1; fi; \
+	  echo "$(CHECKS_LABEL): $(words $(CHECKS)) checks and $(words $(CHECK_SELFTESTS)) self-tests passed"
 
 # Hand-off
 # GDS, abstract, Liberty per corner, netlist, parasitics and constraints of
 # both levels, with the Vt report, copied into one folder a grade with their
 # sums: release_1.2 for the released block and grade_1200 for the speed
-# grade. The top's files are asked for by name in its build folder, so make
-# builds them only where that folder is the top flow's own.
+# grade, then abt_top12 for the 12-tile derivative (derivatives/abt_top12.mk).
+# The top's files are asked for by name in its build folder, so make builds
+# them only where that folder is the top flow's own.
 HANDOFF := build/handoff
 HANDOFF_DIR = $(HANDOFF)/$(if $(GRADE),grade_$(GRADE),release_1.2)
 TOP_HANDOFF_BUILT = $(TOP_BUILD)/top_final.gds $(TOP_BUILD)/views/abt_top.lef $(foreach corner,ss ff tt,$(TOP_BUILD)/views/abt_top_$(corner).lib)
