@@ -35,7 +35,7 @@ TOP12_CHECKS_OUT := build/checks_top12
 
 # The checks read both builds as they are. OUT points into the checks' own
 # folder, so that no layout stage has a rule for a file of either build and
-# no check can start one; make signoff builds them first.
+# no check can start one. make signoff builds them first.
 TOP12_CHECK_SETTINGS = TOP_BUILD=$(TOP12_OUT) TOP_RTL="$(TOP12_RTL)" TOP_SIGNOFF_NAME=abt_top12 TILE_BUILD=build/abt_tile \
   CHECKS_SUFFIX=_top12 OUT=$(TOP12_CHECKS_OUT)/no_stages
 
@@ -128,6 +128,7 @@ handoff-top12:
 	$(MAKE) --no-print-directory $(TOP12_CHECK_SETTINGS) handoff-top12-files
 
 handoff-top12-files:
+	$(if $(filter $(TOP12_OUT),$(TOP_BUILD)),,$(error $@ is made by handoff-top12, with TOP_BUILD=$(TOP12_OUT)))
 	$(MAKE) --no-print-directory vt-shares sdc-views-files
 	@rm -rf $(TOP12_HANDOFF)
 	@mkdir -p $(TOP12_HANDOFF)/abt_tile $(TOP12_HANDOFF)/abt_top12
