@@ -551,5 +551,126 @@ so the last column gives the planned test or run.
 Review of the derivative's plan
 -------------------------------
 
-This plan will be reviewed in the same way as the plans above, by a review
-with no part in it. Its findings will be listed here.
+A review with no part in the plan then read the requirements, the plan,
+the sections of the released specification that it relies on (Parameters,
+Memories, Ordering rules, Scan and clock gating, Floorplan, Budgets), the
+interface description's sections Ports of abt_top12, Ready, Where requests
+meet and Registers, the floorplan script ``flow/top_floorplan.tcl`` with the
+grid and finish scripts, the derivative's constraints and sign-off
+configuration, and the RTL patch (next section). Unlike the reviews above,
+it also ran the flow where that settled a figure.
+
+The figures below were worked again and found sound.
+
+* Outline. Two tile rows of 104.49 µm, an 8 µm allowance at each end and a
+  12 µm channel give 236.98 µm, so H = 237.600 µm (110 rows), W = 570.240 µm
+  and a box of 135,489 µm², 511 µm² under the goal. The notch is
+  228.096 x 118.800 µm from (342.144, 118.800) µm, the channels 11.934 µm,
+  the spine 9.990 µm west of the notch corner and 5.670 µm east of it, and
+  the L is 108,391 µm², 46% of it tiles. The floorplan stage of
+  ``abt_top12`` (synthesized netlist, a stand-in tile abstract of the
+  released 39.906 x 104.490 µm) printed exactly these figures, chose 9 south
+  and 3 north tiles and four SRAM columns two high with 17.367 µm logic
+  channels, and placed every tile and SRAM where the tables of the
+  specification put them. The western SRAM column ends at 230.64 µm, under
+  the core's top at 237.06 µm.
+* 16-tile floorplan unchanged. The same scripts on release 1.1's RTL,
+  with the stand-in of the same size, gave a floorplan DEF byte-identical
+  to run 27's.
+* Pins. All 2,301 ports have a pin. Each lane's 80 pins lie under its tile's
+  column in lane order, 0.096 µm apart at the closest (every second M5
+  track), the 21 beat control pins lie between x 202.2 and 212.7 µm, the
+  west edge takes 82 pins beside the south row and 199 above the spine, and
+  ``clk`` and ``rst_n`` lie within 1.5 µm of the notch's inner corner. The
+  constraints were read on the 53-chain netlist with no constraint
+  matching nothing.
+* Bumps. From the M9 straps, placed as in release 1.2's bump plan (66 and 63
+  bumps), the rule gives 55 VDD and 45 VSS bumps.
+* Power. 12/16 of 196.2 mW, plus 45.4 mW of SRAMs and 10.6 mW of the top,
+  gives 203.2 mW. The SRAMs' Liberty power is almost all a clock-pin
+  energy charged every cycle, so the extra second-word reads hardly move
+  the sign-off's figure.
+* Function at 24 lanes. The second-word rule, the wrap of the beat at
+  1,008, the mask write's wait (4 cycles, ``mask_wr_ready`` low for 5),
+  ``CONFIG`` = 0x0C201018, a latency of 16 and 5,504 cycles for a score
+  tile were confirmed in simulation (next section).
+
+Not checked: any timing (the derivative was not placed, clock-tree built or
+routed), routing congestion in the 5.67 µm strip and the north trunk, the
+pin positions of the real tile abstract, the scan shift, Vt shares, DRC and
+LVS. The project's bench has no 12-tile build yet and was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5
+     - ``signoff/abt_top12.toml`` includes ``signoff/abt_top12.bumps.toml``,
+       which is not in the repository, and ``make bump-sources`` and
+       ``make check-bump-sources`` write and compare only
+       ``signoff/abt_top.bumps.toml``, from the release's top build. So
+       ``signoff validate signoff/abt_top12.toml`` ends in SIGNOFF ERROR (no
+       such file), and every sign-off run of the derivative, early runs
+       included, stops before its first check. Running ``bump-sources``
+       against the derivative's build would overwrite the release's file.
+     - moderate
+     - Name the bump file after the level in both targets and commit the
+       derivative's plan. The rule needs only the outline and the M9
+       straps, so the plan can be written after the grid stage, before the
+       first routed run.
+     - ``signoff validate`` and the early sign-off run of ``abt_top12``,
+       ``make check-bump-sources`` for both tops
+   * - D6
+     - The project's own checks and CI still hold the 16-tile top.
+       ``flow/check_top_floorplan.py`` fixes 11 columns, 5 north columns
+       and three SRAM columns, and on the derivative's floorplan it stops
+       because tiles 0 to 11 do not fill its slots 0 to 15. The top's scan
+       shift check names the design ``abt_top``, the flat timing check
+       expects 16 placements, and neither CI nor ``make signoff`` builds
+       ``abt_top12``. So the planned coverage of D2 and D3 cannot run.
+     - minor
+     - Take the column counts, the north row and the SRAM columns from the
+       DEF and the tile count, and give scan shift and flat timing the
+       level's name and placement count. Add the derivative's flow through
+       global placement, its early run and its floorplan check to CI, and
+       the level to ``make signoff``.
+     - The floorplan check passing on both tops, scan shift through 53
+       chains, flat timing with 12 placements
+   * - D7
+     - The plan expects the top's IR drop near release 1.2's (1.42% on VDD,
+       1.45% on VSS) because the bumps per tile hardly change, and names
+       VSS under the notch as the place to watch. Per rail it differs. At
+       H = 237.6 µm only two VSS rows (y 43.2 and 86.4 µm) cross the south
+       row, against three in release 1.2 (30.24, 73.44 and 116.64 µm), and
+       each VSS bump carries 12.8% more current (203 mW on 45 against
+       252.2 mW on 63), while VDD keeps three rows there and 3% less. On the
+       bare grids of both outlines, with stand-in tiles at 12.4 mW, the
+       SRAMs at their planned power, no standard cells and the finish
+       stage's bump rule, the worst VSS drop is 4.11 mV for the derivative
+       against 2.36 mV at 16 tiles, and VDD 3.37 against 3.02 mV. The worst
+       VSS tiles are ``u_tile_6`` to ``u_tile_8``, in the south row under
+       the hub and at the notch corner. If the 1.75 mV adds to release
+       1.2's figure, VSS reads about 1.7% against the 2% share. No failure
+       is shown.
+     - minor
+     - State the VSS expectation per rail and watch the south row under the
+       hub. If the margin is wanted back, a row phase that puts three VSS
+       rows over the south row restores release 1.2's pattern there.
+     - The finish stage's IR report and the sign-off ir check of
+       ``abt_top12``
+   * - D8
+     - The outline's derivation reads "two tile rows, the planned 8 µm south
+       strip and one 12 µm channel need 2 x (8 + 104.49) + 12 = 236.98 µm".
+       The sum counts 8 µm twice, the second being the allowance that the
+       script's rule keeps above the north row. Worked as the words say
+       (8 + 2 x 104.49 + 12 = 228.98 µm), it gives 107 rows, H = 231.12 µm
+       and a 128,199 µm² box, not the 237.6 µm that the script builds.
+     - minor
+     - Name both 8 µm terms, as the script's rule
+       H >= 2 (strip + tile) + channel does.
+     - The floorplan report (die 570.240 x 237.600 µm)
