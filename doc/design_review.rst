@@ -674,3 +674,36 @@ LVS. The project's bench has no 12-tile build yet and was not run.
      - Name both 8 µm terms, as the script's rule
        H >= 2 (strip + tile) + channel does.
      - The floorplan report (die 570.240 x 237.600 µm)
+
+Review of the derivative's RTL patch
+------------------------------------
+
+``derivatives/abt_top12/rtl.patch`` was read, and after
+``make top12-sources`` the patched ``abt_top.sv`` with the units it
+instantiates at ``LANES`` = 24: ``abt_score_in``, ``abt_mask_store``,
+``abt_stat_store``, ``abt_grad_out`` and ``abt_ring_node``. Tile t takes
+lane bits [64t+63:64t] of the score buses, keep bits [2t+1:2t], gradient
+bits [32t+31:32t] and scan chains 4t to 4t+3, for t = 0 to 11. The mask
+store reads the second word above c[5:0] = 40 and keeps 23 bits of it,
+which covers bit 63 + 23 of the joined pair. The score port and the
+gradient port have twelve slices each and keep the 10-bit column, the
+statistics store does not depend on the lane count, ``CONFIG`` reads
+0x0C201018, and ``scan_out`` ties chains 48 to 52 low until stitching.
+
+Synthesis gives 6,239 cells (2,507 registers) against 7,617 (3,152) for the
+16-tile top from the same scripts, and the equivalence check proves that
+netlist equal to the patched RTL (12 tiles and 9 SRAMs as boxes,
+``scan_en`` and ``test_mode`` at 0). A probe testbench, kept out of the
+project, ran the patched RTL with the tile's RTL in the simulator. It read
+``CONFIG`` over the ring, sent a 128-row pass at offsets 0 to 1,008 (5,504
+cycles from the first accept to the last), a second such pass with a mask
+write offered whenever ready allowed, and then every column offset and
+7,168 random ones, 19,200 beats in all. Every beat's keep bits followed the
+interface's rule, same-edge writes included, every ``grad_valid`` came 16
+cycles after its accept, and with L', D' and S at 0 every lane's gradient
+was its dP or -0 as its keep bit said. ``mask_wr_ready`` was low for 5
+cycles after 57 of the 2,318 writes of the second pass and never longer.
+With the second-word threshold raised to 41 the same probe failed on 60
+beats, at the keep register and at lane 23's gradient.
+
+No fault was found in the patch.
