@@ -1784,9 +1784,10 @@ they are three high, in three columns, and the box grows to hold them. At
 columns three high. At 12 tiles it gives 9 south and 3 north tiles and four
 columns two high.
 
-The height comes from the tiles. Two tile rows, the planned 8 µm south
-strip and one 12 µm channel need 2 x (8 + 104.49) + 12 = 236.98 µm, which
-rounds up to 110 rows of 2.16 µm. So H = 237.600 µm and W = 2.4H =
+The height comes from the tiles. The rule gives each tile row 8 µm of its
+own, the south strip under the south row and the trunk above the north row,
+and one 12 µm channel between the rows, so H is at least
+2 x (8 + 104.49) + 12 = 236.98 µm, which rounds up to 110 rows of 2.16 µm. So H = 237.600 µm and W = 2.4H =
 570.240 µm, a bounding box of 135,489 µm², 511 µm² under the goal of
 136,000 µm². One more step of H would give 137,964 µm², so the hub has to
 fit the height that the tiles set. Three stacked banks (127.92 µm) would
