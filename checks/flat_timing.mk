@@ -40,7 +40,8 @@ flat-timing: $(FLAT_REPORTS)
 
 # The check must fail on a clock 200 ps short, there also over the reference
 # picks, on a report that lacks its hold figures or its figures over the
-# picks, on one whose picks were taken within another tolerance and on a
+# picks, on one whose picks were taken within another tolerance, on one
+# where a placement's own paths read 5 ps apart from the others' and on a
 # line that it cannot read, each for that reason.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
@@ -58,6 +59,12 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_picks,a report without its figures over the picks,func TT: no setup slack over the reference picks)
 	@sed -E 's/^(reference\t[^\t]+\t[^\t]+\t[^\t]+\t)[^\t]+/\10.5/' $< > $(FLAT_SELFTEST)/other_tolerance/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/other_tolerance,picks within 0.5 ps,within 0.5 ps of the mean)
+	@! grep -qF 'on paths within one placement' $(FLAT_SELFTEST)/tight/judge.log || \
+	  { cat $(FLAT_SELFTEST)/tight/judge.log; echo "flat-timing-selftest: the placements read apart before the edit"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/placement_apart
+	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "placement_own" && $$3 == "setup" { $$4 = sprintf("%.2f", $$4 - 5); moved = 1 } 1' \
+	  $< > $(FLAT_SELFTEST)/placement_apart/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/placement_apart,a placement 5 ps apart,setup on paths within one placement reads)
 	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
 	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)

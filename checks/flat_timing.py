@@ -13,6 +13,11 @@ from pathlib import Path
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
 
+# Paths that start and end in one placement see the same layout in each, and
+# the clock path that they share down to the tile's pin is credited, so they
+# may differ only by the clock's slew at that pin (0.02 ps at SS in run 29).
+PLACEMENT_SPREAD_PS = 1.0
+
 # The sign-off's derates: 5% on every cell and net, 10% on cells that have
 # a typical view only.
 DERATE_ALL = 0.05
@@ -35,6 +40,7 @@ RECORDS = {
     "slack": ("check", "wns", "tns", "failing", "endpoints", "startpoint", "endpoint"),
     "placement_edge": ("placement", "check", "bus", "direction", "slack", "startpoint", "endpoint"),
     "placement_slack": ("placement", "check", "slack", "startpoint", "endpoint"),
+    "placement_own": ("placement", "check", "slack", "startpoint", "endpoint"),
     "port_register": ("group", "clock", "pin", "arrival"),
     "mean_arrival": ("clock", "scope", "arrival", "registers"),
     "reference": ("clock", "pin", "mean", "tolerance", "candidates", "stand_ins", "earliest", "early", "latest", "late"),
@@ -150,6 +156,27 @@ def judge_picks(records, label, summary, tolerance, failures):
     return picks, references
 
 
+def judge_within(records, label, placements, failures):
+    """Worst path within each placement, which must read alike in all of them."""
+    own = {}
+    for check in CHECKS:
+        found = {record["placement"]: record for record in records["placement_own"] if record["check"] == check}
+        missing = [placement for placement in placements if placement not in found]
+        if missing:
+            failures.append(f"{label}: no {check} slack on paths within {', '.join(missing)}")
+        if not found:
+            continue
+        for placement, record in found.items():
+            own[(placement, check)] = record
+        low = min(found.values(), key=lambda record: record["slack"])
+        high = max(found.values(), key=lambda record: record["slack"])
+        if high["slack"] - low["slack"] > PLACEMENT_SPREAD_PS + 1e-6:
+            failures.append(f"{label}: {check} on paths within one placement reads {low['slack']:.2f} ps in "
+                            f"{low['placement']} and {high['slack']:.2f} ps in {high['placement']}, more than "
+                            f"{PLACEMENT_SPREAD_PS:g} ps apart ({low['startpoint']} to {low['endpoint']})")
+    return own
+
+
 def judge_run(records, mode, corner, placements_expected, tolerance, failures):
     """Figures of one run; failures are appended."""
     label = f"{mode} {corner}"
@@ -231,6 +258,8 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
                 failures.append(f"{label}: {placement} {check} slack {found[0]['slack']:.2f} ps "
                                 f"({found[0]['startpoint']} to {found[0]['endpoint']})")
 
+    own = judge_within(records, label, placements, failures)
+
     skew = []
     if mode == "func":
         groups = defaultdict(list)
@@ -261,7 +290,7 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
     means = {(record["clock"], record["scope"]): record["arrival"] for record in records["mean_arrival"]}
     picks = judge_picks(records, label, summary, tolerance, failures)
     seconds = records["end"][0]["seconds"]
-    return summary, per_placement, skew, means, seconds, picks
+    return summary, per_placement, own, skew, means, seconds, picks
 
 
 def read_locations(path):
@@ -320,7 +349,7 @@ def main():
 
     lines.append("Setup and hold, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS':>9} {'TNS':>10} {'failing':>8} {'endpoints':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, seconds, _) in results.items():
+    for (mode, corner), (summary, _, _, _, _, seconds, _) in results.items():
         for check in CHECKS:
             if check in summary:
                 record = summary[check]
@@ -332,7 +361,7 @@ def main():
     lines.append(f"Over the registers within {args.reference_tolerance:g} ps of the mean clock arrival, each taken as "
                  "the reference of the port budgets, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'at pick':>9} {'worst':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, _, (picks, references)) in results.items():
+    for (mode, corner), (summary, _, _, _, _, _, (picks, references)) in results.items():
         for check in CHECKS:
             if check in picks and check in summary:
                 record = picks[check]
@@ -344,7 +373,7 @@ def main():
                          f"({record['earliest']}), latest {record['late']:.2f} ps ({record['latest']}), "
                          f"{record['stand_ins']:.0f} standing in for the outputs")
 
-    for (mode, corner), (_, per_placement, _, _, _, _) in results.items():
+    for (mode, corner), (_, per_placement, own, _, _, _, _) in results.items():
         placements = sorted({key[0] for key in per_placement}, key=placement_order)
         for check in CHECKS:
             buses = []
@@ -354,18 +383,19 @@ def main():
                         buses.append(bus)
             lines.append("")
             lines.append(f"{mode} {corner}: worst {check} slack on paths that start or end inside each placement, "
-                         "and on those through each of its buses, ps")
-            lines.append(f"{'placement':<10} {'x, y um':>14} {'':<6} {'inside':>8} "
+                         "on those that start and end within it, and on those through each of its buses, ps")
+            lines.append(f"{'placement':<10} {'x, y um':>14} {'':<6} {'inside':>8} {'within':>8} "
                          + " ".join(f"{bus:>10}" for bus in buses))
             for placement in placements:
                 where = locations.get(placement)
                 place = f"{where[0]:.1f}, {where[1]:.1f}" if where else "?"
                 beyond = "beyond" if where and notch_x is not None and where[0] >= notch_x else ""
                 record, edges = per_placement.get((placement, check), (None, {}))
-                cells = [f"{record['slack']:.2f}" if record else "-"]
+                within = own.get((placement, check))
+                cells = [f"{record['slack']:.2f}" if record else "-", f"{within['slack']:.2f}" if within else "-"]
                 cells += [f"{edges[bus]['slack']:.2f}" if bus in edges else "-" for bus in buses]
-                lines.append(f"{placement:<10} {place:>14} {beyond:<6} {cells[0]:>8} "
-                             + " ".join(f"{cell:>10}" for cell in cells[1:]))
+                lines.append(f"{placement:<10} {place:>14} {beyond:<6} {cells[0]:>8} {cells[1]:>8} "
+                             + " ".join(f"{cell:>10}" for cell in cells[2:]))
             found = [(record["slack"], placement, record) for (placement, name), (record, _) in per_placement.items()
                      if name == check]
             if found:
@@ -388,11 +418,11 @@ def main():
     lines.append("Clock arrival at the port registers, func mode, ps")
     lines.append(f"{'corner':<6} {'group':<10} {'clock':<9} {'registers':>9} {'mean':>8} {'min':>8} {'max':>8} "
                  f"{'apart':>7} {'limit':>7}")
-    for (mode, corner), (_, _, skew, means, _, _) in results.items():
+    for (mode, corner), (_, _, _, skew, means, _, _) in results.items():
         for group, clock, count, mean, low, high, apart, limit in skew:
             lines.append(f"{corner:<6} {group:<10} {clock:<9} {count:9d} {mean:8.1f} {low:8.1f} {high:8.1f} "
                          f"{apart:7.1f} {limit:7.1f}")
-    for (mode, corner), (_, _, _, means, seconds, _) in results.items():
+    for (mode, corner), (_, _, _, _, means, seconds, _) in results.items():
         for clock in sorted({key[0] for key in means}):
             own = means.get((clock, "own"))
             flat = means.get((clock, "flat"))

@@ -190,6 +190,15 @@ foreach placement $placements {
   }
 }
 
+# Registers of each placement, for the paths that start and end in it
+set registers_of {}
+foreach cell [all_registers -edge_triggered] {
+  set placement [in_placement [name $cell]]
+  if {$placement ne ""} {
+    dict lappend registers_of $placement $cell
+  }
+}
+
 proc worst_path {paths} {
   set worst ""
   foreach path $paths {
@@ -251,6 +260,15 @@ foreach {side check} {max setup min hold} {
       lassign [dict get $placement_worst $placement] slack startpoint endpoint
       record placement_slack $placement $check [format %.2f $slack] $startpoint $endpoint
     }
+  }
+
+  # Within each placement
+  foreach placement $placements {
+    set registers [dict get $registers_of $placement]
+    set own [worst_path [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]]
+    if {$own eq ""} continue
+    lassign $own slack startpoint endpoint
+    record placement_own $placement $check [format %.2f $slack] $startpoint $endpoint
   }
 }
 
