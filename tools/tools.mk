@@ -28,5 +28,8 @@ export CTS_OPTIONS := tools/cts_options.tcl
 # Router-specific options of the repairs
 export REPAIR_OPTIONS := tools/repair_options.tcl
 
+# Router-specific timer settings of the flat timing check
+export TIMING_OPTIONS := tools/timing_options.tcl
+
 # Tool options of the project's own checks, one include each
 include $(filter-out tools/tools.mk tools/equiv.mk,$(wildcard tools/*.mk))
