@@ -18,6 +18,11 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design abt_top
 
+# The router's own timer settings, which its commands alone can give
+if {[info exists ::env(TIMING_OPTIONS)] && $::env(TIMING_OPTIONS) ne ""} {
+  source $::env(TIMING_OPTIONS)
+}
+
 record mode $::env(SIGNOFF_MODE)
 record corner $::env(CORNER)
 set placements [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(TILE_MASTER)" *] { name $cell }]]
