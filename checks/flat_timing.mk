@@ -72,5 +72,26 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/garbled,a line it cannot read,cannot read line)
 	@echo "flat-timing-selftest: the check failed on each bad input, for its reason"
 
-.NOTPARALLEL: flat-timing flat-timing-selftest
-.PHONY: flat-timing flat-timing-selftest
+# One path within the placements, flat against the tile alone and the tile's
+# sign-off, part by part (run 29). It runs five sessions, the flat ones with
+# and without the check's timer settings, and judges nothing. The path is
+# the worst within a placement in the flat report, or FLAT_GAP_START (the
+# launching register) to FLAT_GAP_END (a pin), named within the tile, with
+# each $ written $$.
+FLAT_GAP_CORNER ?= SS
+FLAT_GAP_PLACEMENTS ?=
+FLAT_GAP_REPORT ?= $(FLAT_OUT)/func_$(FLAT_GAP_CORNER).txt
+FLAT_GAP_START ?=
+FLAT_GAP_END ?=
+TILE_SIGNOFF_RUN ?= build/signoff/$(TILE_SIGNOFF_NAME)
+
+flat-gap: flow/path_parts.tcl flow/flat_open.tcl
+	LIB_FILES="$(call corner_lib_files,$(FLAT_GAP_CORNER))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
+	  python3 checks/flat_gap.py --top-build $(TOP_BUILD) --tile-build $(TILE_BUILD) --tiles $(FLAT_PLACEMENTS) \
+	  $(if $(FLAT_GAP_PLACEMENTS),--placements $(FLAT_GAP_PLACEMENTS)) \
+	  $(if $(FLAT_GAP_START),--path '$(FLAT_GAP_START)' '$(FLAT_GAP_END)',--flat-report $(FLAT_GAP_REPORT)) \
+	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) --signoff $(TILE_SIGNOFF_RUN) \
+	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap
+
+.NOTPARALLEL: flat-timing flat-timing-selftest flat-gap
+.PHONY: flat-timing flat-timing-selftest flat-gap
