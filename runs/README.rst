@@ -37,6 +37,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 26   grade 1200, both levels    bd828c8   sign-off, whole     +25.9    0       +4.2    n/a       0      4,170 and 155,913
 27   all four, clean checkout   ca7453d   make signoff        +25.9    0       +3.7    n/a       0      4,170 and 155,913
 28   grade 1200, release bars   ca7453d   sign-off, release   +25.9    0       +4.2    n/a       0      4,170 and 155,913
+29   grade 1200, flat gap       d261017   flat timing         +14.5    n/a     +3.6    n/a       n/a    as 27
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -146,3 +147,11 @@ hold release 1.2's top's.
 Run 28 passes the release bars of the 1.2 GHz grade at both its levels on
 run 27's build (``signoff run --release``, release true, nothing left
 unrun).
+
+Run 29 traces the grade's flat setup of +12.1 ps inside ``u_tile_14`` to a
+term of the router's timer for gate inputs that switch together, which the
+sign-off's timer does not have and which fell on the same path in some
+placements and not in others. The flat check now times without it and fails
+when the paths within one placement read more than 1 ps apart between
+placements. On run 27's layouts the grade then reads +14.5 ps over the
+picks at SS and +3.6 ps of hold at FF, which the row gives.
