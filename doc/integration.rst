@@ -686,7 +686,8 @@ Timing, Vt, power and IR
 ------------------------
 
 The grade's figures come from its sign-off in the working checkout
-(run 26), on layouts byte-identical to those of the sign-off of record.
+(run 26), on layouts byte-identical to those of the sign-off of record,
+and its flat timing from run 29 on those layouts.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +703,7 @@ The grade's figures come from its sign-off in the working checkout
      - +7.8 ps, +4.2 ps
      - +8.3 ps, +3.7 ps
    * - Flat timing over the reference picks
-     - +12.1 ps (SS), +3.6 ps (FF)
+     - +14.5 ps (SS), +3.6 ps (FF)
      - +19.2 ps (SS), +4.2 ps (FF)
    * - SLVT and RVT, tile
      - 5.0% and 72.1%
@@ -730,9 +731,13 @@ The SLVT cells sit mostly in the exp2, subtraction and multiplier stages of
 each lane, where the tile's worst paths are, and in the top's repeaters.
 At the hot corner the block leaks 2.5 mW of logic leakage, besides the
 SRAMs' 1.16 mW, so a chip with many blocks should budget the grade's
-leakage at SS rather than at TT. The tile's worst flat path is inside
-``u_tile_14`` (+12.1 ps, on the exp2's input), 17 ps less than the tile
-alone reads. The difference was not traced.
+leakage at SS rather than at TT. Timed flat, the tile's own paths read
+25.2 ps of setup at SS in every placement, as in the tile alone on the
+flow's extraction, and the block's worst over the picks is ``scan_out[60]`` from
+``u_tile_15`` (+14.5 ps) under its nominal budget. Before run 29 the flat
+timing counted a term of the router's timer for gate inputs that switch
+together, which the sign-off's timer does not have, and it read +12.1 ps
+inside ``u_tile_14`` on a path that signs off at +44.1 ps in the tile.
 
 Hand-off files
 ==============

@@ -670,7 +670,11 @@ top's own port registers form one group, and the port registers of each
 placement form another. The check also fails on negative slack when any
 register within 3.5 ps of the mean clock arrival is taken as the reference
 of the port budgets, because a session with another extraction or other
-corners picks another register that close to the mean (run 17).
+corners picks another register that close to the mean (run 17). Last, the
+worst path that starts and ends within one placement must read the same in
+every placement to 1 ps, since each is the same layout behind a clock path
+whose common part is credited. The session times the inputs of a gate one
+at a time, as the sign-off's timer does (run 29).
 
 Clock trees
 -----------
