@@ -37,8 +37,8 @@ def instance_of(pin):
     return pin.rsplit("/", 1)[0]
 
 
-def parse_path(text, start, end):
-    """Parts of one setup path report, in ps; start is the launching instance, end the capturing pin."""
+def parse_path(text, start, end, input_pins=True):
+    """Parts of one setup path report; start is the launching instance, end the capturing pin."""
     rows = []
     for line in text.splitlines():
         found = LINE.match(line)
@@ -72,7 +72,7 @@ def parse_path(text, start, end):
     # A report with the input pins gives each wire a line before its cell's,
     # and one without them gives wire and cell together.
     data = launch_pins[first + 1:]
-    if any(instance_of(a[3]) == instance_of(b[3]) for a, b in zip(data[1:], data[2:])):
+    if input_pins:
         parts["cells"] = parts["wires"] = 0.0
         for previous, row in zip(data, data[1:]):
             parts["cells" if instance_of(row[3]) == instance_of(previous[3]) else "wires"] += row[1]
@@ -159,7 +159,7 @@ def signoff_parts(args, scale_to):
             ends = re.search(r"^Endpoint: (\S+)", block, re.M)
             if starts and ends and starts.group(1) == start and ends.group(1) == instance_of(end) \
                     and re.search(rf"\s{re.escape(end)} \(", block):
-                parts = parse_path(block, start, end)
+                parts = parse_path(block, start, end, input_pins=False)
                 scale = scale_to / parts["period"]
                 return {key: (value * scale if value is not None else None) for key, value in parts.items()}, \
                     "its report (setup.rpt)"
