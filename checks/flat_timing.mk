@@ -41,7 +41,8 @@ flat-timing: $(FLAT_REPORTS)
 
 # The check must fail on a clock 200 ps short, there also over the reference
 # picks, on a report that lacks its hold figures or its figures over the
-# picks, on one whose picks were taken within another tolerance and on a
+# picks, on one whose picks were taken within another tolerance, on one
+# where a placement's own paths read 5 ps apart from the others' and on a
 # line that it cannot read, each for that reason.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
@@ -59,6 +60,12 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_picks,a report without its figures over the picks,func TT: no setup slack over the reference picks)
 	@sed -E 's/^(reference\t[^\t]+\t[^\t]+\t[^\t]+\t)[^\t]+/\10.5/' $< > $(FLAT_SELFTEST)/other_tolerance/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/other_tolerance,picks within 0.5 ps,within 0.5 ps of the mean)
+	@! grep -qF 'on paths within one placement' $(FLAT_SELFTEST)/tight/judge.log || \
+	  { cat $(FLAT_SELFTEST)/tight/judge.log; echo "flat-timing-selftest: the placements read apart before the edit"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/placement_apart
+	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "placement_own" && $$3 == "setup" { $$4 = sprintf("%.2f", $$4 - 5); moved = 1 } 1' \
+	  $< > $(FLAT_SELFTEST)/placement_apart/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/placement_apart,a placement 5 ps apart,setup on paths within one placement reads)
 	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
 	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)
@@ -66,5 +73,29 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/garbled,a line it cannot read,cannot read line)
 	@echo "flat-timing-selftest: the check failed on each bad input, for its reason"
 
-.NOTPARALLEL: flat-timing flat-timing-selftest
-.PHONY: flat-timing flat-timing-selftest
+# One path within the placements, flat against the tile alone and the tile's
+# sign-off, part by part (run 29). It runs five sessions, the flat ones with
+# and without the check's timer settings, and judges nothing. The path is
+# the worst within a placement in the flat report, or FLAT_GAP_START (the
+# launching register) to FLAT_GAP_END (a pin), named within the tile, with
+# each $ written $$.
+FLAT_GAP_CORNER ?= SS
+FLAT_GAP_PLACEMENTS ?=
+FLAT_GAP_REPORT ?= $(FLAT_OUT)/func_$(FLAT_GAP_CORNER).txt
+FLAT_GAP_START ?=
+FLAT_GAP_END ?=
+TILE_SIGNOFF_RUN ?= build/signoff/$(TILE_SIGNOFF_NAME)
+
+# Tile placements that each top must hold
+FLAT_GAP_TILES_abt_top := 16
+FLAT_GAP_TILES_abt_top12 := 12
+flat-gap: flow/path_parts.tcl flow/flat_open.tcl
+	$(top_design_known)TOP_DESIGN=$(TOP_DESIGN) LIB_FILES="$(call corner_lib_files,$(FLAT_GAP_CORNER))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
+	  python3 checks/flat_gap.py --top-build $(TOP_BUILD) --tile-build $(TILE_BUILD) --tiles $(FLAT_GAP_TILES_$(TOP_DESIGN)) \
+	  $(if $(FLAT_GAP_PLACEMENTS),--placements $(FLAT_GAP_PLACEMENTS)) \
+	  $(if $(FLAT_GAP_START),--path '$(FLAT_GAP_START)' '$(FLAT_GAP_END)',--flat-report $(FLAT_GAP_REPORT)) \
+	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) --signoff $(TILE_SIGNOFF_RUN) \
+	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap
+
+.NOTPARALLEL: flat-timing flat-timing-selftest flat-gap
+.PHONY: flat-timing flat-timing-selftest flat-gap
