@@ -1,20 +1,34 @@
-// Self-checking testbench of abt_top
+// Self-checking testbench of abt_top and its 12-tile derivative
 
 `timescale 1ns/1ps
+
+// The design's tile count and top module. The 12-tile derivative is its own
+// module, so the bench names it here rather than overriding a parameter.
+`ifndef ABT_TILES
+`define ABT_TILES 16
+`endif
+`ifndef ABT_TOP
+`define ABT_TOP abt_top
+`endif
 
 module abt_top_tb;
 
   import abt_ref_pkg::*;
   import abt_stimulus_pkg::*;
 
-  localparam int LANES = 32;
+  localparam int TILES = `ABT_TILES;
+  localparam int LANES = 2 * TILES;
   localparam int LATENCY = 16;
   localparam int CREDITS = 32;
-  localparam int CHAINS = 69;
-  localparam logic [31:0] CONFIG_VALUE = 32'h1020_1020;
+  localparam int CHAINS = 4 * TILES + 5;
+  localparam logic [31:0] CONFIG_VALUE = {8'(TILES), 8'(CREDITS), 8'(LATENCY), 8'(LANES)};
+  // Beats of a row-major pass over one row, the last one wrapping to column 0 when LANES does not divide 1024
+  localparam int ROW_BEATS = (1024 + LANES - 1) / LANES;
+  // Longest wait of a mask write in a row-major stream, as the interface states it: cycles that
+  // mask_wr_ready stays low after the accept (2 waits and 3 low at 32 lanes, 4 and 5 at 24)
+  localparam int ROW_MAJOR_READY_LOW = (LANES == 32) ? 3 : (LANES == 24) ? 5 : 0;
   localparam real RING_PERIOD = 5.0;
   localparam real RING_PHASE = 1.732;
-  localparam int SCORE_EXACT_AFTER_RESET = 8;
   localparam int RING_TIMEOUT = 64;
   localparam int VECTOR_ROWS = 2048;
   localparam string TABLE_PATH = "rtl/abt_exp2_table.sv";
@@ -62,7 +76,7 @@ module abt_top_tb;
   logic ring_out_valid;
   logic [47:0] ring_out_data;
 
-  abt_top dut (
+  `ABT_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -245,7 +259,6 @@ module abt_top_tb;
   // Ready expectations for the coming cycle
   bit expect_mask_ready = 1'b0;
   bit expect_stat_ready = 1'b0;
-  bit ready_free = 1'b0;
   bit score_may = 1'b0;
   bit score_must = 1'b0;
 
@@ -281,8 +294,23 @@ module abt_top_tb;
   int cover_write_dropped = 0;
   int cover_load_dropped = 0;
   int cover_offsets [1024];
+  int cover_second_word_limit = 0;
+  int cover_beat_at_b5 = 0;
+  int cover_large_equal = 0;
+  int cover_transfer_at_b3 = 0;
+  int cover_wrap_told = 0;
   int mask_writes = 0;
   int stat_loads = 0;
+
+  // Mask writes timed from the accept until mask_wr_ready rises. The test sets row_major while the score
+  // stream is a row-major pass at full rate, where the interface bounds the wait.
+  bit row_major = 1'b0;
+  bit write_timed = 1'b0;
+  bit write_row_major = 1'b0;
+  int write_ready_low = 0;
+  int row_major_writes = 0;
+  int row_major_low_max = 0;
+  int cover_row_major_bound = 0;
 
   // First accepts after the last core reset
   bit watch_first = 1'b0;
@@ -329,13 +357,17 @@ module abt_top_tb;
 
   function automatic beat_t make_beat(input int row, input int col, input int kind, input int gap);
     beat_t beat;
+    logic [1023:0] s;
+    logic [1023:0] dp;
     beat.row = 7'(row);
     beat.col = 10'(col);
     beat.gap = gap;
     beat.tag = 0;
     beat.file_lanes = '0;
     beat.file_grad = '0;
-    abt_stimulus::lanes(kind, LANES, beat.s, beat.dp);
+    abt_stimulus::lanes(kind, LANES, s, dp);
+    beat.s = s[32*LANES-1:0];
+    beat.dp = dp[32*LANES-1:0];
     return beat;
   endfunction
 
@@ -411,17 +443,39 @@ module abt_top_tb;
     end
 
     // Ready registers
-    if (mask_wr_ready !== expect_mask_ready && !(ready_free && mask_wr_ready === 1'b0))
-      fail($sformatf("mask_wr_ready is %b, expected %b", mask_wr_ready, expect_mask_ready));
-    if (stat_wr_ready !== expect_stat_ready && !(ready_free && stat_wr_ready === 1'b0))
-      fail($sformatf("stat_wr_ready is %b, expected %b", stat_wr_ready, expect_stat_ready));
+    if (mask_wr_ready !== expect_mask_ready)
+      fail($sformatf("mask_wr_ready is %b, expected %b (%0d edges after reset)", mask_wr_ready, expect_mask_ready,
+                     edge_count - last_reset));
+    if (stat_wr_ready !== expect_stat_ready)
+      fail($sformatf("stat_wr_ready is %b, expected %b (%0d edges after reset)", stat_wr_ready, expect_stat_ready,
+                     edge_count - last_reset));
     if (score_ready !== 1'b0 && score_ready !== 1'b1)
       fail("score_ready is unknown");
     else if (score_ready && !score_may)
       fail($sformatf("score_ready is high (credits %0d, hold %s, %0d edges after reset)",
                      credits, hold_state.name(), edge_count - last_reset));
     else if (!score_ready && score_must)
-      fail($sformatf("score_ready is low with %0d credits free", credits));
+      fail($sformatf("score_ready is low with %0d credits free (%0d edges after reset)", credits,
+                     edge_count - last_reset));
+
+    // Cycles of mask_wr_ready low after each accepted write, against the bound of a row-major stream
+    if (write_timed) begin
+      if (mask_wr_ready === 1'b0) begin
+        write_ready_low++;
+      end else begin
+        write_timed = 1'b0;
+        if (write_row_major) begin
+          row_major_writes++;
+          if (write_ready_low > row_major_low_max)
+            row_major_low_max = write_ready_low;
+          if (write_ready_low == ROW_MAJOR_READY_LOW)
+            cover_row_major_bound++;
+          if (write_ready_low > ROW_MAJOR_READY_LOW)
+            fail($sformatf("a mask write in a row-major stream kept mask_wr_ready low for %0d cycles, over the %0d stated",
+                           write_ready_low, ROW_MAJOR_READY_LOW));
+        end
+      end
+    end
   endtask
 
   task automatic compare_gradient(input expect_t item);
@@ -610,6 +664,7 @@ module abt_top_tb;
       end
       mask_full = 1'b0;
       stat_full = 1'b0;
+      write_timed = 1'b0;
       mask_wait = 0;
       stat_wait = 0;
       credits = CREDITS;
@@ -643,6 +698,10 @@ module abt_top_tb;
         if (score_hs)
           cover_first_access++;
       end
+      if (score_hs && next_edge - last_reset == 4)
+        cover_beat_at_b5++;
+      if ((mask_hs || stat_hs) && next_edge - last_reset == 2)
+        cover_transfer_at_b3++;
     end
 
     // Mask write buffer drains into a bank that the port registers do not read
@@ -656,6 +715,9 @@ module abt_top_tb;
       mask_full = 1'b1;
       mask_buffer_addr = write.addr;
       mask_writes++;
+      write_timed = 1'b1;
+      write_row_major = row_major;
+      write_ready_low = 0;
     end
     mask_wait = mask_full ? mask_wait + 1 : 0;
     if (mask_wait == 100)
@@ -690,8 +752,8 @@ module abt_top_tb;
 
     port_valid = 1'b0;
     if (score_hs) begin
-      if (next_edge - last_reset <= 2)
-        fail("score beat accepted within two cycles after the end of core reset");
+      if (next_edge - last_reset < 4)
+        fail($sformatf("score beat accepted %0d edges after the last reset edge, before edge B+5", next_edge - last_reset));
       if (credits < 1)
         fail("score beat accepted with no credit free");
       if (hold_state == HOLD_HELD)
@@ -721,11 +783,13 @@ module abt_top_tb;
 
       banks = '0;
       banks[beat.col[8:6]] = 1'b1;
-      if (beat.col[5:0] > 6'd32) begin
+      if (beat.col[5:0] > 6'(64 - LANES)) begin
         column = beat.col + 10'd64;
         banks[column[8:6]] = 1'b1;
         cover_w1++;
       end
+      if (beat.col[5:0] == 6'(64 - LANES))
+        cover_second_word_limit++;
       if (int'(beat.col) + LANES - 1 > 1023)
         cover_wrap++;
       cover_offsets[beat.col]++;
@@ -757,6 +821,11 @@ module abt_top_tb;
       item.file_grad = beat.file_grad;
       for (int i = 0; i < LANES; i++)
         item.grad[16*i +: 16] = abt_ref::lane(beat.s[32*i +: 32], beat.dp[32*i +: 32], item.l, item.d, keep[i]);
+      if (wrap_told(item))
+        cover_wrap_told++;
+      for (int i = 0; i < LANES; i++)
+        if (beat.s[32*i +: 32] == item.l && item.l[30:23] >= 8'd134 && item.l[30:23] != 8'hff)
+          cover_large_equal++;
       expect_queue.push_back(item);
 
       if (!first_accept.exists(beat.tag))
@@ -786,6 +855,37 @@ module abt_top_tb;
     set_expectations(next_edge);
   endtask
 
+  // Lanes past column 1023 take the keep bits of columns 0 onwards of the beat's own row. A beat tells this
+  // apart when its gradients differ both from those with the next row's keep bits in the wrapped lanes and
+  // from those with the wrapped lanes dropped, as if no second word were read.
+  function automatic bit wrap_told(input expect_t item);
+    logic [6:0] next_row;
+    logic [9:0] column;
+    logic [10:0] word;
+    logic [15:0] other;
+    bit differs_next;
+    bit differs_dropped;
+
+    if (int'(item.col) + LANES - 1 <= 1023)
+      return 1'b0;
+    next_row = item.row + 7'd1;
+    differs_next = 1'b0;
+    differs_dropped = 1'b0;
+    for (int i = 1024 - int'(item.col); i < LANES; i++) begin
+      column = item.col + 10'(i);
+      word = {next_row, column[9:6]};
+      if (mask_known[word]) begin
+        other = abt_ref::lane(item.s[32*i +: 32], item.dp[32*i +: 32], item.l, item.d, mask_mem[word][column[5:0]]);
+        if (other !== item.grad[16*i +: 16])
+          differs_next = 1'b1;
+      end
+      other = abt_ref::lane(item.s[32*i +: 32], item.dp[32*i +: 32], item.l, item.d, 1'b0);
+      if (other !== item.grad[16*i +: 16])
+        differs_dropped = 1'b1;
+    end
+    return differs_next && differs_dropped;
+  endfunction
+
   // Outputs for the cycle after `next_edge`. The core counts as in reset from the cycle before the
   // first edge at which the reset acts, so no port accepts at that edge and the gradient due there is lost.
   task automatic set_expectations(input longint next_edge);
@@ -797,13 +897,12 @@ module abt_top_tb;
         cover_reset_drops++;
       end
     end
-    expect_mask_ready = !reset_coming && !mask_full;
-    expect_stat_ready = !reset_coming && !stat_full;
-
-    // The write and load ports may open in the first cycle out of reset or one cycle later
-    ready_free = next_edge == last_reset && !reset_coming;
-    score_may = !reset_coming && (next_edge - last_reset >= 2) && hold_state != HOLD_HELD && credits >= 1;
-    score_must = score_may && (next_edge - last_reset >= SCORE_EXACT_AFTER_RESET) && hold_state == HOLD_RELEASED;
+    // With last_reset at edge B+1, the write and load ports open in cycle B+2 and the score port in cycle
+    // B+4, after the hold synchronizer has settled.
+    expect_mask_ready = !reset_coming && !mask_full && next_edge - last_reset >= 1;
+    expect_stat_ready = !reset_coming && !stat_full && next_edge - last_reset >= 1;
+    score_may = !reset_coming && (next_edge - last_reset >= 3) && hold_state != HOLD_HELD && credits >= 1;
+    score_must = score_may && hold_state == HOLD_RELEASED;
     if (history_on)
       counter_history.push_back(counters_now());
   endtask
@@ -838,8 +937,6 @@ module abt_top_tb;
   longint out_deadline = 0;
   logic [47:0] out_flit = '0;
   logic [47:0] out_mask = '0;
-  logic [47:0] out_alternative = '0;
-  bit out_has_alternative = 1'b0;
   int out_counter = 0;
   bit read_saw_reset = 1'b0;
 
@@ -922,7 +1019,6 @@ module abt_top_tb;
     data = flit[31:0];
     out_pending = 1'b1;
     out_mask = '1;
-    out_has_alternative = 1'b0;
     out_counter = 0;
 
     if (flit[41]) begin
@@ -953,9 +1049,6 @@ module abt_top_tb;
       out_exact = 1'b1;
       if (write) begin
         out_flit[31:0] = data;
-        out_alternative = out_flit;
-        out_alternative[31:0] = {31'd0, data[0]};
-        out_has_alternative = 1'b1;
         if (data[0] != control_hold || hold_state == HOLD_CHANGING) begin
           hold_state = HOLD_CHANGING;
           hold_target = data[0];
@@ -994,8 +1087,7 @@ module abt_top_tb;
         return;
       end
       out_pending = 1'b0;
-      if ((ring_out_data & out_mask) !== (out_flit & out_mask)
-          && !(out_has_alternative && ring_out_data === out_alternative))
+      if ((ring_out_data & out_mask) !== (out_flit & out_mask))
         fail($sformatf("ring flit %h, expected %h (compared bits %h)", ring_out_data, out_flit, out_mask));
       if (out_counter != 0)
         check_counter(out_counter, ring_out_data[31:0]);
@@ -1128,8 +1220,8 @@ module abt_top_tb;
     forever begin
       @(posedge clk);
       if (traffic_on && beat_queue.size() < 4) begin
-        if ($urandom_range(1, 0) == 1 && col < 992) begin
-          col = col + 32;
+        if ($urandom_range(1, 0) == 1 && col + LANES < 1024) begin
+          col = col + LANES;
         end else begin
           row = $urandom_range(live_rows - 1, 0);
           col = $urandom_range(1023, 0);
@@ -1250,10 +1342,11 @@ module abt_top_tb;
     load_rows(0, 127);
     wait_drained(10000);
 
+    // At 24 lanes a row takes 43 beats, and the last one wraps its lanes 16 to 23 onto columns 0 to 7
     for (int row = 0; row < 128; row++) begin
-      for (int block = 0; block < 32; block++) begin
+      for (int block = 0; block < ROW_BEATS; block++) begin
         beat_t beat;
-        beat = make_beat(row, 32 * block, 0, 0);
+        beat = make_beat(row, LANES * block, 0, 0);
         beat.tag = 1;
         beat_queue.push_back(beat);
       end
@@ -1263,10 +1356,12 @@ module abt_top_tb;
     tile_cycles = last_accept[1] - first_accept[1] + 1;
     $display("FIGURE tile_cycles %0d", tile_cycles);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (tile_cycles != 128 * 32)
-      fail($sformatf("the tile took %0d cycles, not 4096", tile_cycles));
+    if (tile_cycles != 128 * ROW_BEATS)
+      fail($sformatf("the tile took %0d cycles, not %0d", tile_cycles, 128 * ROW_BEATS));
     if (latency_min != LATENCY || latency_max != LATENCY)
       fail("latency is not fixed at LATENCY");
+    if (LANES < 32)
+      require(cover_wrap_told, "wrapping beats whose keep bits tell the beat's own row from the next");
 
     ring_read(ADDR_BEATS, value);
     ring_read(ADDR_STALLS, value);
@@ -1387,32 +1482,65 @@ module abt_top_tb;
     write_rows(0, 15);
     wait_drained(2000);
 
-    // Row-major pair on one word, the write at the first beat, the second or later
+    // Row-major beats on one word, the write at the first beat, the second or later. The bound of a
+    // row-major stream holds for offsets in steps of LANES from 0, which excludes the start at 40.
     for (int k = 0; k < 24; k++) begin
       int row;
       row = k % 16;
       col = (k < 12) ? 0 : 40;
+      row_major = k < 12;
       @(posedge clk);
       push_beat(row, col, 0, 0);
-      push_beat(row, col + 32, 0, 0);
-      push_beat(row, col + 64, 0, 0);
+      push_beat(row, col + LANES, 0, 0);
+      push_beat(row, col + 2 * LANES, 0, 0);
       push_write(row * 16 + ((k < 12) ? 0 : 1), random_word(), k % 3);
       wait_drained(200);
     end
 
     // Whole rows with writes into the row being read
+    row_major = 1'b1;
     for (int row = 0; row < 8; row++) begin
       @(posedge clk);
-      for (int block = 0; block < 32; block++)
-        push_beat(row, 32 * block, 0, 0);
+      for (int block = 0; block < ROW_BEATS; block++)
+        push_beat(row, LANES * block, 0, 0);
       for (int i = 0; i < 8; i++)
         push_write(row * 16 + $urandom_range(15, 0), random_word(), $urandom_range(6, 0));
       wait_drained(500);
     end
 
+    // Across the end of a row, with a write into bank 0 accepted at each beat in turn. At 24 lanes the beat
+    // at offset 1008 reads word 0 of its own row for lanes 16 to 23, and offsets 0, 24 and 48 of the next
+    // row read that row's word 0, so bank 0 is read by four beats in a row. At 32 lanes offsets 0 and 32
+    // read it.
+    for (int k = 0; k < 24; k++) begin
+      int row;
+      int target;
+      row = k % 15;
+      case (k % 3)
+        0: target = row * 16;
+        1: target = (row + 1) * 16;
+        default: target = $urandom_range(15, 0) * 16 + 8 * $urandom_range(1, 0);
+      endcase
+      @(posedge clk);
+      for (int block = ROW_BEATS - 4; block < ROW_BEATS; block++)
+        push_beat(row, LANES * block, 0, 0);
+      for (int block = 0; block < 5; block++)
+        push_beat(row + 1, LANES * block, 0, 0);
+      push_write(target, random_word(), k % 8);
+      wait_drained(200);
+    end
+    row_major = 1'b0;
+    $display("  mask_wr_ready low in a row-major stream: at most %0d cycles over %0d writes, %0d stated",
+             row_major_low_max, row_major_writes, ROW_MAJOR_READY_LOW);
+    if (ROW_MAJOR_READY_LOW == 0)
+      fail($sformatf("no bound on the wait of a mask write is stated for %0d lanes", LANES));
+    require(cover_row_major_bound, "writes in a row-major stream that hold mask_wr_ready low for the whole bound");
+    if (LANES < 32)
+      require(cover_wrap_told, "wrapping beats whose keep bits tell the beat's own row from the next");
+
     // Down one column, every beat in the same bank, with writes held for the whole pass
     for (int pass = 0; pass < 2; pass++) begin
-      col = (pass == 0) ? 128 : 232;
+      col = (pass == 0) ? 128 : 240;
       @(posedge clk);
       for (int i = 0; i < 128; i++)
         push_beat(i % 16, col, 0, 0);
@@ -1437,8 +1565,8 @@ module abt_top_tb;
       end
       wait_drained(1000);
       for (int row = 0; row < 4; row++)
-        for (int block = 0; block < 32; block++)
-          push_beat(row, 32 * block + (step == 3 ? 37 : 0), 0, 0);
+        for (int block = 0; block < ROW_BEATS; block++)
+          push_beat(row, LANES * block + (step == 3 ? 37 : 0), 0, 0);
       wait_drained(1000);
     end
 
@@ -1469,23 +1597,23 @@ module abt_top_tb;
       row = k;
       @(posedge clk);
       push_beat(row, 0, 0, 0);
-      push_beat(row, 32, 0, 0);
-      push_beat(row, 64, 0, 0);
+      push_beat(row, LANES, 0, 0);
+      push_beat(row, 2 * LANES, 0, 0);
       push_load(row, typical_stat(), k % 3);
       push_beat(row, 0, 0, 4);
-      push_beat(row, 32, 0, 0);
+      push_beat(row, LANES, 0, 0);
       wait_drained(200);
     end
 
     // Two one-row tiles back to back on one row, the load at various beats of the first
     for (int variant = 0; variant < 6; variant++) begin
-      int gaps [6] = '{0, 5, 30, 31, 32, 33};
+      int gaps [6] = '{0, 5, ROW_BEATS - 2, ROW_BEATS - 1, ROW_BEATS, ROW_BEATS + 1};
       int row;
       row = 4 + variant;
       @(posedge clk);
       for (int pass = 0; pass < 2; pass++)
-        for (int block = 0; block < 32; block++)
-          push_beat(row, 32 * block, 0, 0);
+        for (int block = 0; block < ROW_BEATS; block++)
+          push_beat(row, LANES * block, 0, 0);
       push_load(row, typical_stat(), gaps[variant]);
       wait_drained(500);
     end
@@ -1496,13 +1624,13 @@ module abt_top_tb;
       row = 10 + k;
       @(posedge clk);
       push_beat(row, 0, 0, 0);
-      push_beat(row, 32, 0, 0);
-      push_beat(row, 64, 0, 0);
+      push_beat(row, LANES, 0, 0);
+      push_beat(row, 2 * LANES, 0, 0);
       push_load(row, typical_stat(), 3);
-      push_beat(row, (k % 2 == 0) ? 32 : 64, 0, 4);
-      push_beat(row, 96, 0, 0);
+      push_beat(row, (k % 2 == 0) ? LANES : 2 * LANES, 0, 4);
+      push_beat(row, 3 * LANES, 0, 0);
       push_load(row, typical_stat(), 8);
-      push_beat(row, 96, 0, 6);
+      push_beat(row, 3 * LANES, 0, 6);
       wait_drained(200);
     end
 
@@ -1554,7 +1682,9 @@ module abt_top_tb;
     if (missing != 0)
       fail($sformatf("%0d column offsets were not accepted twice", missing));
     require(cover_w1, "beats reading a second word");
+    require(cover_second_word_limit, "beats at the last offset in a word that reads no second word");
     require(cover_wrap, "beats wrapping to column 0");
+    require(cover_wrap_told, "wrapping beats whose keep bits tell the beat's own row from the next");
   endtask
 
   // Special operand values through the block
@@ -1566,6 +1696,11 @@ module abt_top_tb;
       {32'h3f80_0000, 32'hc2c8_0000}, {32'h3f80_0000, 32'h42c8_0000}, {32'hff7f_ffff, 32'h7f7f_ffff},
       {32'h0080_0000, 32'h0080_0000}, {32'h0000_0000, 32'h42fe_0000}, {32'h8000_0000, 32'hc2fc_0000},
       {32'h7e80_0000, 32'h4b00_0000}
+    };
+    // L' of magnitude 128 or more: the smallest, 2^23, 2^30, 2^63 and the largest finite, of either sign
+    logic [31:0] large_l [8] = '{
+      32'h4300_0000, 32'hc300_0000, 32'h4b00_0000, 32'hcb00_0000, 32'h4e80_0000, 32'hdf00_0000, 32'h7f7f_ffff,
+      32'hff7f_ffff
     };
 
     write_rows(0, 31);
@@ -1588,6 +1723,30 @@ module abt_top_tb;
     for (int i = 0; i < 500; i++)
       push_beat($urandom_range(31, 16), $urandom_range(1023, 0), 1, 0);
     wait_drained(10000);
+
+    // S equal to L' of magnitude 128 or more in every lane, so S - L' is +0 and P' is exactly 1 however large
+    // the operands are. Other beats take dP equal to D', where a kept lane has u = +0.
+    write_rows(32, 47);
+    for (int row = 32; row < 48; row++) begin
+      logic [31:0] l;
+      l = (row < 40) ? large_l[row - 32] : {1'($urandom), 8'($urandom_range(254, 134)), 23'($urandom)};
+      push_load(row, {random_fp(100, 140), l}, 0);
+    end
+    wait_drained(2000);
+    for (int i = 0; i < 200; i++) begin
+      beat_t beat;
+      int row;
+      row = $urandom_range(47, 32);
+      beat = make_beat(row, $urandom_range(1023, 0), 0, 0);
+      for (int lane = 0; lane < LANES; lane++)
+        if (i % 4 != 3)
+          beat.s[32*lane +: 32] = stat_mem[row][31:0];
+        else
+          beat.dp[32*lane +: 32] = stat_mem[row][63:32];
+      beat_queue.push_back(beat);
+    end
+    wait_drained(10000);
+    require(cover_large_equal, "lanes with S equal to L' of magnitude 128 or more");
   endtask
 
   // Lane vectors of the model, checked on the function and through the block
@@ -1737,13 +1896,13 @@ module abt_top_tb;
         if (used > 1024)
           used = 1024;
         sent += used;
-        for (int b = 0; b < (used + 31) / 32; b++) begin
+        for (int b = 0; b < (used + LANES - 1) / LANES; b++) begin
           beat_t beat;
-          beat = make_beat(row, 32 * b, 0, 0);
+          beat = make_beat(row, LANES * b, 0, 0);
           for (int i = 0; i < LANES; i++) begin
-            if (b * 32 + i < used) begin
+            if (b * LANES + i < used) begin
               int v;
-              v = members[base + b * 32 + i];
+              v = members[base + b * LANES + i];
               beat.s[32*i +: 32] = vs[v];
               beat.dp[32*i +: 32] = vdp[v];
               beat.file_lanes[i] = 1'b1;
@@ -1837,6 +1996,8 @@ module abt_top_tb;
     require(cover_load_dropped, "waiting loads dropped by reset");
     require(cover_reset_drops, "beats dropped by reset");
     require(cover_first_access, "accesses in the first cycle after reset");
+    require(cover_beat_at_b5, "beats accepted at edge B+5 of a core reset");
+    require(cover_transfer_at_b3, "writes or loads accepted at edge B+3 of a core reset");
     require(cover_ring_first_access, "ring requests at the first edge after ring reset");
     require(ring_junk_flits, "flits ignored during ring reset");
   endtask
@@ -2038,8 +2199,8 @@ module abt_top_tb;
         0: begin
           row = $urandom_range(15, 0);
           col = $urandom_range(1023, 0);
-          for (int i = 0; i < 32; i++)
-            push_beat(row, (col + 32 * i) % 1024, 0, $urandom_range(4, 0) == 0 ? $urandom_range(3, 1) : 0);
+          for (int i = 0; i < ROW_BEATS; i++)
+            push_beat(row, (col + LANES * i) % 1024, 0, $urandom_range(4, 0) == 0 ? $urandom_range(3, 1) : 0);
         end
         1: begin
           col = $urandom_range(1023, 0);

@@ -1,7 +1,7 @@
 diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 --- a/tb/abt_top_tb.sv
 +++ b/tb/abt_top_tb.sv
-@@ -123,9 +123,11 @@
+@@ -137,9 +137,11 @@
    longint edge_count = 0;
    logic [3:0] rst_samples = '1;
    longint reset_fall_edge = 0;
@@ -13,7 +13,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      if (rst_n !== 1'b1 && rst_samples[0] === 1'b1)
        reset_fall_edge = edge_count;
      rst_samples = {rst_samples[2:0], rst_n};
-@@ -134,9 +136,22 @@
+@@ -148,9 +150,22 @@
    longint ring_edge = 0;
    logic [3:0] ring_rst_samples = '1;
  
@@ -36,7 +36,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    end
  
    // Failures
-@@ -189,6 +204,7 @@
+@@ -203,6 +218,7 @@
      int tag;
      logic [LANES-1:0] file_lanes;
      logic [16*LANES-1:0] file_grad;
@@ -44,10 +44,10 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    } expect_t;
  
    beat_t beat_queue[$];
-@@ -281,6 +297,11 @@
-   int cover_write_dropped = 0;
-   int cover_load_dropped = 0;
-   int cover_offsets [1024];
+@@ -299,6 +315,11 @@
+   int cover_large_equal = 0;
+   int cover_transfer_at_b3 = 0;
+   int cover_wrap_told = 0;
 +  int cover_keep_all_beats = 0;
 +  int cover_keep_all_window = 0;
 +  int cover_keep_all_window_new = 0;
@@ -56,7 +56,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    int mask_writes = 0;
    int stat_loads = 0;
  
-@@ -392,6 +413,7 @@
+@@ -424,6 +445,7 @@
                         edge_count - reset_fall_edge + 1));
        end else begin
          item = expect_queue.pop_front();
@@ -64,13 +64,13 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
          compare_gradient(item);
          late_item = item;
          late_pending = grad_data === item.grad;
-@@ -424,6 +446,71 @@
-       fail($sformatf("score_ready is low with %0d credits free", credits));
+@@ -478,6 +500,71 @@
+     end
    endtask
  
 +  // The value of keep_all that a beat must have used. A change at ring edge T is taken by every beat
 +  // accepted after T, may be taken by the beats at the last clk edge at or before T and the edge before
-+  // that, and by no earlier beat. The beat's 32 lanes must all use the same value.
++  // that, and by no earlier beat. Every lane of the beat must use the same value.
 +  task automatic resolve_keep_all(inout expect_t item);
 +    realtime accept_time;
 +    realtime bound_time;
@@ -136,7 +136,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    task automatic compare_gradient(input expect_t item);
      int latency;
      int shown;
-@@ -576,8 +663,10 @@
+@@ -630,8 +717,10 @@
      logic [10:0] word;
      logic [7:0] banks;
      expect_t item;
@@ -147,7 +147,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      reset_now = (edge_count >= SYNC_STAGES) && (rst_samples[SYNC_STAGES - 1] !== 1'b1);
  
      if (!model_valid) begin
-@@ -640,8 +729,10 @@
+@@ -695,8 +784,10 @@
        end
        if (score_ready === 1'b1 && !first_seen[2]) begin
          first_seen[2] = 1'b1;
@@ -157,17 +157,17 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +          first_beat = 1'b1;
 +        end
        end
-     end
- 
-@@ -755,6 +846,7 @@
+       if (score_hs && next_edge - last_reset == 4)
+         cover_beat_at_b5++;
+@@ -819,6 +910,7 @@
        item.tag = beat.tag;
        item.file_lanes = beat.file_lanes;
        item.file_grad = beat.file_grad;
 +      item.first_after_reset = first_beat;
        for (int i = 0; i < LANES; i++)
          item.grad[16*i +: 16] = abt_ref::lane(beat.s[32*i +: 32], beat.dp[32*i +: 32], item.l, item.d, keep[i]);
-       expect_queue.push_back(item);
-@@ -814,6 +906,8 @@
+       if (wrap_told(item))
+@@ -913,6 +1005,8 @@
    bit ring_valid_model = 1'b0;
    bit ring_reset_previous = 1'b0;
    bit control_hold = 1'b0;
@@ -176,7 +176,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    bit ring_junk = 1'b0;
    int cover_ring_first_access = 0;
    int cover_ring_drops = 0;
-@@ -859,11 +953,26 @@
+@@ -956,11 +1050,26 @@
      bit present;
      bit request;
      logic [47:0] flit;
@@ -203,7 +203,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      // Drive ring_in for the next edge
      present = 1'b0;
      request = 1'b0;
-@@ -907,6 +1016,10 @@
+@@ -1004,6 +1113,10 @@
        if (request) begin
          ring_sent = 1'b1;
          expect_ring_output(flit, next_edge);
@@ -214,7 +214,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        end
      end
    end
-@@ -962,7 +1075,7 @@
+@@ -1055,7 +1168,7 @@
            hold_settle_time = 1.0e12;
          end
        end else begin
@@ -223,7 +223,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        end
      end else begin
        // Counters answer after the core handshake, and other addresses are given the same window
-@@ -1382,6 +1495,7 @@
+@@ -1477,6 +1590,7 @@
    task automatic test_mask();
      logic [63:0] data;
      int col;
@@ -231,7 +231,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
  
      load_rows(0, 127);
      write_rows(0, 15);
-@@ -1449,6 +1563,35 @@
+@@ -1577,6 +1691,35 @@
        push_beat($urandom_range(15, 0), $urandom_range(1023, 0), 0, $urandom_range(2, 0) == 0 ? 1 : 0);
      wait_drained(10000);
  
@@ -267,7 +267,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      require(cover_mask_same_edge, "writes at the edge of a beat reading the word");
      require(cover_mask_bypass, "beats reading a word whose write waits");
      require(cover_mask_long_wait, "writes waiting 100 cycles or more");
-@@ -1765,6 +1908,11 @@
+@@ -1924,6 +2067,11 @@
    // Each reset alone and both together, in mid-traffic
    task automatic test_resets();
      int resets_before;
@@ -279,7 +279,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
  
      write_rows(0, 31);
      load_rows(0, 127);
-@@ -1833,6 +1981,103 @@
+@@ -1992,6 +2140,103 @@
        wait_drained(2000);
      end
  
@@ -383,7 +383,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      require(cover_write_dropped, "waiting writes dropped by reset");
      require(cover_load_dropped, "waiting loads dropped by reset");
      require(cover_reset_drops, "beats dropped by reset");
-@@ -1861,10 +2106,29 @@
+@@ -2022,10 +2267,29 @@
      ring_read(ADDR_CONTROL, value);
      ring_write(ADDR_CONTROL, 32'hffff_fffe, error);
      ring_read(ADDR_CONTROL, value);
@@ -413,7 +413,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
  
      // Unknown addresses and read-only registers
      foreach (unknown[i]) begin
-@@ -1916,6 +2180,20 @@
+@@ -2077,6 +2341,20 @@
      wait_cycles(100);
      ring_read(ADDR_CONTROL, value);
  
@@ -434,7 +434,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      // Waiting bits of STATUS during a column pass
      traffic_on = 1'b0;
      wait_drained(2000);
-@@ -1939,6 +2217,7 @@
+@@ -2100,6 +2378,7 @@
    task automatic test_crossing();
      logic [47:0] reply;
      bit dropped;
@@ -442,7 +442,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      logic [7:0] addr;
      logic [7:0] other;
  
-@@ -1950,6 +2229,9 @@
+@@ -2111,6 +2390,9 @@
      traffic_on = 1'b1;
      wait_cycles(200);
  
@@ -452,7 +452,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      // Core reset alone: one coherent value
      for (int phase = 0; phase < 12; phase++) begin
        for (int part = 0; part < 3; part++) begin
-@@ -1973,6 +2255,7 @@
+@@ -2134,6 +2416,7 @@
      for (int phase = 0; phase < 20; phase++) begin
        addr = ADDR_BEATS + 8'(phase % 3);
        other = ADDR_BEATS + 8'((phase + 1) % 3);
@@ -460,7 +460,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        ring_read(other, reply[31:0]);
        ring_read(addr, reply[31:0]);
        ring_read(other, reply[31:0]);
-@@ -1993,6 +2276,7 @@
+@@ -2154,6 +2437,7 @@
      // Both together
      for (int phase = 0; phase < 12; phase++) begin
        addr = ADDR_BEATS + 8'(phase % 3);
@@ -468,7 +468,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        fork
          ring_access(make_flit(0, 1'b0, 1'b0, 1'b0, addr, $urandom), RING_LOCAL, reply, dropped);
          begin
-@@ -2072,6 +2356,20 @@
+@@ -2233,6 +2517,20 @@
          ring_write(ADDR_CONTROL, 32'h0, error);
          ring_background = 1'b1;
        end
@@ -489,7 +489,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        while (beat_queue.size() > 8)
          @(posedge clk);
      end
-@@ -2151,6 +2449,9 @@
+@@ -2312,6 +2610,9 @@
      $display("  %s: %0d", "statistics loads", stat_loads);
      $display("  %s: %0d", "counter reads", cover_counter_reads);
      $display("  %s: %0d", "core resets", core_resets);
