@@ -12,6 +12,8 @@ Usage:
     abt_model.py vectors FILE      write lane test vectors
     abt_model.py lane S DP L D KEEP
     abt_model.py beat L D KEEP_BITS KEEP_ALL S0 DP0 S1 DP1 ...
+    abt_model.py keep LANES COL W0 ... W15
+    abt_model.py keep-check          the word rule of the keep bits against the column rule
 """
 
 import functools
@@ -315,6 +317,44 @@ def beat(s, dp, l, d, keep_bits, keep_all=False):
     """
     return [lane(s_lane, dp_lane, l, d, 1 if keep_all else (keep_bits >> i) & 1)
             for i, (s_lane, dp_lane) in enumerate(zip(s, dp))]
+
+
+# Keep bits
+
+def beat_keep(row_words, col, lanes=32):
+    """Keep bits of a beat at column offset col, lane i in bit i.
+
+    row_words holds the 16 mask words of the beat's row. Lane i covers column
+    (col + i) mod 1024 of that row, so at 24 lanes the beat at offset 1008
+    takes columns 0 to 7 of its own row in lanes 16 to 23.
+    """
+    bits = 0
+    for i in range(lanes):
+        column = (col + i) % 1024
+        bits |= ((row_words[column // 64] >> (column % 64)) & 1) << i
+    return bits
+
+
+def beat_keep_by_words(row_words, col, lanes=32):
+    """The same bits as the block reads them: word w0, and w1 after it when c[5:0] > 64 - lanes."""
+    first = (col >> 6) & 15
+    pair = row_words[first]
+    if col & 63 > 64 - lanes:
+        pair |= row_words[(first + 1) % 16] << 64
+    return (pair >> (col & 63)) & ((1 << lanes) - 1)
+
+
+def keep_check(seed=1, rows=64):
+    rng = random.Random(seed)
+    for lanes in (24, 26, 28, 30, 32):
+        for _ in range(rows):
+            row_words = [rng.getrandbits(64) for _ in range(16)]
+            for col in range(1024):
+                if beat_keep(row_words, col, lanes) != beat_keep_by_words(row_words, col, lanes):
+                    print("keep bits differ at %d lanes, offset %d" % (lanes, col))
+                    return False
+    print("keep bits by words equal keep bits by columns at every offset for 24 to 32 lanes")
+    return True
 
 
 # Table module
@@ -685,6 +725,13 @@ def main(arguments):
         results = beat(operands[0::2], operands[1::2], l, d, keep_bits, keep_all != 0)
         print(" ".join("%04x" % value for value in results))
         return 0
+    if command == "keep" and len(arguments) == 19:
+        lanes, col = int(arguments[1]), int(arguments[2])
+        row_words = [int(word, 16) for word in arguments[3:]]
+        print("%0*x" % ((lanes + 3) // 4, beat_keep(row_words, col, lanes)))
+        return 0
+    if command == "keep-check":
+        return 0 if keep_check() else 1
     print(__doc__)
     return 2
 
