@@ -20,9 +20,10 @@ UNIT_FILES = {
 }
 TILE_FILES = ["abt_clock_gate.sv"] + UNIT_FILES["abt_lane"] + ["abt_tile.sv"]
 
-# The first three are the surviving mutants of the sign-off's list, and the next two the
-# surviving hand-made mutants of the keep_all synchronizer of release 1.2. The rest
-# are observable and serve the self-test.
+# The first two are the surviving mutants of the sign-off's list, and the two keep_all
+# cases the surviving hand-made mutants of the keep_all synchronizer of release 1.2. The
+# rest are observable and serve the self-test, among them sub_zero_3_stuck_0, which the
+# bench's specials run kills since release 1.4.
 CASES = {
     "sub_inf_3_stuck_0": {
         "patch": "tests/cases/sub_inf_3_stuck_0.patch",

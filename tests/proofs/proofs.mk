@@ -2,8 +2,9 @@
 
 PROOF_DIR ?= build/proofs
 PROOF_TIMEOUT ?= 600
-PROOF_CASES := sub_inf_3_stuck_0 sub_align_limit_27 sub_zero_3_stuck_0 keep_all_sync_reset_lost keep_all_sync_reset_inverted
-PROOF_SELFTEST_CASES := sub_nan_3_stuck_0 sub_inf_3_stuck_0_alone keep_all_sync_q_inverted keep_all_sync_reset_lost_alone
+PROOF_CASES := sub_inf_3_stuck_0 sub_align_limit_27 keep_all_sync_reset_lost keep_all_sync_reset_inverted
+PROOF_SELFTEST_CASES := sub_nan_3_stuck_0 sub_inf_3_stuck_0_alone sub_zero_3_stuck_0 keep_all_sync_q_inverted \
+  keep_all_sync_reset_lost_alone
 PROOF_SELFTEST_BOUNDARY_CASES := keep_all_late_sync_reset_lost
 
 # Rewrites tests/proofs/mutants.result, which is committed with the proofs.
