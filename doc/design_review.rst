@@ -473,3 +473,237 @@ which of them held.
        spent the setup margin down to the bar and every later LVT round
        was then taken back, so the SLVT step now stops 5 ps short of it.
      - Recovery reports, ``make vt-shares GRADE=1200`` (run 26)
+
+12-tile derivative
+==================
+
+The plan of the 12-tile derivative (specification, section 12-tile
+derivative) was worked through against release 1.2's RTL, constraints and
+floorplan scripts before the derivative's RTL patch and scripts were
+written. The four faults below came out of that work, and the plan now
+carries their fixes. None of the runs that cover them has been made yet,
+so the last column gives the planned test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``rtl/abt_top.sv`` names ``u_tile_0`` to ``u_tile_15`` one by one,
+       with buses written for sixteen tiles, so ``NUM_TILES`` = 12 still
+       builds sixteen tiles, four of them idle, and the floorplan stops on
+       16 tiles for 12 slots. Putting four tiles under a generate condition
+       renames them at 16 tiles (``genblk1.u_tile_12``), which changes the
+       netlists of releases 1.1 to 1.3 and the ECO's references to
+       ``u_tile_14``. The frozen RTL also lacks keep_all, which lives in
+       the ECO's patch.
+     - serious
+     - The derivative's RTL is a patch of its own on a copy of the sources,
+       applied after the keep_all patch. It names the module
+       ``abt_top12`` and instantiates exactly twelve tiles. ``rtl/`` stays
+       as it is.
+     - Planned: the 16-tile netlists and layouts of releases 1.2 and 1.3
+       rebuilt byte-identical from the release commit, equivalence of the
+       derivative's netlist with its patched RTL, and the bench at 12
+       tiles
+   * - D2
+     - At 12 tiles there are 53 scan chains, with the ring chain at 52. The
+       constraints put chains 0 to 67 on ``clk`` and chain 68 on
+       ``ring_clk``, and the floorplan places the pins of chains 64 to 68.
+       So the constraints name ports that do not exist, which stops the
+       flow, and the ring chain gets the ``clk`` budget.
+     - minor
+     - Every chain number comes from ``SCAN_CHAINS``: tile chains 0 to
+       4N-1, the top's ``clk`` chains 4N to 4N+3 and the ring chain 4N+4.
+       At 16 tiles the numbers do not change.
+     - Planned: the flow of ``abt_top12`` through global placement in CI,
+       which stops on a constraint that matches nothing, and the scan
+       shift check through all 53 chains
+   * - D3
+     - The notch starts at 0.5H = 118.80 µm and the south tiles end at
+       113.13 µm, so east of the notch's vertical edge the strip above the
+       south row is 5.67 µm, not 9.99 µm. A spine drawn at 9.99 µm there
+       reaches 4.32 µm into the notch. H cannot grow, because one more
+       2.16 µm step gives 137,964 µm², over the goal.
+     - minor
+     - The plan gives the 5.67 µm strip, and the broadcast into the tiles
+       of columns 5 to 8 (about 70 nets) runs on M6 and M7 over the tiles,
+       with its repeaters in the column channels.
+     - Planned: the floorplan check that nothing is placed in the notch,
+       and the worst broadcast paths into columns 5 to 8 at placement
+   * - D4
+     - At 24 lanes a beat reads the second mask word when c[5:0] is above
+       40, and a row-major pass reads bank 0 in four beats running (offset
+       1,008 of row r, then 0, 24 and 48 of row r+1). A buffered write
+       then waits 4 cycles, with ``mask_wr_ready`` low for up to 5, where
+       the interface stated 2 and 3.
+     - minor
+     - The interface gives the 24-lane bounds with this case beside the
+       32-lane ones (section Ready).
+     - Planned: a bench run at 12 tiles that writes bank 0 during that
+       pass and checks the wait against the stated bound
+
+Review of the derivative's plan
+-------------------------------
+
+A review with no part in the plan then read the requirements, the plan,
+the sections of the released specification that it relies on (Parameters,
+Memories, Ordering rules, Scan and clock gating, Floorplan, Budgets), the
+interface description's sections Ports of abt_top12, Ready, Where requests
+meet and Registers, the floorplan script ``flow/top_floorplan.tcl`` with the
+grid and finish scripts, the derivative's constraints and sign-off
+configuration, and the RTL patch (next section). Unlike the reviews above,
+it also ran the flow where that settled a figure.
+
+The figures below were worked again and found sound.
+
+* Outline. Two tile rows of 104.49 µm, an 8 µm allowance at each end and a
+  12 µm channel give 236.98 µm, so H = 237.600 µm (110 rows), W = 570.240 µm
+  and a box of 135,489 µm², 511 µm² under the goal. The notch is
+  228.096 x 118.800 µm from (342.144, 118.800) µm, the channels 11.934 µm,
+  the spine 9.990 µm west of the notch corner and 5.670 µm east of it, and
+  the L is 108,391 µm², 46% of it tiles. The floorplan stage of
+  ``abt_top12`` (synthesized netlist, a stand-in tile abstract of the
+  released 39.906 x 104.490 µm) printed exactly these figures, chose 9 south
+  and 3 north tiles and four SRAM columns two high with 17.367 µm logic
+  channels, and placed every tile and SRAM where the tables of the
+  specification put them. The western SRAM column ends at 230.64 µm, under
+  the core's top at 237.06 µm.
+* 16-tile floorplan unchanged. The same scripts on release 1.1's RTL,
+  with the stand-in of the same size, gave a floorplan DEF byte-identical
+  to run 27's.
+* Pins. All 2,301 ports have a pin. Each lane's 80 pins lie under its tile's
+  column in lane order, 0.096 µm apart at the closest (every second M5
+  track), the 21 beat control pins lie between x 202.2 and 212.7 µm, the
+  west edge takes 82 pins beside the south row and 199 above the spine, and
+  ``clk`` and ``rst_n`` lie within 1.5 µm of the notch's inner corner. The
+  constraints were read on the 53-chain netlist with no constraint
+  matching nothing.
+* Bumps. From the M9 straps, placed as in release 1.2's bump plan (66 and 63
+  bumps), the rule gives 55 VDD and 45 VSS bumps.
+* Power. 12/16 of 196.2 mW, plus 45.4 mW of SRAMs and 10.6 mW of the top,
+  gives 203.2 mW. The SRAMs' Liberty power is almost all a clock-pin
+  energy charged every cycle, so the extra second-word reads hardly move
+  the sign-off's figure.
+* Function at 24 lanes. The second-word rule, the wrap of the beat at
+  1,008, the mask write's wait (4 cycles, ``mask_wr_ready`` low for 5),
+  ``CONFIG`` = 0x0C201018, a latency of 16 and 5,504 cycles for a score
+  tile were confirmed in simulation (next section).
+
+Not checked: any timing (the derivative was not placed, clock-tree built or
+routed), routing congestion in the 5.67 µm strip and the north trunk, the
+pin positions of the real tile abstract, the scan shift, Vt shares, DRC and
+LVS. The project's bench has no 12-tile build yet and was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D5
+     - ``signoff/abt_top12.toml`` includes ``signoff/abt_top12.bumps.toml``,
+       which is not in the repository, and ``make bump-sources`` and
+       ``make check-bump-sources`` write and compare only
+       ``signoff/abt_top.bumps.toml``, from the release's top build. So
+       ``signoff validate signoff/abt_top12.toml`` ends in SIGNOFF ERROR (no
+       such file), and every sign-off run of the derivative, early runs
+       included, stops before its first check. Running ``bump-sources``
+       against the derivative's build would overwrite the release's file.
+     - moderate
+     - Name the bump file after the level in both targets and commit the
+       derivative's plan. The rule needs only the outline and the M9
+       straps, so the plan can be written after the grid stage, before the
+       first routed run.
+     - ``signoff validate`` and the early sign-off run of ``abt_top12``,
+       ``make check-bump-sources`` for both tops
+   * - D6
+     - The project's own checks and CI still hold the 16-tile top.
+       ``flow/check_top_floorplan.py`` fixes 11 columns, 5 north columns
+       and three SRAM columns, and on the derivative's floorplan it stops
+       because tiles 0 to 11 do not fill its slots 0 to 15. The top's scan
+       shift check names the design ``abt_top``, the flat timing check
+       expects 16 placements, and neither CI nor ``make signoff`` builds
+       ``abt_top12``. So the planned coverage of D2 and D3 cannot run.
+     - minor
+     - Take the column counts, the north row and the SRAM columns from the
+       DEF and the tile count, and give scan shift and flat timing the
+       level's name and placement count. Add the derivative's flow through
+       global placement, its early run and its floorplan check to CI, and
+       the level to ``make signoff``.
+     - The floorplan check passing on both tops, scan shift through 53
+       chains, flat timing with 12 placements
+   * - D7
+     - The plan expects the top's IR drop near release 1.2's (1.42% on VDD,
+       1.45% on VSS) because the bumps per tile hardly change, and names
+       VSS under the notch as the place to watch. Per rail it differs. At
+       H = 237.6 µm only two VSS rows (y 43.2 and 86.4 µm) cross the south
+       row, against three in release 1.2 (30.24, 73.44 and 116.64 µm), and
+       each VSS bump carries 12.8% more current (203 mW on 45 against
+       252.2 mW on 63), while VDD keeps three rows there and 3% less. On the
+       bare grids of both outlines, with stand-in tiles at 12.4 mW, the
+       SRAMs at their planned power, no standard cells and the finish
+       stage's bump rule, the worst VSS drop is 4.11 mV for the derivative
+       against 2.36 mV at 16 tiles, and VDD 3.37 against 3.02 mV. The worst
+       VSS tiles are ``u_tile_6`` to ``u_tile_8``, in the south row under
+       the hub and at the notch corner. If the 1.75 mV adds to release
+       1.2's figure, VSS reads about 1.7% against the 2% share. No failure
+       is shown.
+     - minor
+     - State the VSS expectation per rail and watch the south row under the
+       hub. If the margin is wanted back, a row phase that puts three VSS
+       rows over the south row restores release 1.2's pattern there.
+     - The finish stage's IR report and the sign-off ir check of
+       ``abt_top12``
+   * - D8
+     - The outline's derivation reads "two tile rows, the planned 8 µm south
+       strip and one 12 µm channel need 2 x (8 + 104.49) + 12 = 236.98 µm".
+       The sum counts 8 µm twice, the second being the allowance that the
+       script's rule keeps above the north row. Worked as the words say
+       (8 + 2 x 104.49 + 12 = 228.98 µm), it gives 107 rows, H = 231.12 µm
+       and a 128,199 µm² box, not the 237.6 µm that the script builds.
+     - minor
+     - Name both 8 µm terms, as the script's rule
+       H >= 2 (strip + tile) + channel does.
+     - The floorplan report (die 570.240 x 237.600 µm)
+
+Review of the derivative's RTL patch
+------------------------------------
+
+``derivatives/abt_top12/rtl.patch`` was read, and after
+``make top12-sources`` the patched ``abt_top.sv`` with the units it
+instantiates at ``LANES`` = 24: ``abt_score_in``, ``abt_mask_store``,
+``abt_stat_store``, ``abt_grad_out`` and ``abt_ring_node``. Tile t takes
+lane bits [64t+63:64t] of the score buses, keep bits [2t+1:2t], gradient
+bits [32t+31:32t] and scan chains 4t to 4t+3, for t = 0 to 11. The mask
+store reads the second word above c[5:0] = 40 and keeps 23 bits of it,
+which covers bit 63 + 23 of the joined pair. The score port and the
+gradient port have twelve slices each and keep the 10-bit column, the
+statistics store does not depend on the lane count, ``CONFIG`` reads
+0x0C201018, and ``scan_out`` ties chains 48 to 52 low until stitching.
+
+Synthesis gives 6,239 cells (2,507 registers) against 7,617 (3,152) for the
+16-tile top from the same scripts, and the equivalence check proves that
+netlist equal to the patched RTL (12 tiles and 9 SRAMs as boxes,
+``scan_en`` and ``test_mode`` at 0). A probe testbench, kept out of the
+project, ran the patched RTL with the tile's RTL in the simulator. It read
+``CONFIG`` over the ring, sent a 128-row pass at offsets 0 to 1,008 (5,504
+cycles from the first accept to the last), a second such pass with a mask
+write offered whenever ready allowed, and then every column offset and
+7,168 random ones, 19,200 beats in all. Every beat's keep bits followed the
+interface's rule, same-edge writes included, every ``grad_valid`` came 16
+cycles after its accept, and with L', D' and S at 0 every lane's gradient
+was its dP or -0 as its keep bit said. ``mask_wr_ready`` was low for 5
+cycles after 57 of the 2,318 writes of the second pass and never longer.
+With the second-word threshold raised to 41 the same probe failed on 60
+beats, at the keep register and at lane 23's gradient.
+
+No fault was found in the patch.
