@@ -1,4 +1,4 @@
-# abt_top timed flat, with the routed tile netlist under every placement
+# The top timed flat, with the routed tile netlist under every placement
 
 set start [clock milliseconds]
 set report [open $::env(REPORT).new w]
@@ -7,90 +7,7 @@ proc record {args} {
   puts $::report [join $args \t]
 }
 
-proc name {object} {
-  get_full_name $object
-}
-
-# Libraries
-# The SRAMs have a typical view only, which every corner reads.
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
-}
-
-# Netlists
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design abt_top
-
-record mode $::env(SIGNOFF_MODE)
-record corner $::env(CORNER)
-set placements [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::env(TILE_MASTER)" *] { name $cell }]]
-foreach placement $placements {
-  record placement $placement
-}
-
-set placement_names {}
-foreach placement $placements {
-  dict set placement_names $placement 1
-}
-
-proc in_placement {name} {
-  set first [lindex [split $name /] 0]
-  if {$first ne $name && [dict exists $::placement_names $first]} {
-    return $first
-  }
-  return ""
-}
-
-# Parasitics
-# The tile's extraction is read once for every placement, under its name.
-proc read_parasitics {} {
-  read_spef $::env(TOP_SPEF)
-  foreach placement $::placements {
-    read_spef -path $placement $::env(TILE_SPEF)
-  }
-}
-read_parasitics
-
-# Constraints
-# The port budgets count from the mean clock arrival at the registers, which
-# the sign-off takes over the top's own registers, the tiles and SRAMs being
-# blocks there. Flat, the tiles' registers would pull the mean some way down
-# their trees, so while the constraints are read the register query leaves
-# them and the SRAMs out.
-set ::clock_tree_built 1
-rename all_registers all_registers_of_design
-proc all_registers {args} {
-  lmap object [all_registers_of_design {*}$args] {
-    if {[catch {get_property $object instance} cell]} {
-      set cell $object
-    }
-    if {[in_placement [name $object]] ne "" || [get_property $cell is_memory]} continue
-    set object
-  }
-}
-foreach sdc $::env(SDC_FILES) {
-  with_output_to_variable messages { read_sdc $sdc }
-  puts -nonewline $messages
-  foreach line [split $messages \n] {
-    if {[regexp {^\[(WARNING|ERROR) } $line]} {
-      record sdc_message $sdc $line
-    }
-  }
-}
-rename all_registers {}
-rename all_registers_of_design all_registers
-set_propagated_clock [all_clocks]
-foreach clock [all_clocks] {
-  record clock [name $clock] [get_property $clock period] [get_property $clock is_propagated]
-}
-
-# A load set after the first arrival query would not reach the nets that
-# the timer has already reduced, so the parasitics are read again.
-read_parasitics
+source flow/flat_open.tcl
 
 # Annotation
 # A driver whose net has no load is not in the extraction (the unused sum
@@ -190,6 +107,15 @@ foreach placement $placements {
   }
 }
 
+# Registers of each placement, for the paths that start and end in it
+set registers_of {}
+foreach cell [all_registers -edge_triggered] {
+  set placement [in_placement [name $cell]]
+  if {$placement ne ""} {
+    dict lappend registers_of $placement $cell
+  }
+}
+
 proc worst_path {paths} {
   set worst ""
   foreach path $paths {
@@ -251,6 +177,15 @@ foreach {side check} {max setup min hold} {
       lassign [dict get $placement_worst $placement] slack startpoint endpoint
       record placement_slack $placement $check [format %.2f $slack] $startpoint $endpoint
     }
+  }
+
+  # Within each placement
+  foreach placement $placements {
+    set registers [dict get $registers_of $placement]
+    set own [worst_path [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]]
+    if {$own eq ""} continue
+    lassign $own slack startpoint endpoint
+    record placement_own $placement $check [format %.2f $slack] $startpoint $endpoint
   }
 }
 
