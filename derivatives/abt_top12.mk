@@ -10,7 +10,9 @@ TOP12_DIR := derivatives/abt_top12
 TOP12_PATCHES := $(ECO_PATCHES) $(TOP12_DIR)/rtl.patch
 TOP12_RTL := $(abt_top12_RTL)
 TOP12_DESIGN := $(TOP12_OUT)/design.json
-TOP12_BENCH_DEFINES := ABT_TILES=12
+TOP12_BENCH_DEFINES := ABT_TILES=12 ABT_TOP=abt_top12
+# Cycles of one 128 x 1,024 score tile at 24 lanes, 43 beats a row
+TOP12_TILE_CYCLES := 5504
 
 # Sources
 $(TOP12_DESIGN) $(TOP12_RTL) &: $(TOP12_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.json $(TOP12_DIR)/design.py
@@ -19,7 +21,7 @@ $(TOP12_DESIGN) $(TOP12_RTL) &: $(TOP12_PATCHES) $(wildcard rtl/*.sv tb/*.sv) de
 	cp -r rtl tb design.json $(TOP12_SRC)/
 	for patch in $(TOP12_PATCHES); do patch -s -p1 -d $(TOP12_SRC) < $$patch || exit 1; done
 	python3 $(TOP12_DIR)/design.py --design $(TOP12_SRC)/design.json --source $(TOP12_SRC) --top abt_top12 \
-	  $(addprefix --bench-define ,$(TOP12_BENCH_DEFINES)) --out $(TOP12_DESIGN)
+	  $(addprefix --bench-define ,$(TOP12_BENCH_DEFINES)) --claimed $(TOP12_TILE_CYCLES) --out $(TOP12_DESIGN)
 
 top12-sources: $(TOP12_DESIGN)
 

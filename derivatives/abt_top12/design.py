@@ -18,11 +18,13 @@ def main():
     parser.add_argument("--source", required=True, help="root of the patched copy")
     parser.add_argument("--top", required=True, help="the derivative's top module")
     parser.add_argument("--bench-define", action="append", default=[], help="NAME=VALUE for the bench")
+    parser.add_argument("--claimed", type=int, required=True, help="the goal's figure that the derivative claims")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
     design["top"] = args.top
+    design["goal"]["claimed"] = args.claimed
     design["files"] = [relocate(path, args.source) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [relocate(path, args.source) for path in bench["files"]]
