@@ -481,8 +481,8 @@ The plan of the 12-tile derivative (specification, section 12-tile
 derivative) was worked through against release 1.2's RTL, constraints and
 floorplan scripts before the derivative's RTL patch and scripts were
 written. The four faults below came out of that work, and the plan now
-carries their fixes. None of the runs that cover them has been made yet,
-so the last column gives the planned test or run.
+carries their fixes. The last column gives the test or run that covers
+each.
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +507,10 @@ so the last column gives the planned test or run.
        applied after the keep_all patch. It names the module
        ``abt_top12`` and instantiates exactly twelve tiles. ``rtl/`` stays
        as it is.
-     - Planned: the 16-tile netlists and layouts of releases 1.2 and 1.3
-       rebuilt byte-identical from the release commit, equivalence of the
-       derivative's netlist with its patched RTL, and the bench at 12
-       tiles
+     - Runs 30 and 31: the five 16-tile layouts rebuilt byte-identical
+       with the new scripts, ``make top12-checks`` proving the derivative's
+       placed and routed netlists equivalent to its patched RTL, and the
+       bench at 12 tiles
    * - D2
      - At 12 tiles there are 53 scan chains, with the ring chain at 52. The
        constraints put chains 0 to 67 on ``clk`` and chain 68 on
@@ -521,9 +521,9 @@ so the last column gives the planned test or run.
      - Every chain number comes from ``SCAN_CHAINS``: tile chains 0 to
        4N-1, the top's ``clk`` chains 4N to 4N+3 and the ring chain 4N+4.
        At 16 tiles the numbers do not change.
-     - Planned: the flow of ``abt_top12`` through global placement in CI,
-       which stops on a constraint that matches nothing, and the scan
-       shift check through all 53 chains
+     - CI step ``flow-top12``, which stops on a constraint that matches
+       nothing, and ``scan-shift`` in ``make top12-checks``, 53 of 53
+       chains (run 30)
    * - D3
      - The notch starts at 0.5H = 118.80 µm and the south tiles end at
        113.13 µm, so east of the notch's vertical edge the strip above the
@@ -534,8 +534,9 @@ so the last column gives the planned test or run.
      - The plan gives the 5.67 µm strip, and the broadcast into the tiles
        of columns 5 to 8 (about 70 nets) runs on M6 and M7 over the tiles,
        with its repeaters in the column channels.
-     - Planned: the floorplan check that nothing is placed in the notch,
-       and the worst broadcast paths into columns 5 to 8 at placement
+     - ``make top12-check`` (nothing in the notch, CI step
+       ``floorplan-top12``), and the broadcast paths into columns 5 to 8
+       at placement and after routing (run 30)
    * - D4
      - At 24 lanes a beat reads the second mask word when c[5:0] is above
        40, and a row-major pass reads bank 0 in four beats running (offset
@@ -545,8 +546,9 @@ so the last column gives the planned test or run.
      - minor
      - The interface gives the 24-lane bounds with this case beside the
        32-lane ones (section Ready).
-     - Planned: a bench run at 12 tiles that writes bank 0 during that
-       pass and checks the wait against the stated bound
+     - The bench's mask run at 12 tiles, which writes bank 0 during 24
+       such passes and reads ``mask_wr_ready`` low for 5 cycles at most
+       (``+test=mask``)
 
 Review of the derivative's plan
 -------------------------------

@@ -126,6 +126,12 @@ top-hold-report: $(OUT)/top_finish.odb
 	  $(PNR) $(PNR_LOG) $(OUT)/top_hold_report.log flow/top_hold_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/top_hold_report.log; exit 1; }
 	@cat $(REPORTS)/top_hold_buffers.txt
 
+# Broadcast into each tile at SS, on the final layout
+top-broadcast-report: $(OUT)/top_finish.odb
+	$(TOP_CORNERS) SDC_FILES="$(SDC_FILES)" INPUT=$< REPORT=$(REPORTS)/top_broadcast.txt \
+	  $(PNR) $(PNR_LOG) $(OUT)/top_broadcast_report.log flow/top_broadcast_report.tcl > /dev/null 2>&1 || { tail -20 $(OUT)/top_broadcast_report.log; exit 1; }
+	@cat $(REPORTS)/top_broadcast.txt
+
 top-check: $(OUT)/top_place_detail.odb
 	python3 flow/check_top_floorplan.py --def $(OUT)/top_place_detail.def --lef $(TOP_LEFS) $(CELL_LEFS) $(TOP_PLAN_$(LEVEL))
 
@@ -166,7 +172,7 @@ top-views: $(TOP_VIEWS)/$(LEVEL).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(LE
 else
 
 top-synth top-floorplan top-pdn top-place top-check top-picture top-runs-picture top-cts top-repair-timing top-route-global \
-  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views top-hold-report:
+  top-route-detail top-eco top-recover top-finish top-gds top-routed-picture top-views top-hold-report top-broadcast-report:
 	$(MAKE) LEVEL=abt_top $@
 
 endif
