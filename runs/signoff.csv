@@ -39,6 +39,22 @@ abt_top,setup_slack_ns,0.027881
 abt_top,synth_cells,7592
 abt_top,timed_endpoints,24900
 abt_top,wire_length_um,378986
+abt_top12,bench_latency_cycles,16
+abt_top12,bench_tile_cycles,5504
+abt_top12,cell_area_um2,2196.68
+abt_top12,core_area_um2,134618
+abt_top12,die_area_um2,135489
+abt_top12,elements_per_cycle,23.814
+abt_top12,excepted_endpoints,598
+abt_top12,exceptions,11
+abt_top12,hold_slack_ns,0.006836
+abt_top12,max_delays_ns,13.389
+abt_top12,period_ns,0.889
+abt_top12,power_mw,201.237
+abt_top12,setup_slack_ns,0.033384
+abt_top12,synth_cells,6218
+abt_top12,timed_endpoints,19759
+abt_top12,wire_length_um,294751
 abt_top_1200,bench_latency_cycles,16
 abt_top_1200,bench_tile_cycles,4096
 abt_top_1200,cell_area_um2,2822.67
