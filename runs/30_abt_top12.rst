@@ -103,7 +103,8 @@ flow's own extraction read +25.0 ps after leakage recovery, which keeps
 the far tile, ``stat_d[16]`` into ``u_tile_11`` (+33.4 ps), then the mask
 store's ``buffer_data`` to ``keep`` (+34.0 ps), as in release 1.2 with
 ``u_tile_15``. The worst hold path at FF is the score input ``score_s[324]``
-(+6.8 ps), as in release 1.2 (``excerpts/30_worst_paths.txt``). The SRAMs arrive 11.9 ps before the registers at SS and
+(+6.8 ps), where release 1.2's was a scan hop between two score port
+registers (+3.7 ps) (``excerpts/30_worst_paths.txt``). The SRAMs arrive 11.9 ps before the registers at SS and
 stand 26.4 ps apart, inside the 30 ps asked; the hub's four columns spread
 them further than release 1.2's three (3.4 ps). The registers' latency,
 343.7 ps, still misses the 300 ps asked, for release 1.2's reason, and
