@@ -1818,9 +1818,10 @@ The notch's horizontal edge stands only 5.67 µm above the south tiles, so
 east of the notch's vertical edge the spine is 5.67 µm (113.13 to
 118.80 µm) instead of 9.99 µm. That edge crosses the tile of column 5
 (x 317.088 to 356.994 µm), and columns 6 to 8 stand wholly under the notch.
-H cannot grow to widen the strip, so the broadcast into the tiles of
-columns 5 to 8, about 70 nets, runs on M6 and M7 over the tiles, with its
-repeaters in the column channels. The farthest broadcast pins, on
+H cannot grow to widen the strip, so the plan gave the broadcast into the
+tiles of columns 5 to 8, about 70 nets, M6 and M7 over the tiles, with its
+repeaters in the column channels. The router found room in the strip
+itself (section Measured at 889 ps below). The farthest broadcast pins, on
 ``u_tile_11`` at the east end of the south row and ``u_tile_1`` at the west
 end of the north row, lie about 300 µm of wire from the hub's registers at
 most, against about 300 to 350 µm in release 1.2.
@@ -2160,3 +2161,66 @@ The block's budgets hold unchanged: the static IR drop of 3% per rail
 planned, the Vt shares per tile and for the block, the routing layers and
 every timing figure. The derivative's own goals are a bounding box of at
 most 136,000 µm² and 5,504 cycles for a 128 x 1,024 score tile.
+
+Measured at 889 ps
+------------------
+
+The derivative was laid out from the same scripts and signed off whole in
+run 30; the figures below are from that run and from ``make
+top12-checks``, ``make LEVEL=abt_top12 clock-report`` and ``make
+top12-broadcast-report`` on its layout. The floorplan stage chose the plan's
+outline: 9 south and 3 north tiles, four SRAM columns two high with
+17.4 µm logic channels, a die of 570.240 x 237.600 µm and a spine of
+5.670 µm east of the notch corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``abt_top12``
+     - Release 1.2's top
+   * - Setup at SS, hold at FF (sign-off)
+     - +33.4 ps, +6.8 ps
+     - +28.3 ps, +3.7 ps
+   * - Flat timing over the reference picks, setup and hold
+     - +5.6 ps, +5.0 ps
+     - +19.2 ps, +4.2 ps
+   * - Power at the workload
+     - 201.24 mW
+     - 252.18 mW
+   * - Static IR drop at the top, VDD and VSS
+     - 1.59%, 1.51%
+     - 1.41%, 1.45%
+   * - Bounding box
+     - 135,490 µm²
+     - 155,913 µm²
+   * - Top registers at SS, latency / skew
+     - 343.7 / 23.5 ps
+     - 351.8 / 24.5 ps
+   * - Tile ``clk`` pins at SS
+     - 190.9 / 15.8 ps
+     - 207.8 / 20.1 ps
+   * - SRAM clock pins at SS
+     - 331.8 / 26.4 ps
+     - 353.8 / 3.4 ps
+   * - Worst clock-pin slew, every corner and mode
+     - 41.0 ps (SS)
+     - 43.4 ps (SS)
+   * - Top hold buffers
+     - 2,042
+     - 2,219
+   * - RVT and SLVT, block
+     - 80.3%, 0%
+     - 80.2%, 0%
+
+Power came in at 201.24 mW against the planned 203 mW, so the banks'
+second-word reads did not show. The SRAMs' spread (26.4 ps) stays under the
+30 ps asked; four columns spread them further than release 1.2's three.
+The registers still wait longer than the 300 ps asked, for release 1.2's
+reason: they are balanced with the tile's registers behind the tree to the
+tile pins and the tile's own. Into the tiles east of the notch corner the
+broadcast has +196.7, +99.9, +76.8 and +26.2 ps at SS (columns 5 to 8).
+The router kept most of that wire in the 5.67 µm strip, 9.3 mm on M2, M4
+and M6 against 0.7 mm over the south tiles, with no routing violation, so
+the plan's M6 and M7 over the tiles was not needed.
