@@ -1295,6 +1295,11 @@ placements. The table gives release 1.2's files. The grade's are the same
 files, made by the same scripts with ``GRADE=1200`` from
 ``build/abt_tile_1200`` and ``build/abt_top_1200`` (its top by
 ``make GRADE=1200 top-gds top-views`` rather than the ECO's targets).
+The 12-tile derivative has a folder of its own, ``abt_top12``, with the
+same files of ``abt_top12`` (made by ``make LEVEL=abt_top12 top-gds
+top-views``, its abstract with the notch cut out of the obstructions) and
+release 1.2's tile files, which ``make top12-tile-unchanged`` compares with
+``release_1.2/abt_tile`` by sum.
 
 .. list-table::
    :header-rows: 1
