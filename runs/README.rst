@@ -38,6 +38,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 27   all four, clean checkout   ca7453d   make signoff        +25.9    0       +3.7    n/a       0      4,170 and 155,913
 28   grade 1200, release bars   ca7453d   sign-off, release   +25.9    0       +4.2    n/a       0      4,170 and 155,913
 29   grade 1200, flat gap       d261017   flat timing         +14.5    n/a     +3.6    n/a       n/a    as 27
+30   abt_top12, derivative      034e27a   sign-off, whole     +33.4    0       +6.8    7 tracks  0      135,490 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -155,3 +156,12 @@ placements and not in others. The flat check now times without it and fails
 when the paths within one placement read more than 1 ps apart between
 placements. On run 27's layouts the grade then reads +14.5 ps over the
 picks at SS and +3.6 ps of hold at FF, which the row gives.
+
+Run 30 lays out and signs off the 12-tile derivative ``abt_top12`` in the
+working checkout, from the scripts of ``034e27a`` (the clock tree stage's
+fix for its SRAMs) with the sign-off on the bench of ``adc1675``. It gives
+SIGNOFF PASS in 29 checks; the row's overflow is the last global route's,
+which detailed routing cleared. The record also shows the trial placement
+that came before the routing, and the five 16-tile layouts rebuilt
+byte-identical with the new scripts. Its picture is
+``abt_top12_routed.png``.
