@@ -625,8 +625,9 @@ LVS. The project's bench has no 12-tile build yet and was not run.
        derivative's plan. The rule needs only the outline and the M9
        straps, so the plan can be written after the grid stage, before the
        first routed run.
-     - ``signoff validate`` and the early sign-off run of ``abt_top12``,
-       ``make check-bump-sources`` for both tops
+     - The bump plan committed as ``signoff/abt_top12.bumps.toml`` and
+       the copy targets named by the top's cell (``make
+       top12-check-bump-sources``); CI step ``early-top12`` and run 30
    * - D6
      - The project's own checks and CI still hold the 16-tile top.
        ``flow/check_top_floorplan.py`` fixes 11 columns, 5 north columns
@@ -641,8 +642,9 @@ LVS. The project's bench has no 12-tile build yet and was not run.
        level's name and placement count. Add the derivative's flow through
        global placement, its early run and its floorplan check to CI, and
        the level to ``make signoff``.
-     - The floorplan check passing on both tops, scan shift through 53
-       chains, flat timing with 12 placements
+     - ``make top12-checks`` (scan shift through 53 chains, flat timing
+       with 12 placements), the floorplan check with each top's plan, and
+       CI steps ``flow-top12`` to ``equiv-top12`` (run 30)
    * - D7
      - The plan expects the top's IR drop near release 1.2's (1.42% on VDD,
        1.45% on VSS) because the bumps per tile hardly change, and names
@@ -663,8 +665,9 @@ LVS. The project's bench has no 12-tile build yet and was not run.
      - State the VSS expectation per rail and watch the south row under the
        hub. If the margin is wanted back, a row phase that puts three VSS
        rows over the south row restores release 1.2's pattern there.
-     - The finish stage's IR report and the sign-off ir check of
-       ``abt_top12``
+     - The sign-off's ir check of ``abt_top12`` (run 30): 1.59% on VDD
+       and 1.51% on VSS, under the 2% share. VDD, not VSS, came out the
+       worse rail, so the bump rows were left as the rule puts them
    * - D8
      - The outline's derivation reads "two tile rows, the planned 8 µm south
        strip and one 12 µm channel need 2 x (8 + 104.49) + 12 = 236.98 µm".
