@@ -39,6 +39,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 28   grade 1200, release bars   ca7453d   sign-off, release   +25.9    0       +4.2    n/a       0      4,170 and 155,913
 29   grade 1200, flat gap       d261017   flat timing         +14.5    n/a     +3.6    n/a       n/a    as 27
 30   abt_top12, derivative      034e27a   sign-off, whole     +33.4    0       +6.8    7 tracks  0      135,490 box
+31   all five, clean checkout   b9c0fe4   make signoff        +25.9    0       +3.7    n/a       0      4,170, 155,913, 135,490
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -165,3 +166,9 @@ which detailed routing cleared. The record also shows the trial placement
 that came before the routing, and the five 16-tile layouts rebuilt
 byte-identical with the new scripts. Its picture is
 ``abt_top12_routed.png``.
+
+Run 31 is the sign-off of record of release 1.4: one ``make signoff`` in a
+fresh clone of ``b9c0fe4``, which gives SIGNOFF PASS at all five levels
+and passes the project's checks of release 1.2, the grade and the
+derivative, with every layout byte-identical to the working checkout's.
+Its WNS is the grade's top and its hold release 1.2's top.
