@@ -40,6 +40,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 29   grade 1200, flat gap       d261017   flat timing         +14.5    n/a     +3.6    n/a       n/a    as 27
 30   abt_top12, derivative      034e27a   sign-off, whole     +33.4    0       +6.8    7 tracks  0      135,490 box
 31   all five, clean checkout   b9c0fe4   make signoff        +25.9    0       +3.7    n/a       0      4,170, 155,913, 135,490
+32   abt_top12, release bars    b9c0fe4   sign-off, release   +33.4    0       +6.8    n/a       0      135,490 box
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
@@ -172,3 +173,6 @@ fresh clone of ``b9c0fe4``, which gives SIGNOFF PASS at all five levels
 and passes the project's checks of release 1.2, the grade and the
 derivative, with every layout byte-identical to the working checkout's.
 Its WNS is the grade's top and its hold release 1.2's top.
+
+Run 32 is ``signoff run --release`` at ``abt_top12`` on run 31's build:
+SIGNOFF PASS with ``release: true`` and nothing unrun.
