@@ -4,13 +4,19 @@ include tools/tools.mk
 
 LEVEL ?= abt_tile
 
-# Speed grades
-# GRADE names a speed grade of the released function. It builds from the
-# same scripts and constraints into folders of its own (build/abt_tile_1200,
-# build/abt_top_1200), with the core period the constraints' one parameter,
-# CLK_PERIOD in ps. Left empty, make builds releases 1.1 and 1.2 at 889 ps.
+# Speed grades and the spare cell build
+# GRADE names a build of the released function beside releases 1.1 and 1.2:
+# a speed grade (1200), or release 1.5's build with spare cells (spares). It
+# builds from the same scripts and constraints into folders of its own
+# (build/abt_tile_1200, build/abt_top_spares and so on), with the core period
+# the constraints' one parameter, CLK_PERIOD in ps. Left empty, make builds
+# releases 1.1 and 1.2 at 889 ps.
 GRADE ?=
 GRADE_PERIOD_1200 := 833
+GRADE_PERIOD_spares := 889
+# The builds that place islands of spare cells (flow/spares.tcl)
+SPARE_GRADES := spares
+SPARES := $(filter $(GRADE),$(SPARE_GRADES))
 ifneq ($(GRADE),)
 CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
 $(if $(CLK_PERIOD),,$(error GRADE=$(GRADE) names no speed grade))
@@ -44,7 +50,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # The speed grades also take the super-low threshold cells, within the
 # specification's cap of a quarter of the cells.
-VT_FLAVOURS := RVT LVT $(if $(GRADE),SLVT)
+GRADE_EXTRA_VT_1200 := SLVT
+VT_FLAVOURS := RVT LVT $(GRADE_EXTRA_VT_$(GRADE))
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 corner_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
@@ -148,12 +155,20 @@ $(eval $(call pnr_stage,grid,$(OUT)/floorplan.odb))
 $(eval $(call pnr_stage,scan_swap,$(OUT)/grid.odb))
 $(eval $(call pnr_stage,place_global,$(OUT)/scan_swap.odb))
 $(eval $(call pnr_stage,scan_stitch,$(OUT)/place_global.odb))
-$(eval $(call pnr_stage,place_detail,$(OUT)/scan_stitch.odb))
+# The spare cell build places its islands before the legalization.
+ifneq ($(SPARES),)
+$(eval $(call pnr_stage,spares,$(OUT)/scan_stitch.odb,flow/spare_sites.py))
+endif
+$(eval $(call pnr_stage,place_detail,$(OUT)/$(if $(SPARES),spares,scan_stitch).odb))
 
 # Stages from the clock tree on time the slow and the fast corner together.
 CORNER_INPUTS := flow/corners.tcl $(RC_RULES)
 $(eval $(call pnr_stage,cts,$(OUT)/place_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
-$(eval $(call pnr_stage,repair_timing,$(OUT)/cts.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
+# The spare flops join the tree's leaves once it stands.
+ifneq ($(SPARES),)
+$(eval $(call pnr_stage,spare_clocks,$(OUT)/cts.odb))
+endif
+$(eval $(call pnr_stage,repair_timing,$(OUT)/$(if $(SPARES),spare_clocks,cts).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,route_global,$(OUT)/repair_timing.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
@@ -274,6 +289,7 @@ grid: $(OUT)/grid.odb
 scan-swap: $(OUT)/scan_swap.odb
 place-global: $(OUT)/place_global.odb
 scan-stitch: $(OUT)/scan_stitch.odb
+spares: $(OUT)/spares.odb
 place: $(OUT)/place_detail.odb
 cts: $(OUT)/cts.odb
 repair-timing: $(OUT)/repair_timing.odb
