@@ -84,17 +84,20 @@ $(ECO_OUT)/top_final.gds: $(ECO_OUT)/top_gds.sum
 	  BLOCK_GDS_FILES="$(TILE_GDS)" EMPTY_CELLS="fakeram_256x64 fakeram7_128x64" LAYER_MAP=$(LAYER_MAP) OUTPUT=$@ \
 	  $(PYTHON_EXE) flow/top_gds.py > $(ECO_OUT)/top_gds.log 2>&1 || { tail -20 $(ECO_OUT)/top_gds.log; exit 1; }
 
-# Hand-off views, one corner a session as for release 1.1
+# Hand-off views, one corner a session as for release 1.1, and the
+# abstract's notch cut as at every top (flow/top.mk)
 ECO_VIEWS := $(ECO_OUT)/views
 # Arguments: corner, its libraries, the abstract if this session writes it.
 define eco_view_stage
 $(eval $(call eco_sum,top_views_$(1),$(ECO_OUT)/top_finish.odb $(ECO_OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
-  $(TOP_VIEWS)/abt_top.sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk,$(PNR) $(2) $(MACRO_LIBS) $(3)))
+  $(TOP_VIEWS)/abt_top.sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk \
+  $(if $(3),$(call abstract_notch_inputs,$(ECO_OUT)/top_finish.def)),$(PNR) $(2) $(MACRO_LIBS) $(3)))
 $(ECO_VIEWS)/abt_top_$(1).lib $(3) &: $(ECO_OUT)/top_views_$(1).sum $(TOP_VIEWS)/abt_top.sdc
 	@mkdir -p $(ECO_REPORTS) $$(@D)
 	VIEW_CORNER=$(1) LIB_FILES="$(2)" MACRO_LIBS="$(MACRO_LIBS) $(call TILE_VIEW_LIB,$(1))" LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" \
 	  SDC_FILES=$(TOP_VIEWS)/abt_top.sdc ABSTRACT=$(3) INPUT=$(ECO_OUT)/top_finish.odb OUTPUT=$(ECO_VIEWS)/abt_top_$(1).lib \
 	  REPORTS=$(ECO_REPORTS) $(PNR) $(PNR_LOG) $(ECO_OUT)/top_views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(ECO_OUT)/top_views_$(1).log; exit 1; }
+	$(if $(3),$(call abstract_notch,$(ECO_OUT)/top_finish.def,$(3)))
 endef
 $(eval $(call eco_view_stage,ss,$(SLOW_LIBS),$(ECO_VIEWS)/abt_top.lef))
 $(eval $(call eco_view_stage,ff,$(FAST_LIBS)))

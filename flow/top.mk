@@ -21,6 +21,18 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7
 TOP_PLAN_abt_top := --columns 11 --north-columns 5 --hub-columns 3
 TOP_PLAN_abt_top12 := --columns 9 --north-columns 3 --hub-columns 4
 
+# Notch in the abstracts
+# The views session writes obstructions over the whole box. Every top's
+# abstract then has them cut to the L, the south part at full width and the
+# west part above it, so that the chip can place the dropout generator in
+# the notch. The cut reads the notch from the final DEF's placement
+# blockage and rewrites the abstract alone. A view stage that writes an
+# abstract adds abstract_notch_inputs to its sum and runs abstract_notch
+# after the session. Arguments: the top's final DEF, the abstract.
+ABSTRACT_NOTCH_SCRIPT := flow/abstract_notch.py
+abstract_notch_inputs = $(1) $(ABSTRACT_NOTCH_SCRIPT)
+abstract_notch = python3 $(ABSTRACT_NOTCH_SCRIPT) --def $(1) --lef $(2)
+
 ifneq ($(filter $(TOP_LEVELS),$(LEVEL)),)
 
 TOP_LEFS := $(SRAM_LEFS) $(TILE_LEF)
@@ -86,15 +98,8 @@ $(OUT)/top_final.gds: $(OUT)/top_gds.sum
 # Hand-off views
 # As for the tile, each corner's timing model comes from a session of its
 # own, with the tile's view of that corner, and from constraints without the
-# driving cells. The abstract comes with the slow corner. The derivative's
-# has the notch cut out of its obstructions, so that the chip can place and
-# route there; releases 1.2 and 1.3 keep the abstracts they were handed off
-# with, whose obstructions cover the whole box.
-NOTCH_ABSTRACT_LEVELS := abt_top12
-ifneq ($(filter $(LEVEL),$(NOTCH_ABSTRACT_LEVELS)),)
-NOTCH_ABSTRACT_INPUTS = $(OUT)/top_finish.def flow/abstract_notch.py
-NOTCH_ABSTRACT = python3 flow/abstract_notch.py --def $(OUT)/top_finish.def --lef $(TOP_VIEWS)/$(LEVEL).lef
-endif
+# driving cells. The abstract comes with the slow corner, with the notch cut
+# out of its obstructions.
 TOP_VIEWS := $(OUT)/views
 TILE_VIEW_LIB = $(TILE_OUT)/views/abt_tile_$(1).lib
 $(TOP_VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
@@ -105,14 +110,14 @@ $(TOP_VIEWS)/$(LEVEL).sdc: $(SDC_FILES)
 define top_view_stage
 $(OUT)/top_views_$(1).sum: $(OUT)/top_finish.odb $(TOP_VIEWS)/$(LEVEL).sdc FORCE
 	@{ echo '$$(strip $(PNR) $(2) $(MACRO_LIBS) $(3) $(GRADE_SETTINGS))'; sha256sum $(OUT)/top_finish.odb $(OUT)/top_finish.spef flow/views.tcl flow/open.tcl \
-	  $(TOP_VIEWS)/$(LEVEL).sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk $(if $(3),$(NOTCH_ABSTRACT_INPUTS)); } > $$@.new
+	  $(TOP_VIEWS)/$(LEVEL).sdc $(call TILE_VIEW_LIB,$(1)) $(TILE_LEF) tools/tools.mk $(if $(3),$(call abstract_notch_inputs,$(OUT)/top_finish.def)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "top_views_$(1): inputs changed"; fi
 $(TOP_VIEWS)/$(LEVEL)_$(1).lib $(3) &: $(OUT)/top_views_$(1).sum $(TOP_VIEWS)/$(LEVEL).sdc
 	@mkdir -p $(REPORTS) $$(@D)
 	VIEW_CORNER=$(1) LIB_FILES="$(2)" MACRO_LIBS="$(MACRO_LIBS) $(call TILE_VIEW_LIB,$(1))" LEF_FILES="$(LEF_FILES) $(TOP_LEFS)" \
 	  SDC_FILES=$(TOP_VIEWS)/$(LEVEL).sdc ABSTRACT=$(3) INPUT=$(OUT)/top_finish.odb OUTPUT=$(TOP_VIEWS)/$(LEVEL)_$(1).lib \
 	  $(PNR) $(PNR_LOG) $(OUT)/top_views_$(1).log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(OUT)/top_views_$(1).log; exit 1; }
-	$(if $(3),$(NOTCH_ABSTRACT))
+	$(if $(3),$(call abstract_notch,$(OUT)/top_finish.def,$(3)))
 endef
 $(eval $(call top_view_stage,ss,$(SLOW_LIBS),$(TOP_VIEWS)/$(LEVEL).lef))
 $(eval $(call top_view_stage,ff,$(FAST_LIBS)))
