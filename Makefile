@@ -383,10 +383,10 @@ CHECKS_SUFFIX ?= $(GRADE_SUFFIX)
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input. The ECO's top and the 12-tile
 # derivative add their own.
-CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS)) \
+CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint notch-free $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS)) \
   $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECKS))
 CHECK_SELFTESTS = scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest \
-  sdc-views-selftest footprint-selftest $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECK_SELFTESTS)) \
+  sdc-views-selftest footprint-selftest notch-free-selftest $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECK_SELFTESTS)) \
   $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECK_SELFTESTS))
 CHECKS_LABEL ?= checks
 checks:

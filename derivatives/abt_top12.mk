@@ -37,9 +37,10 @@ TOP12_CHECKS_OUT := build/checks_top12
 
 # The checks read both builds as they are. OUT points into the checks' own
 # folder, so that no layout stage has a rule for a file of either build and
-# no check can start one. make signoff builds them first.
+# no check can start one. make signoff builds them first. The hand-off
+# folder is the derivative's own.
 TOP12_CHECK_SETTINGS = TOP_BUILD=$(TOP12_OUT) TOP_RTL="$(TOP12_RTL)" TOP_SIGNOFF_NAME=abt_top12 TILE_BUILD=build/abt_tile \
-  CHECKS_SUFFIX=_top12 OUT=$(TOP12_CHECKS_OUT)/no_stages
+  CHECKS_SUFFIX=_top12 OUT=$(TOP12_CHECKS_OUT)/no_stages HANDOFF_DIR=$(TOP12_HANDOFF)
 
 top12-checks:
 	@$(MAKE) --no-print-directory $(TOP12_CHECK_SETTINGS) CHECKS_LABEL=top12-checks checks
