@@ -39,6 +39,42 @@ Inside its outline the block routes signals on M1 to M7 and carries its
 power grid on M8 and M9, with its supply pins on M9. The chip therefore has
 no free layer for its own signals over the block.
 
+Correction: the notch in the abstract
+-------------------------------------
+
+The top's abstracts handed off with releases 1.1 to 1.3 covered the notch
+with obstructions on every layer of the abstract (the threshold implants,
+M1 to M9 and Pad), although the block has no cell, wire or pin shape there.
+A chip floorplan could therefore not place the dropout generator in the
+notch. From release 1.5 the hand-off carries corrected abstracts in
+``release_1.2`` (release 1.2's top, whose abstract is release 1.1's byte for
+byte) and in ``grade_1200`` (release 1.3). On every layer the obstruction is
+cut to the L, one rectangle from (0, 0) to (611.712, 127.440) µm and one
+from (0, 127.440) to (367.200, 254.880) µm, as in the 12-tile derivative's
+abstract, which is unchanged. A chip that cut the notch out of the old
+abstracts itself can take the new ones as they are. The tops of release 1.5
+are written the same way.
+
+Only the LEF changes. The GDS, the DEF, the netlists, the parasitics, the
+timing views and the constraints are byte-identical to those handed off
+before, and so are the outline, the pins and their shapes. ``make
+notch-free`` fails on a handed-off abstract that has an obstruction or a pin
+shape in the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Abstract
+     - sha256 before
+     - sha256 after
+   * - ``release_1.2/abt_top/abt_top.lef``
+     - ``ea99bd923d0a2b2a0e922b64c0388e18d2b6e366a6e700d3ea0f0074bfc00b69``
+     - ``41f6fa57681d82a760366b5c07d1623ddc846a07899b107295c2eabd0f732500``
+   * - ``grade_1200/abt_top/abt_top.lef``
+     - ``77487d0f1be7c65e47239e8a6874b0d18a3ca875a24a89585ec637e67ff619d5``
+     - ``cb690ba712244753ef4a4a8280e05c85e889fe511c02ce81eaa872cdb7a232cb``
+
 Floorplan at the edges
 ======================
 
