@@ -2224,3 +2224,341 @@ broadcast has +196.7, +99.9, +76.8 and +26.2 ps at SS (columns 5 to 8).
 The router kept most of that wire in the 5.67 µm strip, 9.3 mm on M2, M4
 and M6 against 0.7 mm over the south tiles, with no routing violation, so
 the plan's M6 and M7 over the tiles was not needed.
+
+Spare cells and metal-only fix
+==============================
+
+Release 1.5 gives the block spare cells, so that a fault found in silicon
+can be mended with new metal masks alone, and makes one such fix. The
+levels ``abt_tile_spares`` and ``abt_top_spares`` are release 1.2's tile and
+top, the keep_all copy of the RTL at 889 ps with release 1.2's outline,
+pins, bumps, grid and limits, laid out again with islands of spare cells.
+``abt_top_spares`` is built around ``abt_tile_spares``. Their function at
+the ports is release 1.2's, and ``make footprint`` holds both to release
+1.2's outline and pins, so a chip floorplan takes them unchanged.
+
+The third level, ``abt_top_metal_eco``, is a functional fix made on the
+routed database of ``abt_top_spares`` with metal and via layers only. It
+makes ``credit_overflow`` in ``STATUS`` write-one-to-clear and gives
+``CONTROL[31:24]`` the metal revision, 1 after this fix. The interface
+description gives both changes in section Registers.
+
+Islands
+-------
+
+An island holds 14 cells in RVT, all of masters that the design already
+uses. The flop is the design's scan flop. The kit's 7.5-track library has
+no 2:1 mux, so the island has an AO22 instead, which forms one with one of
+the island's inverters. Sizes are the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 26 26
+
+   * - Master
+     - Cells
+     - Width (µm, rows of 0.27 µm)
+     - Area (µm²)
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 1.350
+     - 0.729
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+     - 0.175
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.324
+     - 0.175
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.162
+     - 0.087
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 0.432
+     - 0.117
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 0.432
+     - 0.117
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.648
+     - 0.175
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.486
+     - 0.131
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 0.162
+     - 0.044
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.162
+     - 0.044
+   * - Island
+     - 14
+     - 6.642
+     - 1.793
+
+Every spare is named ``spare_*``. The gates' inputs are tied to the
+island's own tie cells and their outputs are left open. The two flops have
+D, SI and SE tied, QN open, and no place on a scan chain. Each flop's
+clock pin is connected to the clock of its island's domain (``ring_clk``
+beside the ring node, ``clk`` elsewhere) before the tree is built, so that
+the tree gives it an ungated leaf like any other register. A fix that takes
+a spare flop then needs no new clock wire. Such a wire would have to come
+from a gate's output up to 60 µm away, and the kit's smallest clock gate
+(``ICGx1``) drives 60 µm of wire, about 10 fF, with a slew of about 170 ps
+at SS, far over the 60 ps limit at a clock pin.
+
+The flow's checks, the scan shift check and the flat timing tell the spares
+from the functional cells by their names. They count the spare flops apart
+and still count every functional flop, so a functional flop left off its
+chain still fails the scan shift check.
+
+Placing the islands
+-------------------
+
+One stage places the islands, after global placement and before the clock
+tree, where the top's cells already stand but no clock buffer or hold
+buffer does. It finds the regions by query from the level's own placement
+(the tiles, the SRAMs, the notch and the top's own cells), not from fixed
+coordinates.
+
+At the top the islands follow the top's own logic through the regions of
+section Floorplan: the south strip, the column channels, the spine, the
+north trunk, the hub's logic channels and the west end. They are spaced so
+that every logic cell of the top lies within 60 µm of an island, measured
+in a straight line from the cell's centre to the island's. Two more islands
+stand in the west end beside the ring node's ``ring_clk`` registers, and two
+in the south strip beside the beat control registers under the control
+pins, where the ring node's core side and ``credit_overflow`` are anchored.
+These four put spare gates and flops of each clock next to the registers
+that a fix of the register ring or the credits changes.
+
+The tile gets one island in each quadrant of its core. A quadrant is
+18.9 x 51.2 µm, so with the island near its middle no cell of the tile is
+more than about 28 µm from an island. Four islands are under 1% of the
+tile's cells, and they are there because a fault in the datapath, the
+likeliest place for one, could not be mended in metal otherwise. The tile is one master, so every placement
+carries the same spares, 64 islands over the sixteen tiles.
+
+The 60 µm rule gives a fix a gate of every master of the mix within about
+10 fF of wire (0.173 fF a µm, the kit's mean for signal layers) of any
+logic that it changes. A spare NAND2x1 drives 11.5 fF in about 97 ps at SS
+(rising output, 40 ps at its input), which the ring node's 5 ns period and
+the crossings take easily. On the core's full-rate paths a fix must be
+timed like any other change, and may need an island's inverters as a
+buffer.
+
+Counts, area and leakage (estimates)
+------------------------------------
+
+The count at the top comes from one pattern of islands that meets the rule
+on release 1.2's floorplan. We checked it on a 2 µm grid over every part of
+the top outside the tiles, the SRAMs and the notch, where the farthest
+point lies 59.1 µm from its island. The stage places its islands from the
+cells that it finds, so its count can differ by a few.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Region
+     - Islands
+     - Place
+   * - South strip
+     - 6 + 2
+     - About 117 µm apart from x 13.4 to 598.4 µm, and two beside the beat
+       control registers
+   * - South row channels
+     - 10
+     - One at mid-height in each channel between the eleven columns
+   * - Spine
+     - 6
+     - Over the strip's six, which also covers the east margin under the
+       notch
+   * - North row channels
+     - 4
+     - One at mid-height in each channel between the five columns
+   * - North trunk
+     - 4
+     - About 83 µm apart
+   * - Hub logic channels
+     - 6
+     - Two in each of the three channels
+   * - West end
+     - 2
+     - Beside the ring node's registers. The rest of the west end lies
+       within reach of the western islands of the strip, spine and trunk.
+   * - Top
+     - 40
+     -
+
+Area and leakage follow from the island. The area is the sum of the LEF
+sizes above. The leakage sums, over the island, each master's
+``leakage_power`` entry without a ``when`` condition (the mean over its
+states, on VDD) in the kit's RVT Liberty of each corner. In the states
+that the ties set, a timing session reads 16.4 to 23.3 nW an island at SS,
+depending on which tie the gates' inputs take, against the 21.9 nW of the
+table. The shares
+are against the placed cells and the logic leakage after recovery of
+release 1.2 (section Vt mix and leakage recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 14 16 16 16
+
+   * - Level
+     - Islands
+     - Cells
+     - Area (µm²)
+     - Leakage at SS
+     - Leakage at TT
+     - Leakage at FF
+   * - Island
+     - 1
+     - 14
+     - 1.79
+     - 21.9 nW
+     - 1.60 nW
+     - 1.06 nW
+   * - Tile
+     - 4
+     - 56 (0.34%)
+     - 7.2
+     - 88 nW (0.16%)
+     - 6.4 nW (0.13%)
+     - 4.2 nW (0.14%)
+   * - Top's own cells
+     - 40
+     - 560 (2.7%)
+     - 71.7
+     - 876 nW (1.6%)
+     - 64 nW (1.4%)
+     - 42 nW (1.6%)
+   * - Block, the top and 16 tiles
+     - 104
+     - 1,456 (0.51%)
+     - 186.5
+     - 2.28 µW (0.24%)
+     - 0.17 µW (0.19%)
+     - 0.11 µW (0.21%)
+
+The tile's four islands take about 0.2% of its core, so its utilization
+hardly moves. The spares' leakage is far below the block's limits. The
+spare flops, however, are clocked. From the kit's ``SDFHx1`` tables at TT,
+each takes about 1.1 fJ a cycle inside the flop and 0.23 fJ to charge its
+0.48 fF clock pin, about 1.5 µW at 1.125 GHz. The 204 spare flops on
+``clk`` (the four on ``ring_clk`` add about 1 µW) therefore draw about
+0.3 mW at the workload, before the wire and buffers of the tree that reach
+them. Release 1.2 drew 252.18 mW against the ceiling of 252.9 mW, so the
+spares take about 0.3 mW of the 0.72 mW left. The gates switch nothing, and
+the static IR drop moves only with this small current.
+
+Measured
+--------
+
+The figures of this section are estimates. The measured ones come from the
+layout runs of ``abt_tile_spares`` and ``abt_top_spares`` and from the
+fix's run: the islands and cells by master at each level and the largest
+distance from a logic cell of the top to its island (``make
+spare-report``), the spares' leakage at each corner (``make leakage``), the
+power at the workload, and the spares that the fix used and those left.
+
+Making a fix
+------------
+
+A fix starts as a change to the RTL, written as a patch on a copy of the
+sources after the keep_all patch, with the bench's change as a patch beside
+it, as in release 1.2. The fix of release 1.5 is in ``eco/status_clear/``.
+The layout change is a script on the routed database of
+``abt_top_spares``.
+
+1. The stage compares the base's DEF and GDS with the sums of the released
+   ``abt_top_spares``, kept in ``eco/status_clear/``, and stops on any
+   difference, because masks made on another base would not fit the
+   silicon, and ``make signoff`` rebuilds the base rather than reading the
+   released one.
+2. The patch's logic is synthesized to the island's masters alone.
+3. A script maps each gate to the nearest free spare of its master, takes
+   its inputs off the island's ties and connects it. No cell is added,
+   removed, moved or resized, fill included.
+4. The router routes only the nets that changed, with every other wire
+   held. Left free, it would move neighbouring wires and clock trunks, and
+   hold at FF has only a few ps to give. Nothing is routed on M8 or M9.
+5. Where timing, hold or an antenna asks for a cell, it comes from the
+   spares. A spare flop taken into the function is stitched into its
+   domain's chain in metal, and the chain report is written again.
+
+The fix of release 1.5 needs no flop. A clearing write of ``STATUS`` rides
+the counter read's handshake and loads the counter select with 3, which no
+read uses and for which the snapshot already takes ``STATUS``. The core
+clears ``credit_overflow`` at the edge at which it loads the snapshot with
+select 3, and the response's write bit and address follow from the select.
+A new flop on the select's clock gate would have failed the clock-pin slew
+limit, as section Islands explains.
+
+Verifying a fix
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - What it shows
+   * - Base sums
+     - The base's DEF and GDS are those released as ``abt_top_spares``.
+   * - Equivalence
+     - The routed netlist of the fix equals the patched RTL, with
+       ``scan_en`` held low.
+   * - Testbench
+     - The patched bench at ``abt_top_metal_eco`` passes, with one test for
+       each outcome of the interface description's tables, coverage, and
+       mutants that include the new logic. The released levels still pass
+       the bench without the patch.
+   * - Crossings
+     - ``credit_overflow`` is a destination of the counter select's
+       qualified crossing.
+   * - Scan shift
+     - Every chain shifts, with the spare flops off the chains.
+   * - Clock-pin slew
+     - At most 60 ps at every clock pin, every corner and both modes, at
+       ``abt_top_spares`` and ``abt_top_metal_eco`` (``make
+       clock-report``).
+   * - Sign-off
+     - SIGNOFF PASS with the [frozen] table of the configuration: the start
+       is the routed DEF of ``abt_top_spares``, and base_layers, ports,
+       pins, pin order and outline must not change. The goals are those of
+       release 1.2's ECO: +15 ps of setup at SS, 252.9 mW and 1.8% IR at
+       the top.
+   * - Layer comparison
+     - The fix's GDS against the base's, layer by layer, names the masks
+       that change. Only layers that the next section allows may appear.
+
+Masks a fix may change
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layers
+     - In a fix
+   * - Wells, implants, diffusion, gate, local interconnect and V0, which
+       hold every cell (the base layers)
+     - Never change
+   * - M1 to M7 and the vias V1 to V6
+     - May change, along the nets that the fix routes
+   * - V7, M8, V8 and M9, the supply grid and the supply pins
+     - Never change
+
+A fix of the top alone leaves the tiles' layouts untouched, so their
+files stay equal to those of ``abt_tile_spares`` by sum. A fix that needs
+more cells than the islands within reach hold, a new port or a change of
+the supply grid needs new base masks.
