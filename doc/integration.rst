@@ -1443,3 +1443,436 @@ reference of the port budgets, the flat timing reads +19.2 ps of setup at
 SS, on ``scan_out[56]`` from ``u_tile_14`` under the nominal budget of
 100 ps, which binds nothing in function mode because ``scan_en`` is held
 low and the chain carries nothing that a receiver samples.
+
+Releases
+========
+
+Each release builds from its own commit. Its sign-off of record is one
+``make signoff`` in a fresh clone of that commit, and ``signoff run
+--release`` then checks the release bars on that build, with nothing left
+unrun. Run numbers refer to ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 22 30
+
+   * - Release
+     - Commit
+     - Period at SS
+     - Sign-off of record, release run
+     - Hand-off
+   * - 1.4, 12 tiles
+     - ``b9c0fe4``
+     - 889 ps (``abt_top12``, releases 1.2 and 1.3)
+     - Runs 31 and 32 (``abt_top12``)
+     - ``build/handoff/abt_top12``
+   * - 1.3, 1.2 GHz
+     - ``ca7453d``
+     - 833 ps (grade), 889 ps (release 1.2)
+     - Runs 27 and 28 (the grade)
+     - ``build/handoff/grade_1200`` and ``release_1.2``
+   * - 1.2
+     - ``f876aa6``
+     - 889 ps
+     - Runs 23 and 24 (both levels)
+     - ``build/handoff/``
+   * - 1.1
+     - ``227733d``
+     - 889 ps
+     - Runs 20 and 21 (both levels)
+     - ``build/handoff/``
+   * - 1.0
+     - ``581de4d``
+     - 889 ps
+     - Runs 15 and 16 (both levels)
+     - ``build/handoff/``
+
+From release 1.2 on, each release rebuilds the levels of the releases
+before it from the same sources and scripts, with byte-identical layouts,
+and adds its own.
+
+The hand-off holds, for each level, the GDS, the LEF abstract, Liberty
+timing models at SS, TT and FF, the routed netlist, the extracted
+parasitics and standalone constraints of the function and shift modes,
+with the Vt report (shares and leakage) beside them (section Hand-off
+files). The SRAMs in it are the kit's placeholder macros, so every figure
+through them is an estimate (section Estimates), and the open items,
+which ``signoff/pending`` lists, stand at each release.
+
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 (``581de4d``) is the block as specified, routed to GDS and
+signed off from a clean checkout (run 15), with the release bars passed at
+both levels (run 16). Its RTL is frozen at commit ``bb6026e``. Release 1.1
+(``227733d``) recovered margin at the top, with the same RTL, benches and
+ports as release 1.0, and was signed off the same way (runs 20 and 21).
+Its figures are in runs 19 and 20. It closed the following.
+
+* Setup margin. The flow's extraction counts via resistance as the
+  sign-off's does, and recovery keeps 25 ps, so the top reads +28.3 ps and
+  the flat timing +19.2 ps over every reference pick (runs 19 and 22).
+* Clock trees. The SRAMs hang on a subtree of the registers' tree, 3.4 ps
+  apart and 2 ps after the registers at SS, against 90 ps apart in release
+  1.0.
+* Hold. The repairs mend only the ends that miss, and the clocked inputs'
+  port buffers are delay cells, so the top holds 2,219 hold buffers instead
+  of 5,132.
+* Static IR at the top. 1.42% on VDD and 1.45% on VSS with M6 at half pitch
+  over the tiles (runs 18 and 19), within the 1.8% margin.
+* Leakage recovery at both levels, SLVT 0% and RVT above 78%, with the Vt
+  report at SS, TT and FF (run 19).
+* Flat timing. The check takes the worst over every register within 3.5 ps
+  of the mean arrival as the port budgets' reference (run 17).
+
+Release 1.2
+-----------
+
+Release 1.2 (``f876aa6``) added ``CONTROL[1]`` keep_all as a functional ECO
+on release 1.1's routed top, with the tile unchanged (``eco/keep_all/``,
+runs 22 to 24). It builds release 1.1's top from the same frozen sources
+and scripts, and then makes the ECO on that database (specification and
+these notes, sections Release 1.2 ECO). Its hand-off carries the ECO's top
+views and release 1.1's tile views, whose sums ``make eco-tile-unchanged``
+compares with release 1.1's.
+
+keep_all was specified with its window of doubt and its collisions with
+hold and the resets (interface description, section Keep all), reviewed
+before the RTL was written (design review, K1 to K8), modelled, and tested
+at the top in the existing twelve runs with full line and branch coverage.
+Release 1.1's layout took it as a scripted ECO (run 22): 52 cells, none of
+release 1.1's moved, 103 nets routed again, both proofs passing, the
+tile's views unchanged by their sums, and every release 1.1 target still
+met. Run 22's record gives the ECO's change, the touched paths before and
+after and every figure against release 1.1.
+
+Release 1.2 also closed the following.
+
+* Standalone constraints. Timed on the routed netlist with the sign-off's
+  own extraction, they read back within 1 ps of sign-off on hold at both
+  levels and 7.0 ps under it on the top's functional setup (``make
+  sdc-views``, run 22). Release 1.1's sign-off of record had failed this
+  check on the flow's extraction.
+* Mutants. The surviving mutants of release 1.2's draws, and the two
+  surviving hand-made mutants of the keep_all synchronizer (its reset
+  removed, its reset value inverted), are proved equivalent at the ports
+  of the smallest unit that bounds them (``make proofs``, outside CI,
+  result in ``tests/proofs/mutants.result``).
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+Release 1.3 (``ca7453d``) added the speed grade at 833 ps (1.2 GHz), with
+release 1.2's function, ports, outline and pins, as a second layout of both
+levels (``abt_tile_1200``, ``abt_top_1200``) from the same scripts, with
+the core period as the constraints' one parameter (runs 25 to 28). It was
+planned in the specification (section Speed grade of 1.2 GHz) and reviewed
+before its flow changes (design review, S1 to S16). Both levels were signed
+off at 833 ps (run 26), the project's checks pass on it, its footprint is
+equal to release 1.2's by ``make footprint``, it has its own hand-off
+folder, and releases 1.1 and 1.2 still build byte-identical. Its hand-off
+carries release 1.2 and the grade, one folder each (section Speed grade of
+1.2 GHz). The sign-off of record (run 27) rebuilt the tile, release 1.1's
+top, the ECO and both levels of the grade from a clean checkout and gave
+SIGNOFF PASS at all four levels, and run 28 passed the grade's release
+bars.
+
+Release 1.4, the 12-tile derivative
+-----------------------------------
+
+Release 1.4 (``b9c0fe4``) adds ``abt_top12``, release 1.2's function
+(keep_all included) at 889 ps with twelve tiles: 24 lanes, 768-bit score
+buses, a 384-bit gradient bus, 53 scan chains and 5,504 cycles for a
+128 x 1,024 score tile, around twelve placements of release 1.2's tile,
+unchanged, in its own L of 570.240 x 237.600 µm (135,490 µm² against
+136,000). Its RTL is a patch of its own on a copy of the keep_all sources,
+with exactly twelve tiles (``derivatives/abt_top12/``). The floorplan, the
+anchors and the scan chain numbers now come from the design, which chose 9
+south and 3 north tiles and a hub of four SRAM columns two high (section
+12-tile derivative).
+
+The derivative was planned in the specification (section 12-tile
+derivative) with its interface bounds at 24 lanes, and reviewed with its
+RTL patch by a review with no part in either (design review, D1 to D8). It
+was laid out from the same scripts, which now take the tile count, rows,
+hub shape and scan chains from the design, and signed off in the working
+checkout (run 30: setup +33.4 ps, hold +6.8 ps, 201.24 mW, IR 1.59% and
+1.51%), with every mission target met but the register clock latency.
+Its checks pass (``make top12-checks``): scan shift through 53 chains,
+flat timing over twelve placements, Vt, reset, constraint views, the
+tile's footprint and hand-off files equal to release 1.2's, and its placed
+and routed netlists proved equal to its RTL. Its own hand-off folder
+(``build/handoff/abt_top12``) has an abstract that leaves the notch free,
+and holds its top's files and release 1.2's tile files, equal to theirs by
+sum. The five 16-tile layouts still build byte-identical.
+
+The bench was opened and made exact in this release. One source serves 16
+and 12 tiles, with a ring write's response and the first beat after a core
+reset (edge B+5) checked exactly at the interface's edges, and with the
+row's wrapped last beat, offsets 1,000 to 1,023 and the mask write's wait
+during a bank-0 pass at 24 lanes. Every released level passes it, and the
+grade's ``zero_3`` mutant is killed by a special-value case.
+
+The flat timing's untraced gap of release 1.3 was a term of the router's
+timer that the sign-off's has not (run 29). The grade's +12.1 ps inside
+``u_tile_14`` was that term, for inputs that switch together, which fell
+on that tile's exp2 path by placement. The check now times the inputs of a
+gate one at a time, as the sign-off's timer does, and the paths within
+each placement must read alike in all sixteen. The tile's own paths now
+read +25.2 ps in every placement, and the block +14.5 ps over the picks.
+
+One ``make signoff`` in a fresh clone of the release commit (run 31, the
+sign-off of record) rebuilt every level of releases 1.2, 1.3 and 1.4 from
+an empty build folder with byte-identical layouts, gave SIGNOFF PASS at
+``abt_tile``, ``abt_top_eco``, ``abt_tile_1200``, ``abt_top_1200`` and
+``abt_top12``, passed every project check of release 1.2, the grade and
+the derivative, and exited 0 in 6,425 s. ``signoff run --release`` then
+passed at ``abt_top12`` on that build, with release true and nothing
+unrun (run 32).
+
+Targets by release
+------------------
+
+The table gives every target of releases 1.2 to 1.4 against its measured
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Target
+     - Specification
+     - Release 1.2 (runs 22, 23)
+     - Grade 1200 (runs 26, 27)
+     - Derivative abt_top12 (runs 30, 31)
+   * - Sign-off of abt_tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks (run 23)
+     - SIGNOFF PASS, 27 checks
+     - release 1.2's tile, unchanged
+   * - Sign-off of abt_top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks (run 23)
+     - SIGNOFF PASS, 29 checks
+     - abt_top12: SIGNOFF PASS, 29 checks
+   * - Project checks, every one passing
+     - all
+     - 10 checks, 8 self-tests (run 27)
+     - 6 checks, 7 self-tests (run 27)
+     - 9 checks, 9 self-tests (run 31)
+   * - Footprint against release 1.2
+     - outline and pins equal
+     - n/a
+     - equal at both levels
+     - tile equal; top has its own
+   * - ECO: release 1.1 cells moved, removed
+     - 0
+     - 0 and 0 (1 resized)
+     - n/a
+     - n/a
+   * - ECO: cells added, nets routed again
+     - none set
+     - 52 and 103
+     - n/a
+     - n/a
+   * - ECO: proofs, new RTL and release 1.1
+     - both equivalent
+     - both equivalent
+     - n/a
+     - placed, routed netlist: equivalent
+   * - Tile views against release 1.1
+     - equal sums
+     - 9 of 9 files equal
+     - n/a
+     - 9 of 9 equal to release 1.2's
+   * - Core clock at SS, 0.63 V, 100 C
+     - 889 ps, grade 833 ps
+     - tile +28.3 ps, top +28.3 ps
+     - tile +29.0 ps, top +25.9 ps
+     - top +33.4 ps
+   * - Setup margin asked for release 1.1
+     - tile +20, top +15 ps
+     - met
+     - met
+     - met
+   * - Hold at every corner
+     - 0 ps or more
+     - tile +8.3 ps, top +3.7 ps (FF)
+     - tile +7.8 ps, top +4.2 ps (FF)
+     - top +6.8 ps (FF)
+   * - Flat timing over the reference picks
+     - +15 ps setup, 0 hold; 0, 0 grade, abt_top12
+     - +19.2 ps (SS), +4.2 ps (FF)
+     - +14.5 (SS), +3.6 ps (FF), run 29
+     - +5.6 ps (SS), +5.0 ps (FF)
+   * - Static IR drop, per rail
+     - 3% (1% tile, 2% top)
+     - tile 0.15%, top 1.41% / 1.45%
+     - tile 0.16%, top 1.53% / 1.57%
+     - top 1.59% / 1.51%
+   * - IR margin asked for release 1.1
+     - top 1.8% at most
+     - met
+     - met
+     - met
+   * - Top registers' clock latency at SS
+     - 300 ps at most
+     - 351.8 ps: missed (release 1.1's)
+     - 320.0 ps, skew 30.4 ps: missed
+     - 343.7 ps, skew 23.5 ps: missed
+   * - SRAM clock skew at SS
+     - 30 ps at most
+     - 3.4 ps (release 1.1's tree)
+     - 3.0 ps, 2.2 ps after the registers
+     - 26.4 ps, 11.9 ps before the registers
+   * - Clock-pin slew, every corner and mode
+     - 60 ps at most (ours)
+     - 43.4 ps at worst (SS)
+     - 34.3 ps at worst (SS)
+     - 41.0 ps at worst (SS)
+   * - Top hold buffers
+     - 2,600 at most
+     - 2,219
+     - 2,493
+     - 2,042
+   * - Power at the workload
+     - 252.9 mW; grade 280; abt_top12 205
+     - 252.18 mW
+     - 271.75 mW
+     - 201.24 mW
+   * - SLVT share, per tile and block
+     - 25% at most
+     - 0% and 0%
+     - 5.0% and 4.7%
+     - 0% and 0%
+   * - RVT share, per tile and block
+     - 35% at least
+     - tile 78.9%, block 80.2%
+     - tile 72.1%, block 73.8%
+     - tile 78.9%, block 80.3%
+   * - Leakage at SS, logic cells
+     - none set
+     - tile 55.6 uW, block 946 uW
+     - tile 145.6 uW, block 2,501 uW
+     - tile 55.6 uW, block 713 uW
+   * - Latency, beat to gradient
+     - 22 cycles at most
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+   * - Throughput, 128 x 1,024 score tile
+     - 4,096 cycles; abt_top12 5,504
+     - 4,096 cycles
+     - 4,096 cycles
+     - 5,504 cycles
+   * - Die area, tile and top
+     - 4,170 and 155,914 um2; abt_top12 136,000
+     - 4,170 and 155,913 um2
+     - 4,170 and 155,913 um2
+     - 4,170 and 135,490 um2
+   * - Channels between tiles
+     - 12 um at most
+     - 11.934 um
+     - 11.934 um
+     - 11.934 um
+   * - Lines and branches covered
+     - 90%
+     - 100% and 100%, both levels
+     - 100% and 100%, both levels
+     - 100% and 100% at abt_top12
+   * - Mutants caught, tile and top
+     - 85%, 70% in control
+     - 29 of 30 each, 100% in control
+     - 29 and 28 of 30, 100% in control
+     - 30 of 30 at abt_top12, 100% in control
+   * - Tile cells (estimate)
+     - 26,000
+     - 15,052 synthesized, 16,590 placed
+     - 14,956 synthesized, 16,889 placed
+     - release 1.2's tile
+   * - Top's own cells (estimate)
+     - 14,000
+     - 7,589 synthesized, 20,924 placed
+     - 7,589 synthesized, 21,216 placed
+     - 6,239 synthesized, 16,821 placed
+
+Release 1.2's column comes from runs 22 and 23, with its project checks
+from run 27. Its tile is release 1.1's, so its tile figures are run 19's,
+and release 1.1's own figures are in runs 19 and 20. The
+grade's column is the sign-off of its two levels in the working checkout
+(run 26), on layouts byte-identical to those of the sign-off of record
+(run 27). The grade's period and its power ceiling are its own, and so is
+its flat-timing target of 0 ps at both corners. The derivative's column is
+the sign-off of ``abt_top12`` in the working checkout (run 30) and the
+project's checks of the sign-off of record (run 31). Its tile is release
+1.2's, so the tile's figures in it are release 1.2's.
+
+The RTL is release 1.0's, frozen at commit ``bb6026e``, with the keep_all
+patch of release 1.2 applied to a copy, which is also the grade's RTL. The
+derivative's RTL is that copy with a patch of its own
+(``derivatives/abt_top12/``). The cell estimates were first guesses, and
+nothing is added to reach the planned 430,000.
+
+Building the releases
+---------------------
+
+Besides the targets that the README lists, these build and check the
+releases' own levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - Result
+   * - ``make eco-finish``
+     - Release 1.1's top, then the keep_all ECO on it, in
+       ``build/abt_top_eco``
+   * - ``make eco-equiv-rtl``
+     - The ECO's netlist proved equal to the new RTL
+   * - ``make eco-equiv-base``
+     - The same, keep_all tied to 0, against release 1.1's routed netlist
+   * - ``make eco-compare``
+     - What the ECO changed: cells, nets, wires, GDS layers
+   * - ``make GRADE=1200 ...``
+     - Any of ``tile-gds``, ``top-gds``, ``top-views`` and ``checks`` for
+       the 1.2 GHz grade, in ``build/abt_tile_1200`` and
+       ``build/abt_top_1200``
+   * - ``make footprint``
+     - Both levels' abstracts against release 1.2's outline and pins (with
+       ``GRADE=1200``, the grade's)
+   * - ``make top12-checks``
+     - The project's checks and the derivative's own, on ``abt_top12`` and
+       release 1.2's tile
+   * - ``make proofs``
+     - Equivalence proofs of the surviving mutants
+   * - ``make clock-report``
+     - Clock latency and skew at SS, TT and FF
+   * - ``make flat-gap``
+     - The flat timing's worst path within a tile placement, part by part
+       against the tile alone and its sign-off (run 29)
+   * - ``make leakage``
+     - Leakage before and after recovery, per corner
+
+``make handoff`` writes both levels' views of both grades and of the
+12-tile derivative. ``make signoff`` rebuilds every level of both grades
+and the derivative, makes the ECO, and signs them all off and checks them.
+
+Without ``GRADE``, the checks and the hand-off read release 1.2's top, the
+ECO's, from ``build/abt_top_eco``. With ``GRADE=1200`` they read the
+grade's tile and top and its sign-off runs. Release 1.1's frozen top is
+checked with ``make checks TOP_BUILD=build/abt_top TOP_RTL="..."
+TOP_SIGNOFF_NAME=abt_top``. The three variables give its folder, its RTL
+file list and its sign-off run. The checks take the top's cell name and
+its tile placements from its routed DEF.
+
+``make top12-checks`` runs them at the 12-tile derivative, with
+``TOP_BUILD=build/abt_top12``, its patched RTL, its sign-off run and
+``TILE_BUILD=build/abt_tile``, and writes into folders ending in
+``_top12``. It adds the derivative's own checks: its routed and placed
+netlists proved equal to its RTL, and its tile's hand-off files equal to
+release 1.2's by sum, each with a self-test. The footprint check compares
+the tile alone there, since the derivative's abstract has no release to
+match. These checks read both builds as they are and never start a layout
+stage, so ``make signoff`` builds the derivative, its leakage report and
+its sign-off run first.
