@@ -1283,6 +1283,121 @@ Differences from the 16-tile block
      - 252.2 mW (run 19)
      - 201.24 mW (run 30), about 203 mW planned
 
+Spare cells and metal fixes
+===========================
+
+Release 1.5 builds release 1.2 again with spare cells, so that a fault
+found in silicon can be mended with new metal masks alone. Its levels
+``abt_tile_spares`` and ``abt_top_spares`` have release 1.2's function,
+ports, outline, pins, bumps and supply grid, and ``make footprint`` holds
+their abstracts to release 1.2's, so a chip floorplan takes them in place
+of release 1.2's levels unchanged. A third level, ``abt_top_metal_eco``, is
+the first metal fix made on them. The specification, section Spare cells
+and metal-only fix, gives the reasons and the estimates. The measured
+figures of these levels come from their runs.
+
+The spares
+----------
+
+Spare cells stand in islands of 14 RVT cells: two scan flops
+(``SDFHx1``), two each of NAND2, NOR2 and INV, one each of AOI21, OAI21,
+XOR2 and AO22 (which forms a 2:1 mux with one of the inverters), and a
+tie-high and a tie-low cell. Every spare is named ``spare_*``, so it can be
+told from the function in the netlists and the DEF. The gates' inputs are
+tied to their island's tie cells and their outputs are open. The flops are
+on the clock tree of their island's domain, with D, SI and SE tied and QN
+open, and on no scan chain, so they add clock pins but no chain length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Islands
+   * - ``abt_tile_spares``
+     - One in each quadrant of the tile's core, so the sixteen placements
+       carry 64
+   * - ``abt_top_spares``
+     - Along the top's own logic in the south strip, the column channels,
+       the spine, the north trunk, the hub's logic channels and the west
+       end, so that every logic cell of the top lies within 60 µm of an
+       island (about 40 islands). Two stand in the west end beside the
+       ring node's ``ring_clk`` registers, and two in the south strip
+       beside the beat control registers.
+
+The spares are part of the layout, not of the function. The netlists in
+the hand-off carry them, so a chip-level equivalence check or a test
+program must treat the ``spare_*`` cells as unused logic with constant
+inputs. The spare flops draw clock power at every edge, which the
+levels' power figures include.
+
+Asking for a metal fix
+----------------------
+
+A fix is made on the released top's database, so it changes only metal
+and via layers and leaves every cell where it is. The integrator sends the
+change as an RTL patch on the release's sources. We synthesize it to the
+spare cells near the logic it changes, route only the nets that change,
+prove the routed netlist equal to the patched RTL and sign it off as its
+own level. What comes back is the set of new metal masks, only for the
+layers that change, a new metal revision that software reads in
+``CONTROL[31:24]``, and the fixed top's views. The tiles' views do not
+change for a fix of the top.
+
+A fix can use only the spares within reach of the logic it changes, and
+it never changes a port, a pin or the supply grid (M8 and M9). A change
+that needs more than that needs new base masks.
+
+The fix of release 1.5
+----------------------
+
+``abt_top_metal_eco`` is ``abt_top_spares`` with two changes at the ring
+port: ``credit_overflow`` (``STATUS[0]``) becomes write-one-to-clear, and
+``CONTROL[31:24]`` reads the metal revision. Its ports, pins and abstract
+are those of ``abt_top_spares``. The interface description, section
+Registers, gives both changes with their outcomes edge by edge.
+
+The fix's layer comparison names the masks to reorder: pending.
+
+Every other layer keeps the masks of ``abt_top_spares``. The base layers
+(up to V0), V7, M8, V8 and M9 never change in a fix.
+
+``CONTROL[31:24]`` reads 1 after this fix and 0 in every earlier release,
+``abt_top_spares`` included. Writes to those bits are ignored, so a master
+can keep writing ``CONTROL`` as before. Software that reads 0 there must
+not rely on clearing ``STATUS[0]``.
+
+Software sees the ``STATUS`` write as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request
+     - Outcome
+   * - Write of ``STATUS`` with data bit 0 set
+     - Clears ``credit_overflow``. The response is a write response for
+       0x12 with error 0, and its data are ``STATUS`` as it stood at the
+       clearing ``clk`` edge, before the clear. It takes as long as a
+       counter read, and waits like one during a core reset.
+   * - Write of ``STATUS`` with data bit 0 clear
+     - Nothing changes. It is answered at once, like a write of
+       ``CONTROL``, with the request's data field and error 0.
+   * - A credit overflow at the clearing edge
+     - The bit stays set, so no overflow is lost there.
+   * - Read of ``STATUS`` after the write's response
+     - Bit 0 reads 0, unless another overflow came after the clear.
+   * - Write of ``STATUS`` before the fix
+     - Error 1, and nothing changes.
+
+To clear the bit, software writes 1 to bit 0 and takes the response's data
+as the ``STATUS`` that it cleared. A ring reset during a clearing write can
+drop the response after the core has already cleared the bit, and the
+overflow is then never reported. A master that resets the ring between
+sending a clearing write and receiving its response must count that write
+as a reported overflow, or send no ring reset in that window, as it already
+does for ``CONTROL`` (section Register ring).
+
 Hand-off files
 ==============
 
