@@ -712,3 +712,113 @@ With the second-word threshold raised to 41 the same probe failed on 60
 beats, at the keep register and at lane 23's gradient.
 
 No fault was found in the patch.
+
+Release 1.5 review
+==================
+
+The plan of release 1.5 (specification, section Spare cells and metal-only
+fix, with the change to ``STATUS`` and ``CONTROL``) was reviewed before its
+flow stage and RTL patch were written, by a review with no part in the
+plan. It read the requirements, the plan, the released RTL of the ring
+node, the score input and the top, the keep_all patch, the interface
+description's register sections, the ECO's sign-off configuration and run
+record, and the sign-off command's notes on frozen layouts, crossings and
+spares.
+
+It found these sound: the island count and area, the 60 µm rule, which
+islands inside the column channels can meet, the ring node's core side and
+``credit_overflow`` under the same anchor, the free bits of
+``CONTROL[31:24]``, and the outcomes of an overflow at the clearing edge, a
+core reset alone and a write while the node is busy. It took power and IR
+to move only by the spares' leakage. The specification's estimate since
+adds the clock power of the spare flops, about 0.3 mW over the block.
+
+The last column gives the test or run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``STATUS[0]`` is 1 and a clearing write is registered at ring edge
+       e. The select loads at e+1 and the request rises at e+2, and a few
+       ``clk`` cycles later the core clears the bit as it takes the
+       snapshot. A ring reset sampled at any edge from e+1 to the
+       response's, about e+6, drops the response. The master retries after
+       the reset and reads bit 0 as 0, so the overflow is never reported.
+     - serious
+     - The interface states the window. A master that resets the ring
+       during a clearing write counts the write as a reported overflow, or
+       sends no ring reset in that window (integration notes, section
+       Spare cells and metal fixes).
+     - The bench's ring-reset-window test (``eco/status_clear/tests.patch``),
+       a ring reset at each edge of the window checked against the
+       interface; run of record
+   * - M2
+     - The ring node builds a counter response with its write bit fixed at
+       0 (``{5'd0, 1'b0, 1'b1, 1'b0, COUNTER_PAGE, counter_select,
+       snapshot}``). A clearing write that rides the counter handshake
+       therefore comes back as a read response for 0x12, and the bench's
+       exact write-response check fails. A new flag loaded beside the
+       select could not also tell a write of 0 from a write of 1 without
+       breaking the plan's table.
+     - serious
+     - No new register. A clearing write loads the select with 3, which no
+       read uses and for which the snapshot already takes ``STATUS``. The
+       response's write bit and address follow from select 3, and the core
+       clears the bit at the snapshot load with select 3. A write with bit 0
+       clear is answered at once with error 0. The select's qualified
+       crossing names ``credit_overflow`` as a destination.
+     - The bench's exact response check on both kinds of ``STATUS`` write,
+       and the sign-off's crossings check at ``abt_top_metal_eco``; run of
+       record
+   * - M3
+     - The select's clock gate is the kit's smallest ICG and drives two
+       flop clock pins. A spare flop up to 60 µm away adds about 10 fF of
+       wire, which takes the gate's output slew to about 100 ps at TT and
+       170 ps at SS, against the limit of 60 ps. base_layers allows no
+       larger gate and no buffer.
+     - serious
+     - The fix uses no flop (M2). Spare flops are clocked from the tree in
+       the base, on an ungated leaf of their island's domain, so a later
+       fix needs no new clock wire. Two islands stand beside the ring
+       node's registers and two beside the beat control registers.
+     - ``make clock-report``, the slew at every clock pin of
+       ``abt_top_spares`` and ``abt_top_metal_eco`` at every corner and in
+       both modes; run of record
+   * - M4
+     - After the scan swap the only flop master is the scan flop, so the
+       spare flops are scan flops on no chain. The scan shift check counts
+       every scan flop against the chain report (2,405 against 2,397
+       chained in the tile), the flat timing counts flops without a clock,
+       and the tile flow's own setup check stops on tied clocks. All three
+       fail as the plan stood.
+     - serious
+     - Every spare is named ``spare_*`` and the spare flops are clocked
+       (M3). The flow's checks, the scan check and the flat timing count
+       the spares apart by name and still count every functional flop. A
+       fix that takes a spare flop stitches it into its domain's chain in
+       metal and writes the chain report again.
+     - The scan shift check and the flat timing at ``abt_tile_spares`` and
+       ``abt_top_spares``, and the scan check's self-test, which must fail
+       on a functional flop left off its chain; run of record
+   * - M5
+     - ``make signoff`` rebuilds ``abt_top_spares``, and the fix's
+       [frozen] start is that rebuild. A rebuild that differed from the
+       released base would still pass [frozen], while the metal masks no
+       longer fit the released base layers. The router also moves
+       neighbouring wires and clock trunks unless they are held, and hold
+       at FF has only a few ps to give.
+     - minor
+     - The fix's stage compares the base's DEF and GDS with the released
+       sums kept in ``eco/status_clear/`` and stops on a difference. It
+       routes only the changed nets with every other wire held, and its GDS
+       is compared with the base's layer by layer.
+     - The fix built in the sign-off of record from a fresh clone, with the
+       base sums matching, and the layer comparison in its record; run of
+       record
