@@ -1334,8 +1334,8 @@ levels' power figures include.
 Asking for a metal fix
 ----------------------
 
-A fix is made on the released top's database, so it changes only metal
-and via layers and leaves every cell where it is. The integrator sends the
+A fix is made on the released top's database. It changes only metal and
+via layers and leaves every cell where it is. The integrator sends the
 change as an RTL patch on the release's sources. We synthesize it to the
 spare cells near the logic it changes, route only the nets that change,
 prove the routed netlist equal to the patched RTL and sign it off as its
