@@ -42,8 +42,9 @@ flat-timing: $(FLAT_REPORTS)
 # The check must fail on a clock 200 ps short, there also over the reference
 # picks, on a report that lacks its hold figures or its figures over the
 # picks, on one whose picks were taken within another tolerance, on one
-# where a placement's own paths read 5 ps apart from the others' and on a
-# line that it cannot read, each for that reason.
+# where a placement's own paths read 5 ps apart from the others', on one
+# whose output is due 5 ps before the sign-off's count of its budget and on
+# a line that it cannot read, each for that reason.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
 
@@ -66,6 +67,12 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "placement_own" && $$3 == "setup" { $$4 = sprintf("%.2f", $$4 - 5); moved = 1 } 1' \
 	  $< > $(FLAT_SELFTEST)/placement_apart/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/placement_apart,a placement 5 ps apart,setup on paths within one placement reads)
+	@! grep -qF 'as the sign-off counts its' $(FLAT_SELFTEST)/tight/judge.log || \
+	  { cat $(FLAT_SELFTEST)/tight/judge.log; echo "flat-timing-selftest: an output was due off the sign-off's count before the edit"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/output_early
+	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "output_path" && $$2 == "setup" { $$5 = sprintf("%.3f", $$5 - 5); moved = 1 } 1' \
+	  $< > $(FLAT_SELFTEST)/output_early/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/output_early,an output due 5 ps early,as the sign-off counts its)
 	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
 	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)

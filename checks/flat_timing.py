@@ -43,12 +43,16 @@ RECORDS = {
     "placement_own": ("placement", "check", "slack", "startpoint", "endpoint"),
     "port_register": ("group", "clock", "pin", "arrival"),
     "mean_arrival": ("clock", "scope", "arrival", "registers"),
-    "reference": ("clock", "pin", "mean", "tolerance", "candidates", "stand_ins", "earliest", "early", "latest", "late"),
+    "output_reference": ("clock", "pin", "late", "early"),
+    "output_path": ("check", "clock", "slack", "required", "budget", "arrival", "startpoint", "endpoint"),
+    "reference": ("clock", "pin", "mean", "tolerance", "candidates", "earliest", "early", "latest", "late",
+                  "output_setup", "output_setup_late", "output_hold", "output_hold_early"),
     "pick_slack": ("check", "slack", "startpoint", "endpoint"),
     "end": ("seconds",),
 }
 NUMBERS = {"period", "propagated", "count", "wns", "tns", "failing", "endpoints", "slack", "arrival", "registers", "seconds",
-           "mean", "tolerance", "candidates", "stand_ins", "early", "late"}
+           "mean", "tolerance", "candidates", "early", "late", "required", "budget", "output_setup_late",
+           "output_hold_early"}
 CHECKS = ("setup", "hold")
 # The buses that the hub broadcasts to every tile
 BROADCAST = ("stat_l", "stat_d", "keep")
@@ -125,6 +129,41 @@ def check_derates(records, label, failures):
                 or limits.get("-late", 1.0) < 1 + DERATE_TYPICAL_ONLY - 1e-6:
             failures.append(f"{label}: {cell} has a typical view only and a cell derate of {limits or 'none'}, "
                             f"under {DERATE_TYPICAL_ONLY:.0%}")
+
+
+def judge_outputs(records, label, periods, failures):
+    """Required times at the outputs, which must count from the reference as the sign-off's timer does."""
+    uncertainty = {}
+    for record in records["uncertainty"]:
+        words = record["command"].split()
+        for side in ("-setup", "-hold"):
+            if side in words and len(words) == 4:
+                uncertainty[(words[-1], side[1:])] = float(words[2])
+    references = {record["clock"]: record for record in records["output_reference"]}
+    if not references:
+        failures.append(f"{label}: no output budget counted from its reference's arrival")
+    for clock, reference in references.items():
+        for check in CHECKS:
+            found = [record for record in records["output_path"] if record["clock"] == clock and record["check"] == check]
+            if not found:
+                failures.append(f"{label}: no {check} path into the outputs of {clock}")
+            for record in found:
+                if clock not in periods or (clock, check) not in uncertainty:
+                    failures.append(f"{label}: no period or {check} uncertainty of {clock} to count {record['endpoint']} from")
+                    continue
+                side = "late" if check == "setup" else "early"
+                if abs(record["arrival"] - reference[side]) > 0.002:
+                    failures.append(f"{label}: {check} at {record['endpoint']} counts from {record['arrival']:.2f} ps, "
+                                    f"not from the {side} arrival {reference[side]:.2f} ps at {reference['pin']}")
+                if check == "setup":
+                    due = periods[clock] - uncertainty[(clock, check)] - record["budget"] + reference["late"]
+                else:
+                    due = uncertainty[(clock, check)] - record["budget"] + reference["early"]
+                if abs(record["required"] - due) > 0.01:
+                    failures.append(f"{label}: {check} at {record['endpoint']} is due at {record['required']:.2f} ps, "
+                                    f"not at {due:.2f} ps as the sign-off counts its {record['budget']:g} ps budget from "
+                                    f"the {side} arrival at {reference['pin']}")
+    return [record for record in records["output_path"] if record["clock"] in references]
 
 
 def judge_picks(records, label, summary, tolerance, failures):
@@ -290,10 +329,11 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
                                 f"from their mean {mean:.1f} ps, the farthest {farthest['pin']} at "
                                 f"{farthest['arrival']:.1f} ps")
 
+    outputs = judge_outputs(records, label, periods, failures)
     means = {(record["clock"], record["scope"]): record["arrival"] for record in records["mean_arrival"]}
     picks = judge_picks(records, label, summary, tolerance, failures)
     seconds = records["end"][0]["seconds"]
-    return summary, per_placement, own, skew, means, seconds, picks
+    return summary, per_placement, own, skew, means, seconds, picks, outputs
 
 
 def read_locations(path):
@@ -354,7 +394,7 @@ def main():
 
     lines.append("Setup and hold, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS':>9} {'TNS':>10} {'failing':>8} {'endpoints':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, _, seconds, _) in results.items():
+    for (mode, corner), (summary, _, _, _, _, seconds, _, _) in results.items():
         for check in CHECKS:
             if check in summary:
                 record = summary[check]
@@ -366,7 +406,7 @@ def main():
     lines.append(f"Over the registers within {args.reference_tolerance:g} ps of the mean clock arrival, each taken as "
                  "the reference of the port budgets, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'at pick':>9} {'worst':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, _, _, (picks, references)) in results.items():
+    for (mode, corner), (summary, _, _, _, _, _, (picks, references), _) in results.items():
         for check in CHECKS:
             if check in picks and check in summary:
                 record = picks[check]
@@ -375,10 +415,22 @@ def main():
         for clock, record in references.items():
             lines.append(f"{mode} {corner} {clock}: pick {record['pin']}, {record['candidates']:.0f} registers within "
                          f"the tolerance of the mean {record['mean']:.2f} ps, earliest {record['early']:.2f} ps "
-                         f"({record['earliest']}), latest {record['late']:.2f} ps ({record['latest']}), "
-                         f"{record['stand_ins']:.0f} standing in for the outputs")
+                         f"({record['earliest']}), latest {record['late']:.2f} ps ({record['latest']}); outputs due "
+                         f"from the earliest late {record['output_setup_late']:.2f} ps ({record['output_setup']}) "
+                         f"and the latest early {record['output_hold_early']:.2f} ps ({record['output_hold']})")
 
-    for (mode, corner), (_, per_placement, own, _, _, _, _) in results.items():
+    lines.append("")
+    lines.append("Worst paths into the outputs at the pick, due from the reference's late arrival for setup and its "
+                 "early one for hold, ps")
+    lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'clock':<9} {'slack':>9} {'due':>9} {'budget':>7} "
+                 f"{'arrival':>8}  path")
+    for (mode, corner), (_, _, _, _, _, _, _, outputs) in results.items():
+        for record in outputs:
+            lines.append(f"{mode:<6} {corner:<6} {record['check']:<6} {record['clock']:<9} {record['slack']:9.2f} "
+                         f"{record['required']:9.2f} {record['budget']:7g} {record['arrival']:8.2f}  "
+                         f"{record['startpoint']} -> {record['endpoint']}")
+
+    for (mode, corner), (_, per_placement, own, _, _, _, _, _) in results.items():
         placements = sorted({key[0] for key in per_placement}, key=placement_order)
         for check in CHECKS:
             buses = []
@@ -423,11 +475,11 @@ def main():
     lines.append("Clock arrival at the port registers, func mode, ps")
     lines.append(f"{'corner':<6} {'group':<10} {'clock':<9} {'registers':>9} {'mean':>8} {'min':>8} {'max':>8} "
                  f"{'apart':>7} {'limit':>7}")
-    for (mode, corner), (_, _, _, skew, means, _, _) in results.items():
+    for (mode, corner), (_, _, _, skew, means, _, _, _) in results.items():
         for group, clock, count, mean, low, high, apart, limit in skew:
             lines.append(f"{corner:<6} {group:<10} {clock:<9} {count:9d} {mean:8.1f} {low:8.1f} {high:8.1f} "
                          f"{apart:7.1f} {limit:7.1f}")
-    for (mode, corner), (_, _, _, _, means, seconds, _) in results.items():
+    for (mode, corner), (_, _, _, _, means, seconds, _, _) in results.items():
         for clock in sorted({key[0] for key in means}):
             own = means.get((clock, "own"))
             flat = means.get((clock, "flat"))

@@ -89,3 +89,59 @@ foreach clock [all_clocks] {
 # A load set after the first arrival query would not reach the nets that
 # the timer has already reduced, so the parasitics are read again.
 read_parasitics
+
+# Output budgets
+# The sign-off's timer counts an output budget from its reference register's
+# late clock arrival for setup and early one for hold, and credits no clock
+# path that the register shares with the launching one. The router's timer
+# takes the early arrival for setup and the late one for hold, less that
+# credit, which put stat_wr_ready 36.5 ps under the sign-off at the 12-tile
+# top (run 33). So each output budget is set again on its clock alone, less
+# the reference's arrival on its side. Both timers read input budgets alike.
+set written [file rootname $::env(REPORT)].outputs.sdc
+write_sdc $written
+set output_budgets {}
+set output_references {}
+set text [open $written]
+while {[gets $text line] >= 0} {
+  if {![string match "set_output_delay *" $line]} continue
+  if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(max|min) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+        $line -> delay clock side reference port]} {
+    error "cannot read the output budget: $line"
+  }
+  if {[dict exists $output_references $clock] && [dict get $output_references $clock] ne $reference} {
+    error "output budgets on $clock count from two registers"
+  }
+  dict set output_references $clock $reference
+  lappend output_budgets [list $clock $side $delay $port]
+}
+close $text
+file delete $written
+
+# Arguments: for each clock, the late and the early arrival to count from.
+proc set_output_budgets {arrivals} {
+  set cleared {}
+  foreach budget $::output_budgets {
+    lassign $budget clock side delay port
+    if {![dict exists $cleared "$clock $port"]} {
+      unset_output_delay -clock [get_clocks $clock] [get_ports $port]
+      dict set cleared "$clock $port" 1
+    }
+  }
+  foreach budget $::output_budgets {
+    lassign $budget clock side delay port
+    lassign [dict get $arrivals $clock] late early
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    set_output_delay [expr {$delay - $arrival}] -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
+  }
+}
+
+set output_arrivals {}
+dict for {clock reference} $output_references {
+  set pin [get_pins $reference]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  dict set output_arrivals $clock [list $late $early]
+  record output_reference $clock $reference [format %.3f $late] [format %.3f $early]
+}
+set_output_budgets $output_arrivals

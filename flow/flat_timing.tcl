@@ -298,26 +298,54 @@ foreach clock [all_clocks] {
   }
 }
 
+# Output paths at the pick
+# The worst setup and hold path into the outputs of each clock, whose
+# required time the judge counts again from the budget and the reference's
+# arrival, as the sign-off does.
+set output_ports {}
+foreach budget $output_budgets {
+  lassign $budget clock side delay port
+  dict set output_ports $clock $port 1
+  dict set output_delays "$clock $port $side" $delay
+}
+foreach {side check} {max setup min hold} {
+  dict for {clock ports} $output_ports {
+    set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports [dict keys $ports]] -path_delay $side \
+      -group_path_count 1]
+    set worst ""
+    foreach path $paths {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} continue
+    set port [name [get_property $worst endpoint]]
+    lassign [dict get $output_arrivals $clock] late early
+    record output_path $check $clock [format %.3f [get_property $worst slack]] [format %.3f [get_property $worst required]] \
+      [dict get $output_delays "$clock $port $side"] [format %.3f [expr {$side eq "max" ? $late : $early}]] \
+      [name [get_property $worst startpoint]] $port
+  }
+}
+
 # Over the reference picks
 # The budgets count from the register nearest the mean clock arrival, and a
 # session with another extraction or other corners picks another one close
 # to it, whose early and late arrivals differ by a few ps. So the budgets
-# are added again from the registers within the tolerance of the mean, and
+# are counted again from the registers within the tolerance of the mean, and
 # the worst slack over all of them is taken. An input's arrival follows the
-# reference's arrival alone, so the earliest and the latest register stand
-# for every other. An output's required time also takes the common clock
-# path of the reference and the launching register, which is the same for
-# every register on one leaf clock net, so there the earliest and the latest
-# of each leaf net stand in. The delays are only added, never replaced,
-# because the timer fails some time after a referenced input delay is
-# removed.
+# reference's, so the register with the earliest early arrival and the one
+# with the latest late arrival stand for every other. An output is due with
+# the reference's late arrival for setup and its early one for hold, so
+# there the earliest late and the latest early arrival stand in. Input
+# delays are only added, never replaced, because the timer fails some time
+# after a referenced input delay is removed.
 set tolerance $::env(REFERENCE_TOLERANCE)
-set budgets {}
-set references {}
+set input_budgets {}
+set references $output_references
 set text [open $effective]
 while {[gets $text line] >= 0} {
-  if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
-        $line -> direction clock reference]} continue
+  if {![regexp {^set_input_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> clock reference]} continue
   if {[dict exists $references $clock] && [dict get $references $clock] ne $reference} {
     error "budgets on $clock count from two registers"
   }
@@ -325,7 +353,7 @@ while {[gets $text line] >= 0} {
   if {![string match "* -add_delay *" $line]} {
     regsub {^(set_\S+_delay \S+)} $line {\1 -add_delay} line
   }
-  dict lappend budgets "$clock $direction" $line
+  dict lappend input_budgets $clock $line
 }
 close $text
 
@@ -340,48 +368,50 @@ proc add_budgets {lines pins reference} {
   }
 }
 
+set picked_arrivals {}
 dict for {clock reference} $references {
   set sinks {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
     if {[in_placement [name $pin]] ne "" || [get_property $cell is_memory]} continue
     if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-    lappend sinks [list [name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
-      [name [get_nets -of_objects $pin]]]
+    lappend sinks [list [name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { expr {([lindex $sink 1] + [lindex $sink 2]) / 2} }]] \
     / [llength $sinks]}]
 
-  # Earliest and latest, over all and on each leaf net
+  # Earliest and latest arrivals of each kind
   set candidates 0
-  set earliest {}
-  set latest {}
+  set extremes {}
   foreach sink $sinks {
-    lassign $sink pin early late net
+    lassign $sink pin early late
     if {abs(($early + $late) / 2 - $mean) > $tolerance} continue
     incr candidates
-    foreach key [list "" $net] {
-      if {![dict exists $earliest $key] || $early < [lindex [dict get $earliest $key] 1]} {
-        dict set earliest $key [list $pin $early]
-      }
-      if {![dict exists $latest $key] || $late > [lindex [dict get $latest $key] 1]} {
-        dict set latest $key [list $pin $late]
+    foreach {key time sign} [list earliest_early $early 1 latest_late $late -1 earliest_late $late 1 latest_early $early -1] {
+      if {![dict exists $extremes $key] || $sign * $time < $sign * [lindex [dict get $extremes $key] 1]} {
+        dict set extremes $key [list $pin $time]
       }
     }
   }
-  set for_inputs [lsort -unique [list [lindex [dict get $earliest ""] 0] [lindex [dict get $latest ""] 0]]]
-  set for_outputs [lsort -unique [concat [lmap {net found} $earliest { lindex $found 0 }] \
-    [lmap {net found} $latest { lindex $found 0 }]]]
-  if {[dict exists $budgets "$clock input"]} {
-    add_budgets [dict get $budgets "$clock input"] $for_inputs $reference
+  if {!$candidates} {
+    error "no register of $clock within $tolerance ps of the mean clock arrival"
   }
-  if {[dict exists $budgets "$clock output"]} {
-    add_budgets [dict get $budgets "$clock output"] $for_outputs $reference
+  lassign [dict get $extremes earliest_early] earliest early
+  lassign [dict get $extremes latest_late] latest late
+  lassign [dict get $extremes earliest_late] output_setup output_setup_late
+  lassign [dict get $extremes latest_early] output_hold output_hold_early
+  if {[dict exists $input_budgets $clock]} {
+    add_budgets [dict get $input_budgets $clock] [lsort -unique [list $earliest $latest]] $reference
   }
-  record reference $clock $reference [format %.2f $mean] $tolerance $candidates [llength $for_outputs] \
-    [lindex [dict get $earliest ""] 0] [format %.2f [lindex [dict get $earliest ""] 1]] \
-    [lindex [dict get $latest ""] 0] [format %.2f [lindex [dict get $latest ""] 1]]
+  if {[dict exists $output_arrivals $clock]} {
+    dict set picked_arrivals $clock [list $output_setup_late $output_hold_early]
+  }
+  record reference $clock $reference [format %.2f $mean] $tolerance $candidates \
+    $earliest [format %.2f $early] $latest [format %.2f $late] \
+    $output_setup [format %.2f $output_setup_late] $output_hold [format %.2f $output_hold_early]
 }
+set output_arrivals $picked_arrivals
+set_output_budgets $output_arrivals
 
 foreach {side check} {max setup min hold} {
   set worst [worst_path [find_timing_paths -path_delay $side -group_path_count 1]]
