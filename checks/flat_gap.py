@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""One path within the tile's placements, flat against the tile alone and its sign-off, part by part."""
+"""One path within the tile's placements, flat against the tile alone and its sign-off, or one path of the top into
+an output, flat against the top's sign-off, part by part."""
 
 import argparse
 import os
@@ -23,10 +24,16 @@ PARTS = (
     ("slack", "Slack"),
 )
 
+# A path into an output of the top is due with the budget's reference in
+# place of a capturing register.
+PORT_PARTS = tuple(("reference", "Clock at the budget's reference") if key == "capture"
+                   else ("budget", "Output budget") if key == "setup" else (key, label) for key, label in PARTS)
+
 LINE = re.compile(r"^\s*(?:-?[\d.]+\s+)*?(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((\S+)\)\s*$")
 LABEL = re.compile(r"^\s*((?:-?[\d.]+\s+)*)(clock \S+ \((?:rise|fall) edge\)|clock source latency|"
                    r"clock network delay \(propagated\)|data arrival time|clock uncertainty|"
-                   r"clock reconvergence pessimism|library setup time|data required time|slack \((?:MET|VIOLATED)\))\s*$")
+                   r"clock reconvergence pessimism|library setup time|output external delay|data required time|"
+                   r"slack \((?:MET|VIOLATED)\))\s*$")
 
 
 class GapError(Exception):
@@ -37,8 +44,9 @@ def instance_of(pin):
     return pin.rsplit("/", 1)[0]
 
 
-def parse_path(text, start, end, input_pins=True):
-    """Parts of one setup path report; start is the launching instance, end the capturing pin."""
+def parse_path(text, start, end, input_pins=True, budget=None):
+    """Parts of one setup path report; start is the launching instance, end the capturing pin, or an output port
+    whose budget (the output_budget record) is given."""
     rows = []
     for line in text.splitlines():
         found = LINE.match(line)
@@ -83,16 +91,30 @@ def parse_path(text, start, end, input_pins=True):
 
     capture = rows[labels[1]:ends["data required time"]]
     edge = rows[labels[1]][2]
-    clock_pins = [row for row in capture if row[0] == "pin" and instance_of(row[3]) == instance_of(end)]
-    if not clock_pins:
-        raise GapError(f"no clock pin of {instance_of(end)} in its path")
-    parts["capture"] = clock_pins[-1][2] - edge
     values = {row[3]: row[1] for row in capture if row[0] == "label"}
     parts["uncertainty"] = values.get("clock uncertainty", 0.0)
     parts["credit"] = values.get("clock reconvergence pessimism", 0.0)
-    if "library setup time" not in values:
-        raise GapError(f"no setup time in the path to {end}")
-    parts["setup"] = values["library setup time"]
+    if budget is None:
+        clock_pins = [row for row in capture if row[0] == "pin" and instance_of(row[3]) == instance_of(end)]
+        if not clock_pins:
+            raise GapError(f"no clock pin of {instance_of(end)} in its path")
+        parts["capture"] = clock_pins[-1][2] - edge
+        if "library setup time" not in values:
+            raise GapError(f"no setup time in the path to {end}")
+        parts["setup"] = values["library setup time"]
+    else:
+        # Counted from the reference pin, the report walks the clock down to
+        # it; counted as the sign-off counts it, the budget is set less the
+        # reference's late arrival.
+        if "output external delay" not in values:
+            raise GapError(f"no output budget in the path to {end}")
+        clock_pins = [row for row in capture if row[0] == "pin" and instance_of(row[3]) == instance_of(budget["reference"])]
+        if clock_pins:
+            parts["capture"] = clock_pins[-1][2] - edge
+        else:
+            parts["capture"] = values["output external delay"] + budget["delay"]
+        parts["setup"] = parts["budget"] = -budget["delay"]
+        parts["reference"] = parts["capture"]
     slack = [row for row in rows if row[0] == "label" and row[3].startswith("slack")]
     parts["slack"] = slack[0][2] if slack else None
     parts["period"] = edge
@@ -116,7 +138,7 @@ def read_session(path):
                 body.append(line)
             continue
         if fields[0] == "path":
-            prefix = fields[1] if len(fields) > 1 else ""
+            prefix = "\t".join(fields[1:])
             body = []
         elif fields[0] == "placement":
             records["placement"].append(fields[1])
@@ -127,7 +149,7 @@ def read_session(path):
     return records, reports
 
 
-def run_session(args, name, flat, spef, options):
+def run_session(args, name, flat, spef, options, top_spef=None, reference=""):
     """Times the path in one session and returns its header records and reports."""
     out = args.out / f"{name}.txt"
     env = dict(os.environ)
@@ -135,7 +157,8 @@ def run_session(args, name, flat, spef, options):
         "SIGNOFF_MODE": "func", "CORNER": args.corner, "TILE_MASTER": args.tile_master,
         "TILE_NETLIST": str(args.tile_build / "finish.v"), "TILE_SPEF": str(spef),
         "TOP_NETLIST": str(args.top_build / "top_finish.v") if flat else "",
-        "TOP_SPEF": str(args.top_build / "top_finish.spef") if flat else "",
+        "TOP_SPEF": str(top_spef or args.top_build / "top_finish.spef") if flat else "",
+        "PATH_REFERENCE": reference,
         "SDC_FILES": args.top_sdc if flat else args.tile_sdc,
         "MACRO_LIBS": env.get("MACRO_LIBS", "") if flat else "",
         "PLACEMENTS": " ".join(args.placements) if flat else "",
@@ -168,9 +191,11 @@ def signoff_parts(args, scale_to):
         scale = None
         for line in table.read_text().splitlines():
             fields = line.split("\t")
-            if fields[:2] == ["sdc", "create_clock"] and "-period" in fields:
+            # The first clock is the core's, whose period the flat report gives.
+            if scale is None and fields[:2] == ["sdc", "create_clock"] and "-period" in fields:
                 scale = scale_to / float(fields[fields.index("-period") + 1])
-            if scale and fields[:3] == ["slack", "max", "setup"] and fields[5] == end and instance_of(fields[6]) == start:
+            if scale and fields[:2] == ["slack", "max"] and fields[2] in ("setup", "output setup") and fields[5] == end \
+                    and instance_of(fields[6]) == start:
                 return {"slack": float(fields[4]) * scale}, "slack alone (sta.tsv)"
     raise GapError(f"the path from {start} to {end} is in neither {report} nor {table}")
 
@@ -191,6 +216,75 @@ def pick_path(args):
     return placement, start, end
 
 
+def table(title, rows, columns):
+    """Lines of a table of parts, one column a session."""
+    lines = [title, ""]
+    width = max(len(label) for _, label in rows)
+    lines.append(" " * width + "".join(f"{index + 1:>10}" for index in range(len(columns))))
+    for key, label in rows:
+        cells = []
+        for _, parts in columns:
+            value = parts.get(key)
+            cells.append(f"{value:10.2f}" if value is not None else f"{'-':>10}")
+        lines.append(f"{label:<{width}}" + "".join(cells))
+    lines.append("")
+    for index, (name, _) in enumerate(columns):
+        lines.append(f"{index + 1:>2}  {name}")
+    return lines
+
+
+def top_path(args):
+    """A path of the top into an output, flat at the flat pick and at the sign-off's, on either extraction."""
+    if args.signoff is None:
+        raise GapError("give the top's sign-off run folder with --signoff")
+    folder = args.signoff / "timing" / "func" / args.corner
+    picks = {}
+    table_file = folder / "sta.tsv"
+    if not table_file.is_file():
+        raise GapError(f"no {table_file}")
+    for line in table_file.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference" and len(fields) >= 3:
+            picks[fields[1]] = fields[2]
+    signoff_spef = args.signoff / "parasitics" / f"{args.corner}.spef"
+    flow_spef = args.tile_build / "finish.spef"
+
+    def timed(name, top_spef, reference):
+        records, reports = run_session(args, name, True, flow_spef, args.timing_options, top_spef, reference)
+        budgets = [dict(zip(("port", "clock", "side", "delay", "reference", "late", "early"), fields))
+                   for fields in records.get("output_budget", []) if fields[2] == "max"]
+        if len(budgets) != 1 or "\trouter" not in reports:
+            raise GapError(f"the {name} session gave no budget of {args.end}, which must be an output of the top")
+        budget = budgets[0]
+        budget["delay"] = float(budget["delay"])
+        return budget, {reading: parse_path(reports[key], args.start, args.end, budget=budget)
+                        for reading, key in (("signoff", ""), ("router", "\trouter"))}
+
+    columns = []
+    budget, readings = timed("top_flat", None, "")
+    clock = budget["clock"]
+    if clock not in picks:
+        raise GapError(f"{table_file}: no reference of {clock}")
+    flat_pick = budget["reference"]
+    columns.append(("flat, the router's count of the budget, at the flat pick", readings["router"]))
+    columns.append(("flat, the sign-off's count, at the flat pick", readings["signoff"]))
+    _, readings = timed("top_flat_signoff_pick", None, picks[clock])
+    columns.append(("flat, the sign-off's count, at the sign-off's pick", readings["signoff"]))
+    if signoff_spef.is_file():
+        _, readings = timed("top_flat_signoff_spef", signoff_spef, picks[clock])
+        columns.append(("flat on the sign-off's extraction of the top, the sign-off's count, at its pick",
+                        readings["signoff"]))
+    period = columns[0][1]["period"]
+    parts, source = signoff_parts(args, period)
+    columns.append((f"the top's sign-off, {source}", parts))
+
+    lines = table(f"Setup path from {args.start} to {args.end}, func {args.corner}, period {period:.0f} ps; ps",
+                  PORT_PARTS, columns)
+    lines.append("")
+    lines.append(f"The flat pick is {flat_pick}, the sign-off's {picks[clock]}.")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-build", type=Path, required=True)
@@ -204,12 +298,24 @@ def main():
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--top-sdc", required=True)
     parser.add_argument("--tile-sdc", required=True)
-    parser.add_argument("--signoff", type=Path, help="the tile's sign-off run folder")
+    parser.add_argument("--signoff", type=Path, help="the tile's sign-off run folder, or the top's with --in-top")
+    parser.add_argument("--in-top", action="store_true",
+                        help="the path is the top's, from a register to an output port, both named in the top")
     parser.add_argument("--timing-options", default="", help="the check's own timer settings")
     parser.add_argument("--pnr", required=True, help="the router's command, up to its log file")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
+    if args.in_top:
+        if not args.path:
+            raise GapError("give the top's path with --path")
+        args.start, args.end = args.path
+        args.placements = []
+        args.out.mkdir(parents=True, exist_ok=True)
+        text = "\n".join(top_path(args)) + "\n"
+        (args.out / "summary.txt").write_text(text)
+        print(text, end="")
+        return 0
     if args.path:
         args.start, args.end = args.path
         worst = None
@@ -256,19 +362,8 @@ def main():
         parts, source = signoff_parts(args, period)
         columns.append((f"the tile's sign-off, {source}", parts))
 
-    lines = [f"Setup path from {args.start} to {args.end}, func {args.corner}, period {period:.0f} ps; ps"]
-    lines.append("")
-    width = max(len(label) for _, label in PARTS)
-    lines.append(" " * width + "".join(f"{index + 1:>10}" for index in range(len(columns))))
-    for key, label in PARTS:
-        cells = []
-        for _, parts in columns:
-            value = parts.get(key)
-            cells.append(f"{value:10.2f}" if value is not None else f"{'-':>10}")
-        lines.append(f"{label:<{width}}" + "".join(cells))
-    lines.append("")
-    for index, (name, _) in enumerate(columns):
-        lines.append(f"{index + 1:>2}  {name}")
+    lines = table(f"Setup path from {args.start} to {args.end}, func {args.corner}, period {period:.0f} ps; ps",
+                  PARTS, columns)
     lines.append("")
     lines.append("Slack in each placement timed")
     for placement in args.placements:

@@ -85,13 +85,17 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 # and without the check's timer settings, and judges nothing. The path is
 # the worst within a placement in the flat report, or FLAT_GAP_START (the
 # launching register) to FLAT_GAP_END (a pin), named within the tile, with
-# each $ written $$.
+# each $ written $$. With FLAT_GAP_IN_TOP=1 the path is the top's, into the
+# output port FLAT_GAP_END, and is timed flat with its budget counted both
+# ways, at the flat pick and at the sign-off's, against the top's sign-off.
 FLAT_GAP_CORNER ?= SS
 FLAT_GAP_PLACEMENTS ?=
 FLAT_GAP_REPORT ?= $(FLAT_OUT)/func_$(FLAT_GAP_CORNER).txt
 FLAT_GAP_START ?=
 FLAT_GAP_END ?=
+FLAT_GAP_IN_TOP ?=
 TILE_SIGNOFF_RUN ?= build/signoff/$(TILE_SIGNOFF_NAME)
+TOP_SIGNOFF_RUN ?= build/signoff/$(TOP_SIGNOFF_NAME)
 
 # Tile placements that each top must hold
 FLAT_GAP_TILES_abt_top := 16
@@ -101,8 +105,9 @@ flat-gap: flow/path_parts.tcl flow/flat_open.tcl
 	  python3 checks/flat_gap.py --top-build $(TOP_BUILD) --tile-build $(TILE_BUILD) --tiles $(FLAT_GAP_TILES_$(TOP_DESIGN)) \
 	  $(if $(FLAT_GAP_PLACEMENTS),--placements $(FLAT_GAP_PLACEMENTS)) \
 	  $(if $(FLAT_GAP_START),--path '$(FLAT_GAP_START)' '$(FLAT_GAP_END)',--flat-report $(FLAT_GAP_REPORT)) \
-	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) --signoff $(TILE_SIGNOFF_RUN) \
-	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap
+	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) \
+	  $(if $(FLAT_GAP_IN_TOP),--signoff $(TOP_SIGNOFF_RUN) --in-top,--signoff $(TILE_SIGNOFF_RUN)) \
+	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap$(if $(FLAT_GAP_IN_TOP),_top)
 
 .NOTPARALLEL: flat-timing flat-timing-selftest flat-gap
 .PHONY: flat-timing flat-timing-selftest flat-gap
