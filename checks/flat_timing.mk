@@ -42,8 +42,9 @@ flat-timing: $(FLAT_REPORTS)
 # The check must fail on a clock 200 ps short, there also over the reference
 # picks, on a report that lacks its hold figures or its figures over the
 # picks, on one whose picks were taken within another tolerance, on one
-# where a placement's own paths read 5 ps apart from the others' and on a
-# line that it cannot read, each for that reason.
+# where a placement's own paths read 5 ps apart from the others', on one
+# whose output is due 5 ps before the sign-off's count of its budget and on
+# a line that it cannot read, each for that reason.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
 
@@ -66,6 +67,12 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "placement_own" && $$3 == "setup" { $$4 = sprintf("%.2f", $$4 - 5); moved = 1 } 1' \
 	  $< > $(FLAT_SELFTEST)/placement_apart/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/placement_apart,a placement 5 ps apart,setup on paths within one placement reads)
+	@! grep -qF 'as the sign-off counts its' $(FLAT_SELFTEST)/tight/judge.log || \
+	  { cat $(FLAT_SELFTEST)/tight/judge.log; echo "flat-timing-selftest: an output was due off the sign-off's count before the edit"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/output_early
+	@awk -F '\t' -v OFS='\t' '!moved && $$1 == "output_path" && $$2 == "setup" { $$5 = sprintf("%.3f", $$5 - 5); moved = 1 } 1' \
+	  $< > $(FLAT_SELFTEST)/output_early/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/output_early,an output due 5 ps early,as the sign-off counts its)
 	@mkdir -p $(FLAT_SELFTEST)/no_hold $(FLAT_SELFTEST)/garbled
 	@grep -v -P '^(slack|(placement_slack|placement_edge)\t[^\t]+)\thold\t' $< > $(FLAT_SELFTEST)/no_hold/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)
@@ -78,13 +85,17 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 # and without the check's timer settings, and judges nothing. The path is
 # the worst within a placement in the flat report, or FLAT_GAP_START (the
 # launching register) to FLAT_GAP_END (a pin), named within the tile, with
-# each $ written $$.
+# each $ written $$. With FLAT_GAP_IN_TOP=1 the path is the top's, into the
+# output port FLAT_GAP_END, and is timed flat with its budget counted both
+# ways, at the flat pick and at the sign-off's, against the top's sign-off.
 FLAT_GAP_CORNER ?= SS
 FLAT_GAP_PLACEMENTS ?=
 FLAT_GAP_REPORT ?= $(FLAT_OUT)/func_$(FLAT_GAP_CORNER).txt
 FLAT_GAP_START ?=
 FLAT_GAP_END ?=
+FLAT_GAP_IN_TOP ?=
 TILE_SIGNOFF_RUN ?= build/signoff/$(TILE_SIGNOFF_NAME)
+TOP_SIGNOFF_RUN ?= build/signoff/$(TOP_SIGNOFF_NAME)
 
 # Tile placements that each top must hold
 FLAT_GAP_TILES_abt_top := 16
@@ -94,8 +105,9 @@ flat-gap: flow/path_parts.tcl flow/flat_open.tcl
 	  python3 checks/flat_gap.py --top-build $(TOP_BUILD) --tile-build $(TILE_BUILD) --tiles $(FLAT_GAP_TILES_$(TOP_DESIGN)) \
 	  $(if $(FLAT_GAP_PLACEMENTS),--placements $(FLAT_GAP_PLACEMENTS)) \
 	  $(if $(FLAT_GAP_START),--path '$(FLAT_GAP_START)' '$(FLAT_GAP_END)',--flat-report $(FLAT_GAP_REPORT)) \
-	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) --signoff $(TILE_SIGNOFF_RUN) \
-	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap
+	  --corner $(FLAT_GAP_CORNER) --top-sdc $(abt_top_SDC) --tile-sdc $(abt_tile_SDC) \
+	  $(if $(FLAT_GAP_IN_TOP),--signoff $(TOP_SIGNOFF_RUN) --in-top,--signoff $(TILE_SIGNOFF_RUN)) \
+	  --timing-options "$(TIMING_OPTIONS)" --pnr "$(PNR) $(PNR_LOG)" --out $(FLAT_OUT)/gap$(if $(FLAT_GAP_IN_TOP),_top)
 
 .NOTPARALLEL: flat-timing flat-timing-selftest flat-gap
 .PHONY: flat-timing flat-timing-selftest flat-gap
