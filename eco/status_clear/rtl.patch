@@ -95,13 +95,14 @@ diff -ru a/rtl/abt_ring_node.sv b/rtl/abt_ring_node.sv
      end else begin
        response_next = {5'd0, local_error, 1'b1, in_write, in_addr, local_data};
      end
-@@ -314,6 +328,10 @@
+@@ -314,6 +328,11 @@
      endcase
    end
  
 +  // The clear is qualified like the snapshot load, and a credit dropped at
-+  // the same edge still sets the bit (abt_score_in).
-+  assign overflow_clear = snapshot_load & select_clear;
++  // the same edge still sets the bit (abt_score_in). We decode the select
++  // again on this side, so that the gate can sit beside the snapshot.
++  assign overflow_clear = snapshot_load & counter_select[1] & counter_select[0];
 +
    abt_clock_gate u_snapshot_gate (
      .clk(clk),
