@@ -449,7 +449,8 @@ The credit counter starts at 32 after a core reset. Each accept takes one
 credit, and each edge at which ``grad_credit`` is high outside reset returns
 one. Both count when they meet at one edge. A return that would take the
 counter above 32 is dropped and sets ``STATUS[0]`` (``credit_overflow``),
-which stays set until the next core reset.
+which stays set until the next core reset. In ``abt_top_metal_eco`` a write of
+1 to ``STATUS[0]`` also clears it (section Clearing the credit overflow).
 
 Resets at the ports
 ===================
@@ -734,8 +735,10 @@ Take a flit registered at edge e.
 
 * A flit passed on leaves on ``ring_out`` in cycle e+1.
 * The response to a request for ``CONFIG``, ``CONTROL`` or an unknown
-  address, or to any write, leaves in cycle e+2.
-* The response to a read of ``BEATS``, ``STALLS`` or ``STATUS`` takes several
+  address, or to any write but a clearing write of ``STATUS``, leaves in
+  cycle e+2.
+* The response to a read of ``BEATS``, ``STALLS`` or ``STATUS``, and in
+  ``abt_top_metal_eco`` to a clearing write of ``STATUS``, takes several
   ``ring_clk`` cycles more, because it crosses to the core and back. It has no
   fixed count, and during a core reset it waits for the reset to end.
 
@@ -774,10 +777,11 @@ Registers
    * - 0x01
      - ``CONTROL``
      - RW
-     - 0 (ring reset)
+     - 0 (ring reset), [31:24] constant
      - [0] hold. While it is 1, ``score_ready`` is low. [1] keep_all. While
        the core's copy of it is 1, every element is computed as kept (see
-       section Keep all). Other bits read 0 and ignore writes.
+       section Keep all). [31:24] the metal revision, read only (section
+       Metal revision). Other bits read 0 and ignore writes.
    * - 0x10
      - ``BEATS``
      - RO
@@ -791,11 +795,12 @@ Registers
        low, 32 bits, wrapping.
    * - 0x12
      - ``STATUS``
-     - RO
+     - RO, [0] W1C
      - core reset
      - [0] ``credit_overflow`` (sticky), [1] a mask write is waiting, [2] a
        statistics load is waiting, [13:8] free credits (32 after a core
-       reset). Other bits read 0.
+       reset). Other bits read 0. In ``abt_top_metal_eco`` a write with bit
+       0 set clears bit 0 (section Clearing the credit overflow).
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +818,14 @@ Registers
    * - Read of ``BEATS``, ``STALLS`` or ``STATUS``
      - The snapshot of the counter
      - 0
-   * - Write of ``CONFIG``, ``BEATS``, ``STALLS`` or ``STATUS``
+   * - Write of ``STATUS`` with data bit 0 set, in ``abt_top_metal_eco``
+     - ``STATUS`` as it stood at the clearing edge, before the clear
+     - 0, ``STATUS[0]`` is cleared
+   * - Write of ``STATUS`` with data bit 0 clear, in ``abt_top_metal_eco``
+     - The request's data field
+     - 0, nothing changes
+   * - Write of ``CONFIG``, ``BEATS`` or ``STALLS``, and of ``STATUS`` in
+       the other levels
      - The request's data field
      - 1, nothing changes
    * - Read of any other address
@@ -911,9 +923,158 @@ the ports.
        was ignored, so a master that wrote all ones (or any value with bit 1
        set) to set hold must now write 1.
    * - A read of ``CONTROL``
-     - Returns the register, {30'b0, keep_all, hold}. The core's copy can
-       differ from it for up to three ``clk`` edges after a change and while
-       the core is in reset.
+     - Returns the register, {revision, 22'b0, keep_all, hold}. The core's
+       copy can differ from it for up to three ``clk`` edges after a change
+       and while the core is in reset.
+
+Clearing the credit overflow
+----------------------------
+
+In ``abt_top_metal_eco`` software can clear ``credit_overflow`` without a
+core reset. A write of ``STATUS`` with data bit 0 set, a clearing write,
+crosses to the core like a counter read. The node loads the counter select
+with 3, a code that no read uses, and the core clears the bit at the edge at
+which it loads the snapshot. The response is a write response for 0x12 with
+error 0, and its data are that snapshot, ``STATUS`` as it stood before the
+clear. The other data bits of the write are ignored. A write of ``STATUS``
+with bit 0 clear changes nothing and is answered in cycle e+2, like a write
+of ``CONTROL``. The other levels answer both kinds of write with error 1.
+
+Take a clearing write registered at ``ring_clk`` edge e while the node is
+idle. The node loads the select at edge e+1 and raises its request at edge
+e+2. Let c1 be the first ``clk`` edge after ring edge e+2 and c0 the last at
+or before it, taken at the ports. The core clears ``STATUS[0]`` and loads the
+snapshot at edge C = c1+2, or c0+2 for the reason given in section Keep all.
+We call C the clearing edge. At the nominal clocks C comes before ring edge
+e+3, so the node captures the snapshot at edge e+5 and the response leaves
+in cycle e+6. The node is busy in cycles e+1 to e+5. A slower ``clk`` can
+delay the response, and the busy cycles and the ring reset window below then
+end as many cycles later.
+
+For example, with the ports idle (32 credits free, no write or load
+waiting) and bit 0 set, a clearing write of 0x00000001 is answered with the
+flit 0x031200002001, and a read of ``STATUS`` after it returns 0x00002000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A return over the limit at an edge before C
+     - The response shows bit 0 = 1, and the bit is 0 from cycle C.
+   * - A return over the limit at the clearing edge C
+     - The bit stays set, so the overflow is not lost. The response shows
+       bit 0 as it stood before C.
+   * - A read of ``STATUS`` sent after the write's response, whose snapshot
+       is loaded at edge S
+     - Bit 0 reads 1 exactly when a return went over the limit at an edge
+       from C to S-1.
+   * - A write of ``STATUS`` with bit 0 clear
+     - Answered at once with the data field and error 0. Nothing changes.
+   * - A write of ``STATUS`` of either kind registered while the node still
+       handles an earlier request (after a clearing write, at edges e+1 to
+       e+5)
+     - Dropped without a response, like any request that breaks the ring
+       rule, and nothing is cleared. The earlier request completes as usual.
+
+The resets act on a clearing write as follows, with A, B, A\ :sub:`r` and
+B\ :sub:`r` as in section Resets at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Core reset, C at or before A+1
+     - The bit is cleared at C and held at 0 by the reset from A+2. The
+       response carries the snapshot of C, or, when the core's acknowledge
+       was reset before the node took it, a snapshot taken at B+4 as in the
+       next row.
+   * - Core reset, C later than A+1, or a clearing write registered during
+       the core reset
+     - The bit is 0 from A+2. The core clears and loads the snapshot at edge
+       B+4, or at its clearing edge if the request reaches it later. The
+       response carries ``STATUS`` at that edge, so bit 0 reads 1 only for a
+       return over the limit at B+2 or later.
+   * - Ring reset, the write registered at an edge from A\ :sub:`r` to
+       B\ :sub:`r`\ +1
+     - The request never reaches the core. Nothing is cleared and no
+       response comes.
+   * - Ring reset sampled at an edge from e+1 to e+4
+     - The core clears the bit at C and the response is lost. See the ring
+       reset window below.
+   * - Ring reset sampled at e+5 or later
+     - The response leaves before the reset takes the node, and the bit is
+       clear.
+   * - Both resets
+     - The core reset clears bit 0 in any case, so the write loses nothing.
+       A ring reset that takes the node before the response leaves drops
+       it. A write or read after both resets shows bit 0 = 1 only for a
+       return over the limit from B+2 on.
+
+After a ring reset the next request waits, as after any ring reset, until
+the core has dropped its acknowledge, and is then handled as usual.
+
+Ring reset window. A ring reset sampled in that window, from the edge that
+loads the select to two edges before the response's cycle, takes the node
+after its request has reached the core and before the response leaves.
+At the nominal clocks the request is high for at least one ``ring_clk``
+cycle, which the core always samples, so the bit is cleared at C and the
+response is lost. An overflow that the bit held is then cleared and never
+reported, and a read after the reset finds bit 0 clear. A master that resets
+the ring between sending a clearing write and receiving its response must
+therefore count the write as a reported overflow, or send no clearing write
+in that window, as it already keeps ``CONTROL`` writes away from a ring
+reset (section Keep all).
+
+Metal revision
+--------------
+
+``CONTROL[31:24]`` reads the revision of the block's metal masks. It is 1 in
+``abt_top_metal_eco`` and 0 in every earlier release and level
+(``abt_top_eco``, ``abt_top_spares``, the speed grade and ``abt_top12``). The
+bits are constant, so writes to them are ignored, and the response to a write
+of ``CONTROL`` still carries the request's data field. Software reads the
+revision to learn whether a write of ``STATUS`` clears the overflow. For
+example, with hold set, a read of ``CONTROL`` returns 0x01000001 in
+``abt_top_metal_eco`` and 0x00000001 in ``abt_top_spares``.
+
+The metal fix at the ports
+--------------------------
+
+``abt_top_metal_eco`` is ``abt_top_spares`` changed in metal, and every port,
+width, clock, budget and scan chain stays as it was. Only the ring node's
+answers differ, as below. The cycles are those of section Clearing the
+credit overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Request or state
+     - ``abt_top_spares`` (release 1.2's function)
+     - ``abt_top_metal_eco``
+   * - Write of ``STATUS`` with data bit 0 set
+     - Answered at once with the data field and error 1. Nothing changes.
+     - Answered after the core's handshake with ``STATUS`` of the clearing
+       edge and error 0. ``STATUS[0]`` is cleared.
+   * - Write of ``STATUS`` with data bit 0 clear
+     - Answered at once with the data field and error 1
+     - Answered at once with the data field and error 0
+   * - Read of ``CONTROL``
+     - [31:24] read 0
+     - [31:24] read 1
+   * - ``STATUS[0]`` cleared by
+     - A core reset
+     - A core reset or a clearing write
+   * - Node busy after a write of ``STATUS`` with bit 0 set
+     - One cycle, as for any write
+     - Until the response is loaded, as for a counter read
+   * - Ring reset in the window after a write of ``STATUS`` with bit 0 set
+     - No effect, the response has already left
+     - The response is lost after the core has cleared ``STATUS[0]``
 
 Ring access during a reset
 --------------------------
@@ -938,5 +1099,7 @@ Ring access during a reset
      - The request is dropped and gives no response. The master retries after
        the reset, and the node waits for the core to drop its old
        acknowledge before it asks again.
+   * - A clearing write of ``STATUS`` around either reset
+     - See section Clearing the credit overflow.
    * - Any flit during a ring reset
      - Lost, as described in section Resets at the ports.
