@@ -85,7 +85,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      set_expectations(next_edge);
    endtask
  
-@@ -1033,6 +1060,35 @@
+@@ -1033,6 +1060,42 @@
    logic [47:0] out_mask = '0;
    int out_counter = 0;
    bit read_saw_reset = 1'b0;
@@ -94,6 +94,9 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +  // Clearing writes of STATUS
 +  localparam int OUT_CLEAR = 4;
 +  localparam real CLEAR_MARGIN = 0.05;
++  // At the nominal clocks a clearing write to an idle node registered at ring edge e answers in cycle
++  // e+6, and a ring reset sampled from e+1 to e+4 drops the response after the clear
++  localparam int CLEAR_RESPONSE_EDGES = 6;
 +  longint clear_edge_in = 0;
 +  bit clear_saw_reset = 1'b0;
 +  int cover_clear_writes = 0;
@@ -115,13 +118,17 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +  int cover_intruders = 0;
 +  bit junk_status_clear = 1'b0;
 +
++  function automatic bit nominal_clocks();
++    return int'(period_ns * 1000.0) == 889;
++  endfunction
++
 +  function automatic logic [31:0] control_read(input bit keep_all, input bit hold);
 +    return {METAL_REVISION, 22'd0, keep_all, hold};
 +  endfunction
  
    function automatic logic [47:0] make_flit(input int hop, input bit error, input bit response, input bit write,
                                              input logic [7:0] addr, input logic [31:0] data);
-@@ -1078,8 +1134,18 @@
+@@ -1078,8 +1141,18 @@
        present = 1'b1;
        request = 1'b1;
        flit = ring_flit;
@@ -140,7 +147,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        ring_junk_flits++;
      end
      ring_in_valid = present;
-@@ -1104,6 +1170,13 @@
+@@ -1104,6 +1177,13 @@
          ring_request = 1'b0;
          history_on = 1'b0;
          cover_ring_drops++;
@@ -154,7 +161,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        end
        out_pending = 1'b0;
      end else begin
-@@ -1168,8 +1241,22 @@
+@@ -1168,8 +1248,22 @@
            hold_settle_time = 1.0e12;
          end
        end else begin
@@ -178,7 +185,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      end else begin
        // Counters answer after the core handshake, and other addresses are given the same window
        out_exact = 1'b0;
-@@ -1200,9 +1287,12 @@
+@@ -1200,9 +1294,12 @@
          return;
        end
        out_pending = 1'b0;
@@ -192,7 +199,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
          check_counter(out_counter, ring_out_data[31:0]);
        ring_progress(ring_out_data);
      end else if (ring_out_valid !== 1'b0) begin
-@@ -1215,6 +1305,7 @@
+@@ -1215,6 +1312,7 @@
          ring_done = 1'b1;
          ring_request = 1'b0;
          history_on = 1'b0;
@@ -200,7 +207,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        end
      end
    endtask
-@@ -1226,7 +1317,8 @@
+@@ -1226,7 +1324,8 @@
        case (which)
          1: found |= counter_history[i].beats == int'(value);
          2: found |= counter_history[i].stalls == int'(value);
@@ -210,7 +217,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        endcase
      end
      if (which == 3 && (value[1] || value[2]))
-@@ -1236,6 +1328,111 @@
+@@ -1236,6 +1335,111 @@
      history_on = 1'b0;
      if (!found)
        fail($sformatf("counter read %0d returned %h, which the counter never held during the read", which, value));
@@ -292,7 +299,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +      if (node_reset_edge - edge_in > 60)
 +        fail("testbench error: a dropped clearing write outlasted the record of ring edges");
 +      rise_time = ring_edge_time[(edge_in + 2) % 64];
-+      if (fall_time - rise_time > clock_period + 2.0 * CLEAR_MARGIN) begin
++      if (fall_time - rise_time > period_ns + 2.0 * CLEAR_MARGIN) begin
 +        surely = 1'b1;
 +        maybe = 1'b1;
 +      end
@@ -322,7 +329,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    endtask
  
    task automatic ring_progress(input logic [47:0] flit);
-@@ -1427,6 +1624,8 @@
+@@ -1427,6 +1631,8 @@
      rst_n = 1'b0;
      if (history_on)
        read_saw_reset = 1'b1;
@@ -331,7 +338,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      core_resets++;
      #(clock_period * cycles);
      rst_n = 1'b1;
-@@ -2189,7 +2388,7 @@
+@@ -2189,7 +2395,7 @@
                repeat (2) @(posedge ring_clk);
                if (k < 3) begin
                  ring_read(ADDR_CONTROL, value);
@@ -340,7 +347,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
                    fail($sformatf("CONTROL reads %h at the first edge after a ring reset", value));
                end else begin
                  ring_write(ADDR_CONTROL, 32'h2, error);
-@@ -2227,7 +2426,7 @@
+@@ -2227,7 +2433,7 @@
        if (!dropped)
          fail("a CONTROL write registered as the ring reset began was answered");
        ring_read(ADDR_CONTROL, value);
@@ -349,7 +356,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
          fail($sformatf("CONTROL reads %h after a write registered as the ring reset began", value));
      end
      wait_cycles(40);
-@@ -2267,18 +2466,18 @@
+@@ -2267,18 +2473,18 @@
      ring_read(ADDR_CONTROL, value);
      ring_write(ADDR_CONTROL, 32'hffff_fffe, error);
      ring_read(ADDR_CONTROL, value);
@@ -372,7 +379,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
      for (int i = 0; i < 16; i++) begin
        logic [31:0] data;
        data = (i < 8) ? {$urandom_range(1, 0) == 1 ? 30'h3fff_ffff : 30'd0, 2'(i)} : $urandom;
-@@ -2286,7 +2485,7 @@
+@@ -2286,7 +2492,7 @@
        if (error)
          fail($sformatf("a write of %h to CONTROL gave an error", data));
        ring_read(ADDR_CONTROL, value);
@@ -381,7 +388,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
          fail($sformatf("CONTROL reads %h after a write of %h", value, data));
      end
      ring_write(ADDR_CONTROL, 32'h0, error);
-@@ -2347,12 +2546,12 @@
+@@ -2347,12 +2553,12 @@
      core_reset(32);
      wait_cycles(100);
      ring_read(ADDR_CONTROL, value);
@@ -396,7 +403,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        fail($sformatf("CONTROL reads %h after a ring reset with keep_all set", value));
  
      // Waiting bits of STATUS during a column pass
-@@ -2463,6 +2662,328 @@
+@@ -2463,6 +2669,349 @@
      require(cover_ring_drops, "counter reads dropped by ring reset");
    endtask
  
@@ -486,6 +493,15 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +        fail($sformatf("a write of %h to STATUS cleared credit_overflow", data));
 +    end
 +
++    // A clearing write to an idle node answers in cycle e+6 at the nominal clocks
++    for (int i = 0; i < 4; i++) begin
++      make_overflow();
++      wait_cycles(20);
++      status_write(32'h1);
++      if (nominal_clocks() && last_response_edge - clear_edge_in != CLEAR_RESPONSE_EDGES)
++        fail($sformatf("a clearing write to an idle node answered in cycle e+%0d", last_response_edge - clear_edge_in));
++    end
++
 +    // A clearing write returns STATUS before the clear, and a read sent after its response sees bit 0 clear
 +    for (int i = 0; i < 8; i++) begin
 +      if (i % 4 != 3)
@@ -556,12 +572,14 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +    require(cover_overflow_at_clear, "overflows at the clearing edge of a STATUS write");
 +
 +    // Requests that come while the node handles a counter read or a clearing write are dropped
-+    for (int offset = 1; offset <= 3; offset++) begin
++    for (int offset = 1; offset <= 5; offset++) begin
 +      make_overflow();
++      wait_cycles(20);
 +      fork
 +        ring_read(ADDR_STATUS, value);
 +        intrude(make_flit(0, 1'b0, 1'b0, 1'b1, ADDR_STATUS, ($urandom | 32'h1)), offset);
 +      join
++      wait_cycles(20);
 +      fork
 +        ring_read(ADDR_BEATS + 8'(offset % 2), value);
 +        intrude(make_flit(0, 1'b0, 1'b0, 1'b1, ADDR_STATUS, 32'h1), offset);
@@ -572,11 +590,13 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +      if (!value[0])
 +        fail($sformatf("a clearing write sent while the node was busy cleared credit_overflow (edge e+%0d)", offset));
 +
++      wait_cycles(20);
 +      fork
 +        status_write(32'h1);
 +        intrude(make_flit(0, 1'b0, 1'b0, 1'b0, ADDR_STATUS, $urandom), offset);
 +      join
 +      make_overflow();
++      wait_cycles(20);
 +      fork
 +        status_write(32'h1);
 +        intrude(make_flit(0, 1'b0, 1'b0, 1'b1, ADDR_STATUS, 32'h1), offset);
@@ -584,6 +604,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +      if (last_response_edge <= intruded_edge)
 +        fail("testbench error: the response left before the intruding request");
 +      make_overflow();
++      wait_cycles(20);
 +      fork
 +        status_write(32'h1);
 +        intrude(make_flit(0, 1'b0, 1'b0, 1'b1, ADDR_STATUS, 32'h0), offset);
@@ -669,12 +690,19 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +      join
 +      wait (!clear_on);
 +
++      if (nominal_clocks() && dropped != (offset < CLEAR_RESPONSE_EDGES - 1))
++        fail($sformatf("a ring reset sampled at edge e+%0d of a clearing write %s its response", offset,
++                       dropped ? "dropped" : "left"));
++
 +      // The next request after the reset behaves as usual
 +      if (offset % 2 == 1 && !status_bit0_free) begin
 +        status_write(32'h1);
 +        ring_read(ADDR_STATUS, value);
 +      end else begin
 +        ring_read(ADDR_STATUS, value);
++        if (nominal_clocks() && value[0] != (offset == 0))
++          fail($sformatf("STATUS reads %h after a ring reset sampled at edge e+%0d of a clearing write", value,
++                         offset));
 +      end
 +      $display("  ring reset sampled at edge e+%0d of a clearing write: %s, then STATUS %h", offset,
 +               dropped ? "no response" : "answered", value);
@@ -725,7 +753,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
    // Random mixture
    task automatic test_random();
      logic [31:0] value;
-@@ -2594,8 +3115,14 @@
+@@ -2594,8 +3143,14 @@
        "specials": test_specials();
        "vectors": test_vectors();
        "resets": test_resets();
@@ -742,7 +770,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
        "random": test_random();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2613,6 +3140,11 @@
+@@ -2613,6 +3168,11 @@
      $display("  %s: %0d", "keep_all changes", keep_all_change_count);
      $display("  %s: %0d", "beats that used keep_all", cover_keep_all_beats + cover_keep_all_window_new);
      $display("  %s: %0d", "beats in a keep_all window", cover_keep_all_window);
