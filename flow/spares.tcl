@@ -1,5 +1,8 @@
-# Spare cell islands, placed after global placement and legalized with the
-# rest by the detailed placement that follows
+# Spare cell islands, placed in the sites that the legal placement leaves
+# free, ahead of the clock tree. Every other cell is locked while the
+# islands are legalized, so that none of them moves: islands dropped into
+# the placement before its legalization pushed the beat control and ring
+# node registers aside, and the clock tree came out 250 ps worse at SS.
 
 source flow/open.tcl
 
@@ -31,6 +34,14 @@ proc master {name} {
   return $found
 }
 
+proc clock_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on clock port $port"
+  }
+  return [$bterm getNet]
+}
+
 proc centre {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -45,11 +56,13 @@ proc centre {insts} {
 # One island: its cells side by side from the site, with its own tie cells.
 # The flops' data, scan input and scan enable are tied low, the NOR, OAI
 # and XOR inputs high and the other gate inputs low. Outputs stay open. The
-# flops keep the island's clock as a property, and join a leaf of that
-# clock once the tree stands (flow/spare_clocks.tcl): as sinks of the tree
-# builder, 76 flops spread over the top lengthened the tree by 18 ps and
-# cost 500 hold buffers. The gates and ties are dont_touch so that no
-# repair sizes, buffers or removes them.
+# flops go on the clock port's net, so that the tree builder balances them
+# with the other registers: the port budgets count from the mean arrival of
+# every register, and flops hung on the tree afterwards, near its root,
+# drew that mean 7 ps early and cost 1,600 hold buffers at the inputs. The
+# gates and ties are dont_touch so that no repair sizes, buffers or removes
+# them; the flops are left free, because the tree builder stops on a
+# dont_touch sink.
 proc build_island {name x y clock} {
   set x_dbu [expr {round($x * $::dbu)}]
   set y_dbu [expr {round($y * $::dbu)}]
@@ -65,7 +78,7 @@ proc build_island {name x y clock} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "CLK"} {
-        odb::dbStringProperty_create $inst spare_clock $clock
+        $iterm connect [clock_net $clock]
       } elseif {$role in {nor0 nor1 oai xor}} {
         $iterm connect $high
       } else {
@@ -78,7 +91,9 @@ proc build_island {name x y clock} {
     $inst setLocation $x_dbu $y_dbu
     $inst setPlacementStatus PLACED
     set x_dbu [expr {$x_dbu + [[$inst getMaster] getWidth]}]
-    $inst setDoNotTouch 1
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
@@ -155,6 +170,25 @@ if {[$block findBTerm ring_clk] ne "NULL"} {
     build_island $name [expr {$core_x0 + ($column + 0.5) * $half_x}] [expr {$core_y0 + ($row + 0.5) * $half_y}] clk
   }
 }
+
+# Legalization of the islands alone
+set places {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus [lindex $place 2]
+  if {[$inst getLocation] ne [lindex $place 0] || [$inst getOrient] ne [lindex $place 1]} {
+    error "legalizing the islands moved $name"
+  }
+}
+check_placement -verbose
 
 # Record
 set report [open $::env(REPORTS)/spares.txt w]

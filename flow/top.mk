@@ -61,10 +61,10 @@ $(eval $(call top_stage,top_pdn,$(OUT)/top_floorplan.odb,flow/top_pdn.tcl))
 $(eval $(call top_stage,top_scan_swap,$(OUT)/top_pdn.odb,flow/scan_swap.tcl))
 $(eval $(call top_stage,top_place,$(OUT)/top_scan_swap.odb,flow/top_place.tcl))
 $(eval $(call top_stage,top_scan_stitch,$(OUT)/top_place.odb,flow/top_scan_stitch.tcl))
+$(eval $(call top_stage,top_place_detail,$(OUT)/top_scan_stitch.odb,flow/top_place_detail.tcl,$(OUT)/synth.v,SYNTH_NETLIST=$(OUT)/synth.v))
 ifneq ($(SPARES),)
-$(eval $(call top_stage,top_spares,$(OUT)/top_scan_stitch.odb,flow/spares.tcl,flow/spare_sites.py))
+$(eval $(call top_stage,top_spares,$(OUT)/top_place_detail.odb,flow/spares.tcl,flow/spare_sites.py))
 endif
-$(eval $(call top_stage,top_place_detail,$(OUT)/$(if $(SPARES),top_spares,top_scan_stitch).odb,flow/top_place_detail.tcl,$(OUT)/synth.v,SYNTH_NETLIST=$(OUT)/synth.v))
 
 # Stages from the clock tree on time the slow and the fast corner together,
 # each with the tile's view of that corner where the tile flow wrote one.
@@ -72,11 +72,8 @@ TILE_LIB_FAST := $(firstword $(wildcard $(TILE_OUT)/views/abt_tile_ff.lib) $(TIL
 TOP_CORNERS := SLOW_MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB)" FAST_MACRO_LIBS="$(MACRO_LIBS) $(TILE_LIB_FAST)" RC_RULES=$(RC_RULES)
 TOP_CORNER_INPUTS := flow/top_corners.tcl $(TILE_LIB_FAST) $(RC_RULES)
 
-$(eval $(call top_stage,top_cts,$(OUT)/top_place_detail.odb,flow/top_cts.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
-ifneq ($(SPARES),)
-$(eval $(call top_stage,top_spare_clocks,$(OUT)/top_cts.odb,flow/spare_clocks.tcl))
-endif
-$(eval $(call top_stage,top_repair_timing,$(OUT)/$(if $(SPARES),top_spare_clocks,top_cts).odb,flow/top_repair_timing.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
+$(eval $(call top_stage,top_cts,$(OUT)/$(if $(SPARES),top_spares,top_place_detail).odb,flow/top_cts.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
+$(eval $(call top_stage,top_repair_timing,$(OUT)/top_cts.odb,flow/top_repair_timing.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
 $(eval $(call top_stage,top_route_global,$(OUT)/top_repair_timing.odb,flow/top_route_global.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
 $(eval $(call top_stage,top_route_detail,$(OUT)/top_route_global.odb,flow/top_route_detail.tcl,$(TOP_CORNER_INPUTS),$(TOP_CORNERS)))
 # The scan shift mode's hold comes first, on the same script, so that the
