@@ -155,20 +155,17 @@ $(eval $(call pnr_stage,grid,$(OUT)/floorplan.odb))
 $(eval $(call pnr_stage,scan_swap,$(OUT)/grid.odb))
 $(eval $(call pnr_stage,place_global,$(OUT)/scan_swap.odb))
 $(eval $(call pnr_stage,scan_stitch,$(OUT)/place_global.odb))
-# The spare cell build places its islands before the legalization.
+$(eval $(call pnr_stage,place_detail,$(OUT)/scan_stitch.odb))
+# The spare cell build places its islands in the sites that the legal
+# placement leaves free.
 ifneq ($(SPARES),)
-$(eval $(call pnr_stage,spares,$(OUT)/scan_stitch.odb,flow/spare_sites.py))
+$(eval $(call pnr_stage,spares,$(OUT)/place_detail.odb,flow/spare_sites.py))
 endif
-$(eval $(call pnr_stage,place_detail,$(OUT)/$(if $(SPARES),spares,scan_stitch).odb))
 
 # Stages from the clock tree on time the slow and the fast corner together.
 CORNER_INPUTS := flow/corners.tcl $(RC_RULES)
-$(eval $(call pnr_stage,cts,$(OUT)/place_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
-# The spare flops join the tree's leaves once it stands.
-ifneq ($(SPARES),)
-$(eval $(call pnr_stage,spare_clocks,$(OUT)/cts.odb))
-endif
-$(eval $(call pnr_stage,repair_timing,$(OUT)/$(if $(SPARES),spare_clocks,cts).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
+$(eval $(call pnr_stage,cts,$(OUT)/$(if $(SPARES),spares,place_detail).odb,$(CORNER_INPUTS),$(FAST_LIBS)))
+$(eval $(call pnr_stage,repair_timing,$(OUT)/cts.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,route_global,$(OUT)/repair_timing.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,route_detail,$(OUT)/route_global.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
 $(eval $(call pnr_stage,eco,$(OUT)/route_detail.odb,$(CORNER_INPUTS),$(FAST_LIBS)))
@@ -326,31 +323,40 @@ check-bump-sources:
 	  { echo "$(BUMP_SOURCES) differs from the bump plan in $(BUMP_PLAN): run make bump-sources"; exit 1; }
 
 # Release 1.2's top is release 1.1's routed top with the keep_all ECO, which
-# make builds from the frozen one (eco/keep_all.mk). The speed grades build
-# with GRADE set, and the 12-tile derivative at its own level around release
-# 1.2's tile. The project's own checks follow for each, and every step runs
-# even after a failure, so that one run lists all that is open.
-GRADES := 1200
-SIDE_JOBS ?= 7
+# make builds from the frozen one (eco/keep_all.mk). The speed grade and the
+# spare cell build of release 1.5 build with GRADE set, the 12-tile
+# derivative at its own level around release 1.2's tile, and release 1.5's
+# metal fix on the spare top's routed database (eco/status_clear.mk). After
+# the tile, the four builds go side by side, each on its pinned thread
+# count. The project's own checks follow for each, and every step runs even
+# after a failure, so that one run lists all that is open.
+GRADES := 1200 spares
+TILE_SIDE_JOBS ?= 5
+TOP_SIDE_JOBS ?= 3
 SIGNOFF_TILES := abt_tile $(addprefix abt_tile_,$(GRADES))
-SIGNOFF_TOPS := abt_top_eco $(addprefix abt_top_,$(GRADES)) abt_top12
+SIGNOFF_TOPS := abt_top_eco $(addprefix abt_top_,$(GRADES)) abt_top12 abt_top_metal_eco
+SIGNOFF_BUILDS := release $(addprefix grade-,$(GRADES)) derivative
 signoff:
 	$(MAKE) LEVEL=abt_tile gds views picture
-	$(MAKE) top-gds eco-gds eco-picture
-	for grade in $(GRADES); do \
-	  $(MAKE) GRADE=$$grade LEVEL=abt_tile gds views picture grade-design && \
-	  $(MAKE) GRADE=$$grade LEVEL=abt_top top-gds top-views top-routed-picture grade-design || exit 1; \
-	done
-	$(MAKE) LEVEL=abt_top12 top-gds top-views top-routed-picture leakage
+	@mkdir -p build/signoff
+	@pids=""; \
+	  for build in $(SIGNOFF_BUILDS); do \
+	    $(MAKE) --no-print-directory signoff-build-$$build > build/signoff/build_$$build.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  failed=""; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	  for build in $(SIGNOFF_BUILDS); do cat build/signoff/build_$$build.log; done; \
+	  if [ -n "$$failed" ]; then echo "make signoff: a build failed"; exit 1; fi
 	$(MAKE) handoff
 	$(MAKE) check-bump-sources
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade check-bump-sources || exit 1; done
 	$(MAKE) top12-check-bump-sources
-	@mkdir -p build/signoff
 	@failed=""; \
-	  for names in "$(SIGNOFF_TILES)" "$(SIGNOFF_TOPS)"; do \
+	  for group in tiles tops; do \
+	    names=$$([ $$group = tiles ] && echo "$(SIGNOFF_TILES)" || echo "$(SIGNOFF_TOPS)"); \
+	    jobs=$$([ $$group = tiles ] && echo $(TILE_SIDE_JOBS) || echo $(TOP_SIDE_JOBS)); \
 	    for name in $$names; do \
-	      signoff run signoff/$$name.toml -j $(SIDE_JOBS) > build/signoff/$$name.log 2>&1 & \
+	      signoff run signoff/$$name.toml -j $$jobs > build/signoff/$$name.log 2>&1 & \
 	    done; \
 	    wait; \
 	    for name in $$names; do \
@@ -363,8 +369,21 @@ signoff:
 	    $(MAKE) --no-print-directory GRADE=$$grade checks || failed="$$failed checks-$$grade"; \
 	  done; \
 	  $(MAKE) --no-print-directory top12-checks || failed="$$failed top12-checks"; \
+	  $(MAKE) --no-print-directory status-checks || failed="$$failed status-checks"; \
 	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	  echo "make signoff: every level and the project's checks passed"
+
+# The builds that make signoff runs side by side
+signoff-build-release:
+	$(MAKE) top-gds eco-gds eco-picture
+
+signoff-build-grade-%:
+	$(MAKE) GRADE=$* LEVEL=abt_tile gds views picture grade-design
+	$(MAKE) GRADE=$* LEVEL=abt_top top-gds top-views top-routed-picture grade-design
+	$(if $(filter $*,$(SPARE_GRADES)),$(MAKE) status-eco-layout status-views status-picture)
+
+signoff-build-derivative:
+	$(MAKE) LEVEL=abt_top12 top-gds top-views top-routed-picture leakage
 
 # Top build of the checks and the hand-off
 # The release's top is the ECO's, built into a folder of its own with its own
@@ -399,11 +418,25 @@ CHECKS_SUFFIX ?= $(GRADE_SUFFIX)
 # The project's own checks on the routed levels, then the self-tests that
 # show each of them failing on a bad input. The ECO's top and the 12-tile
 # derivative add their own.
+# The spare cell build adds the spare report and the proofs of its routed
+# netlists, and the metal fix its own.
+SPARE_CHECKS = $(if $(filter $(STATUS_OUT),$(TOP_BUILD)),$(STATUS_CHECKS),$(if $(SPARES),spare-report spare-equiv-tile spare-equiv-top))
+SPARE_CHECK_SELFTESTS = $(if $(filter $(STATUS_OUT),$(TOP_BUILD)),$(STATUS_CHECK_SELFTESTS),$(if $(SPARES),spare-report-selftest))
 CHECKS = scan-shift reset-x flat-timing vt-shares sdc-views footprint notch-free $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECKS)) \
-  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECKS))
+  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECKS)) $(SPARE_CHECKS)
 CHECK_SELFTESTS = scan-shift-selftest reset-x-selftest flat-timing-selftest vt-shares-selftest floorplan-selftest \
   sdc-views-selftest footprint-selftest notch-free-selftest $(if $(filter $(ECO_OUT),$(TOP_BUILD)),$(ECO_CHECK_SELFTESTS)) \
-  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECK_SELFTESTS))
+  $(if $(filter $(TOP12_OUT),$(TOP_BUILD)),$(TOP12_CHECK_SELFTESTS)) $(SPARE_CHECK_SELFTESTS)
+# The spare build's routed netlists against release 1.2's RTL, with the
+# spares present
+spare-equiv-tile:
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_tile equiv EQUIV_INPUT=build/abt_tile_spares/finish.odb \
+	  EQUIV_DIR=build/abt_tile_spares/equiv_routed
+
+spare-equiv-top:
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_top equiv EQUIV_INPUT=build/abt_top_spares/top_finish.odb \
+	  EQUIV_DIR=build/abt_top_spares/equiv_routed $(ECO_EQUIV)
+
 CHECKS_LABEL ?= checks
 checks:
 	@failed=""; \
@@ -421,13 +454,15 @@ checks:
 # The top's files are asked for by name in its build folder, so make builds
 # them only where that folder is the top flow's own.
 HANDOFF := build/handoff
-HANDOFF_DIR = $(HANDOFF)/$(if $(GRADE),grade_$(GRADE),release_1.2)
+HANDOFF_NAME_spares := release_1.5
+HANDOFF_DIR = $(HANDOFF)/$(if $(GRADE),$(or $(HANDOFF_NAME_$(GRADE)),grade_$(GRADE)),release_1.2)
 TOP_HANDOFF_BUILT = $(TOP_BUILD)/top_final.gds $(TOP_BUILD)/views/abt_top.lef $(foreach corner,ss ff tt,$(TOP_BUILD)/views/abt_top_$(corner).lib)
 handoff:
 	@rm -rf $(HANDOFF)
 	$(MAKE) handoff-grade
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff-grade || exit 1; done
 	$(MAKE) handoff-top12
+	$(MAKE) handoff-metal
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
 
@@ -455,7 +490,7 @@ tool-versions:
 
 FORCE:
 
-.PHONY: FORCE signoff checks handoff handoff-grade grade-design leakage recover clock-report runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
+.PHONY: FORCE spare-equiv-tile spare-equiv-top signoff signoff-build-release signoff-build-derivative checks handoff handoff-grade grade-design leakage recover clock-report runs-picture bump-sources check-bump-sources synth floorplan grid scan-swap place-global scan-stitch place cts repair-timing route-global \
   route-detail eco finish gds views picture check-floorplan early tool-versions
 .DELETE_ON_ERROR:
 

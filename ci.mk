@@ -6,9 +6,10 @@ CI_OUT := build/ci
 comma := ,
 # Steps that read only the RTL, and the layout steps. .ci/run runs the two
 # lists side by side; make ci runs them one after the other.
-CI_RTL_STEPS := function-tile function-top function-top12 checks-rtl
+CI_RTL_STEPS := function-tile function-top function-top12 function-metal-eco checks-rtl
 CI_LAYOUT_STEPS := flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top \
-  flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200 flow-top12 early-top12 floorplan-top12 equiv-top12
+  flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200 flow-top12 early-top12 floorplan-top12 equiv-top12 \
+  flow-tile-spares early-tile-spares flow-top-spares early-top-spares floorplan-spares
 CI_STEPS := $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 # A sign-off run passes here when it exits 0, its last line is SIGNOFF PASS
@@ -112,6 +113,31 @@ ci-floorplan-top12: ci-flow-top12
 ci-equiv-top12: ci-flow-top12
 	$(MAKE) --no-print-directory LEVEL=abt_top12 equiv EQUIV_INPUT=build/abt_top12/top_place_detail.odb \
 	  EQUIV_DIR=$(CI_OUT)/equiv_top12 $(ECO_EQUIV)
+
+# Release 1.5: the function of the metal fix's patched sources, and the
+# spare cell build's tile and top through placement, with their early and
+# floorplan checks, the top on the spare tile's routed views
+ci-function-metal-eco:
+	$(MAKE) --no-print-directory status-sources
+	$(call signoff_step,signoff/abt_top_metal_eco.toml,$(CI_OUT)/metal_eco_function,--only $(CI_FUNCTION))
+
+ci-flow-tile-spares:
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_tile place
+
+ci-early-tile-spares: ci-flow-tile-spares
+	$(call signoff_step,signoff/abt_tile_spares.toml,$(CI_OUT)/tile_spares_early,--early build/abt_tile_spares/place_detail.def)
+
+ci-flow-top-spares:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_tile views
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_top top-place
+
+ci-early-top-spares: ci-flow-top-spares
+	$(call signoff_step,signoff/abt_top_spares.toml,$(CI_OUT)/top_spares_early,--early build/abt_top_spares/top_place_detail.def)
+
+ci-floorplan-spares: ci-flow-tile-spares ci-flow-top-spares
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_tile check-floorplan
+	$(MAKE) --no-print-directory GRADE=spares LEVEL=abt_top top-check
 
 ci-steps:
 	@echo $(CI_STEPS)

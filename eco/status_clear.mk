@@ -29,3 +29,6 @@ status-function: $(STATUS_DESIGN)
 	$(call signoff_step,signoff/abt_top_metal_eco.toml,$(STATUS_FUNCTION_OUT),--only $(CI_FUNCTION))
 
 .PHONY: status-sources status-function
+
+# The fix's layout, checks and hand-off
+include $(STATUS_DIR)/layout.mk
