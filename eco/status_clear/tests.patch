@@ -624,7 +624,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +    logic [31:0] value;
 +    logic [47:0] reply;
 +    bit dropped;
-+    bit error;
++    string outcome;
 +
 +    traffic_on = 1'b0;
 +    wait_drained(3000);
@@ -689,10 +689,11 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +        end
 +      join
 +      wait (!clear_on);
-+
++      outcome = "answered";
++      if (dropped)
++        outcome = "no response";
 +      if (nominal_clocks() && dropped != (offset < CLEAR_RESPONSE_EDGES - 1))
-+        fail($sformatf("a ring reset sampled at edge e+%0d of a clearing write %s its response", offset,
-+                       dropped ? "dropped" : "left"));
++        fail($sformatf("a ring reset sampled at edge e+%0d of a clearing write gave %s", offset, outcome));
 +
 +      // The next request after the reset behaves as usual
 +      if (offset % 2 == 1 && !status_bit0_free) begin
@@ -704,8 +705,7 @@ diff -ru a/tb/abt_top_tb.sv b/tb/abt_top_tb.sv
 +          fail($sformatf("STATUS reads %h after a ring reset sampled at edge e+%0d of a clearing write", value,
 +                         offset));
 +      end
-+      $display("  ring reset sampled at edge e+%0d of a clearing write: %s, then STATUS %h", offset,
-+               dropped ? "no response" : "answered", value);
++      $display("  ring reset sampled at edge e+%0d of a clearing write: %s, then STATUS %h", offset, outcome, value);
 +    end
 +    require(cover_clear_dropped_cleared, "clearing writes that cleared the bit and lost their response to a ring reset");
 +    require(cover_clear_dropped_kept, "clearing writes lost to a ring reset before the core took them");
