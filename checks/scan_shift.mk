@@ -30,19 +30,41 @@ scan-shift: scan-shift-tile scan-shift-top
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top
 
-# Faulty inputs, on which the check must fail for the stated reasons
+# Faulty inputs, on which the check must fail for the stated reasons: two
+# that break the shift, a functional flop taken off its chain and a chained
+# flop named as a spare. It must pass on the tile, and on the top around
+# it, with spare islands added, whose flops stand off the chains.
 SCAN_SHIFT_SELFTEST := $(SCAN_SHIFT_DIR)/selftest
 
 scan-shift-selftest:
 	rm -rf $(SCAN_SHIFT_SELFTEST)
+	python3 tests/cases/make_spare_cases.py add --level tile --def $(TILE_BUILD)/finish.def --lef $(SPARE_LEFS) \
+	  --netlist $(SCAN_SHIFT_TILE_NETLIST) --module abt_tile --out $(SCAN_SHIFT_SELFTEST)/spares
+	$(top_design_known)python3 tests/cases/make_spare_cases.py add --level top --def $(TOP_BUILD)/top_finish.def \
+	  --lef $(SPARE_LEFS) --netlist $(SCAN_SHIFT_TOP_NETLIST) --module $(TOP_DESIGN) --out $(SCAN_SHIFT_SELFTEST)/spares_top
 	python3 tests/cases/make_scan_faults.py write --netlist $(SCAN_SHIFT_TILE_NETLIST) \
-	  --chains $(SCAN_SHIFT_TILE_CHAINS) --out $(SCAN_SHIFT_SELFTEST)
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --spares $(SCAN_SHIFT_SELFTEST)/spares \
+	  --spares-top $(SCAN_SHIFT_SELFTEST)/spares_top $(SCAN_SHIFT_SELFTEST)/spares --out $(SCAN_SHIFT_SELFTEST)
 	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/swapped_si/finish.v \
 	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_SELFTEST)/swapped_si/run; \
 	  echo $$? > $(SCAN_SHIFT_SELFTEST)/swapped_si/status
 	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_TILE_NETLIST) \
 	  --chains $(SCAN_SHIFT_SELFTEST)/short_report/scan_chains.txt --work $(SCAN_SHIFT_SELFTEST)/short_report/run; \
 	  echo $$? > $(SCAN_SHIFT_SELFTEST)/short_report/status
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/off_chain/finish.v \
+	  --chains $(SCAN_SHIFT_SELFTEST)/off_chain/scan_chains.txt --work $(SCAN_SHIFT_SELFTEST)/off_chain/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/off_chain/status
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/spare_on_chain/finish.v \
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_SELFTEST)/spare_on_chain/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/spare_on_chain/status
+	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/spares/finish.v \
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_SELFTEST)/spares/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/spares/status
+	$(scan_shift) --design $(TOP_DESIGN) --netlist $(SCAN_SHIFT_SELFTEST)/spares_top/top_finish.v \
+	  --netlist $(SCAN_SHIFT_SELFTEST)/spares/finish.v --chains $(SCAN_SHIFT_TOP_CHAINS) \
+	  --block abt_tile=$(SCAN_SHIFT_TILE_CHAINS) $(addprefix --model ,$(SCAN_SHIFT_MEMORIES)) \
+	  --work $(SCAN_SHIFT_SELFTEST)/spares_top/run; \
+	  echo $$? > $(SCAN_SHIFT_SELFTEST)/spares_top/status
 	python3 tests/cases/make_scan_faults.py judge --out $(SCAN_SHIFT_SELFTEST)
 
 .PHONY: scan-shift-selftest

@@ -348,8 +348,17 @@ def trace_chain(module, index, blocks):
             net = pins["scan_out"][position]
 
 
-def scan_flop_count(module):
-    return sum(1 for cell, _, _ in module.instances if cell_kind(cell) == "scan_flop")
+# Spare flops are scan flops that stand on no chain until a fix takes them.
+SPARE_PREFIX = "spare_"
+
+
+def scan_flops(module):
+    """Names of the functional scan flops and of the spare ones."""
+    functional, spares = [], []
+    for cell, name, _ in module.instances:
+        if cell_kind(cell) == "scan_flop":
+            (spares if unescape(name).startswith(SPARE_PREFIX) else functional).append(unescape(name))
+    return functional, spares
 
 
 # Expected chains
@@ -357,7 +366,7 @@ def scan_flop_count(module):
 INSTANCE_NUMBER = re.compile(r".*?_(\d+)$")
 
 
-def plan_chains(design, modules, report, block_reports):
+def plan_chains(design, modules, report, block_reports, census):
     """Expected length and polarity of every chain, and any problems found."""
     module = modules[design]
     for port in REQUIRED_PORTS:
@@ -378,7 +387,7 @@ def plan_chains(design, modules, report, block_reports):
     for block, block_report in block_reports.items():
         if block not in modules:
             raise Unusable(f"no netlist defines {block}")
-        block_plans[block], block_problems = plan_chains(block, modules, block_report, {})
+        block_plans[block], block_problems = plan_chains(block, modules, block_report, {}, census)
         problems += [f"{block}: {p}" for p in block_problems]
         for number, (cell, name, pins) in enumerate(module.instances):
             if cell == block:
@@ -442,9 +451,25 @@ def plan_chains(design, modules, report, block_reports):
     if extra:
         problems.append(f"report names chains {extra} beyond scan_in[{width - 1}:0]")
     chained = sum(chain["flops"] for chain in report.values())
-    flops = scan_flop_count(module)
-    if chained != flops:
-        problems.append(f"{design} holds {flops} scan flops, its chain report {chained}")
+    functional, spares = scan_flops(module)
+    if chained != len(functional):
+        problems.append(f"{design} holds {len(functional)} functional scan flops, its chain report {chained}")
+    chain_of = {}
+    for index, plan in plans.items():
+        for name in plan["trace"]["flops"]:
+            chain_of[name] = index
+    spares_on = [name for name in spares if name in chain_of]
+    for name in spares_on:
+        problems.append(f"spare flop {name} is on chain {chain_of[name]}")
+    # A trace that stopped early leaves its chain's flops unknown, and that
+    # chain fails anyway.
+    traced = all(not plan["trace"]["error"] for plan in plans.values())
+    off = [name for name in functional if name not in chain_of] if traced else []
+    if off:
+        problems.append(f"{len(off)} functional scan flops on no chain, {', '.join(off[:3])}"
+                        + (" and more" if len(off) > 3 else ""))
+    census[design] = {"functional": len(functional), "chained": chained, "traced": len(chain_of) if traced else None,
+                      "spares_off": [name for name in spares if name not in chain_of], "spares_on": spares_on}
     return plans, problems
 
 
@@ -755,7 +780,8 @@ def run(args):
         raise Unusable(f"no netlist defines {args.design}")
     report = read_chain_report(report_copy, args.chains)
     block_reports = {block: read_chain_report(path, blocks[block]) for block, path in block_copies.items()}
-    plans, problems = plan_chains(args.design, modules, report, block_reports)
+    census = {}
+    plans, problems = plan_chains(args.design, modules, report, block_reports, census)
 
     model_files, sequential = prepare_models(work, args.cell_models, [p.resolve() for p in args.model], modules)
     cells = sorted(set(sequential) | set(args.check_cell))
@@ -780,6 +806,11 @@ def run(args):
     results = [judge(plans[k], values[k], known[k], stimuli, cycles) for k in range(width)]
     print(f"{args.design}: {width} chains, {cycles} shift cycles, at {args.period_ns:g} ns")
     print_table(results)
+    for design, counts in census.items():
+        traced = "-" if counts["traced"] is None else counts["traced"] - len(counts["spares_on"])
+        print(f"{design}: {counts['functional']} functional scan flops, {traced} traced on the chains, "
+              f"{counts['chained']} in the chain report; {len(counts['spares_off'])} spare flops off the chains"
+              + (f": {' '.join(counts['spares_off'])}" if counts["spares_off"] else ""))
     for problem in problems:
         print(f"FAIL {problem}")
     failed = [r["chain"] for r in results if r["verdict"] == "FAIL"]
@@ -791,7 +822,7 @@ def run(args):
     print(f"scan shift of {args.design}: {verdict}, {width - len(failed)} of {width} chains pass")
 
     summary = {"design": args.design, "verdict": verdict, "cycles": cycles, "period_ns": args.period_ns,
-               "chains": results, "problems": problems, "inputs": inputs,
+               "chains": results, "problems": problems, "flops": census, "inputs": inputs,
                "cells": cells, "usage": {"cells": cell_usage, "shift": usage}}
     (args.results or work / "results.json").write_text(json.dumps(summary, indent=1) + "\n")
     return PASS if verdict == "PASS" else FAIL

@@ -19,16 +19,68 @@ def read_chains(path):
     return chains
 
 
-def scan_input(text, flop):
-    """Span of the net on the SI pin of one flop instance."""
-    match = re.search(r"\\?" + re.escape(flop) + r"\s*\(", text)
+def pin_span(text, instance, pin="SI"):
+    """Span of the net on one pin of an instance."""
+    match = re.search(r"(?<=\s)\\?" + re.escape(instance) + r"\s*\(", text)
     if not match:
-        sys.exit(f"no instance {flop} in the netlist")
+        sys.exit(f"no instance {instance} in the netlist")
     end = text.index(";", match.end())
-    pin = re.compile(r"\.SI\(\s*([^()\s]+)\s*\)").search(text, match.end(), end)
-    if not pin:
-        sys.exit(f"{flop} has no SI connection")
-    return pin.span(1)
+    found = re.compile(r"\." + pin + r"\(\s*([^()\s]+)\s*\)").search(text, match.end(), end)
+    if not found:
+        sys.exit(f"{instance} has no {pin} connection")
+    return found.span(1)
+
+
+def scan_input(text, flop):
+    return pin_span(text, flop, "SI")
+
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()\s]*)\s*\)")
+
+
+def chain_order(text, first, last):
+    """Flops of one chain from its first to its last, each with the instance
+    that takes its scan output on: the next flop, or a buffer or inverter."""
+    loads = {}
+    pins = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match[1], match[2].replace("\\", "")
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins[name] = (cell, dict(CONNECTION.findall(match[3])))
+        for pin, net in pins[name][1].items():
+            loads.setdefault(net, []).append((name, pin))
+    def next_stage(net):
+        """The scan input that a net reaches through buffers and inverters, and
+        the first instance on the way."""
+        ends = []
+        stack = [(net, None)]
+        seen = set()
+        while stack:
+            net, hop = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in loads.get(net, ()):
+                cell = pins[name][0]
+                if pin == "SI" and cell.startswith("SDFH"):
+                    ends.append((name, hop or (name, pin)))
+                elif pin == "A" and cell.startswith(("BUF", "HB", "INV")) and "Y" in pins[name][1]:
+                    stack.append((pins[name][1]["Y"], hop or (name, pin)))
+        return ends
+
+    order = []
+    flop = first
+    while flop != last:
+        ends = next_stage(pins[flop][1]["QN"])
+        if len(ends) != 1:
+            break
+        flop_next, hop = ends[0]
+        order.append((flop, hop))
+        flop = flop_next
+    order.append((flop, None))
+    return order
 
 
 def write(args):
@@ -61,30 +113,87 @@ def write(args):
     (out / "short_report").mkdir(exist_ok=True)
     (out / "short_report" / "scan_chains.txt").write_text("\n".join(report) + "\n")
 
+    # A functional flop in the middle of chain 0 taken off it: the next
+    # stage takes the flop's scan input and the flop's own is tied low. The
+    # report counts one flop less, so every chain shifts as reported.
+    order = chain_order(netlist, chains[0][1], chains[0][2])
+    if len(order) != chains[0][0]:
+        sys.exit(f"chain 0 traced to {len(order)} flops, the report gives {chains[0][0]}")
+    dropped, (successor, pin) = order[len(order) // 2]
+    start, end = pin_span(netlist, dropped, "SI")
+    source = netlist[start:end]
+    tied = netlist[:start] + "1'b0" + netlist[end:]
+    start, end = pin_span(tied, successor, pin)
+    tied = tied[:start] + source + tied[end:]
+    (out / "off_chain").mkdir(exist_ok=True)
+    (out / "off_chain" / "finish.v").write_text(tied)
+    report = args.chains.read_text().splitlines()
+    for number, line in enumerate(report):
+        match = CHAIN_LINE.fullmatch(line.strip())
+        if match and int(match[1]) == 0:
+            report[number] = line.replace(f": {match[3]} flops,", f": {int(match[3]) - 1} flops,")
+    (out / "off_chain" / "scan_chains.txt").write_text("\n".join(report) + "\n")
+
+    # A flop in the middle of chain 1 named as a spare
+    order = chain_order(netlist, chains[1][1], chains[1][2])
+    renamed = order[len(order) // 2][0]
+    spare = "spare_x0_flop0"
+    escaped = "\\" + renamed + " " if not re.fullmatch(r"\w+", renamed) else renamed
+    if netlist.count(escaped) != 1:
+        sys.exit(f"{renamed} is named {netlist.count(escaped)} times in the netlist")
+    (out / "spare_on_chain").mkdir(exist_ok=True)
+    (out / "spare_on_chain" / "finish.v").write_text(netlist.replace(escaped, spare + " "))
+
+    total = sum(chain[0] for chain in chains.values())
     expected = {
-        "swapped_si": {
+        "swapped_si": {"failing": {
             "0": {"reasons": ["x at cycle", "no match"]},
             "1": {"reasons": ["carries scan_in[0]", "length"], "seen": 1},
-        },
-        "short_report": {
+        }},
+        "short_report": {"failing": {
             "2": {"reasons": ["length"], "expected": chains[2][0] - 1, "seen": chains[2][0]},
-        },
+        }},
+        "off_chain": {"failing": {}, "problems": [
+            f"holds {total} functional scan flops, its chain report {total - 1}",
+            f"1 functional scan flops on no chain, {dropped}"]},
+        "spare_on_chain": {"failing": {}, "problems": [
+            f"holds {total - 1} functional scan flops, its chain report {total}",
+            f"spare flop {spare} is on chain 1"]},
     }
+    # Copies with spare islands added, two flops to an island
+    for case, folders in (("spares", args.spares), ("spares_top", args.spares_top)):
+        if folders:
+            islands = sum(len(json.loads((folder / "islands.json").read_text())) for folder in folders)
+            expected[case] = {"failing": {}, "status": 0, "spares_off": 2 * islands}
     (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
-    print(f"faulty inputs in {out}: SI of {first} and {last} swapped, chain 2 reported short")
+    print(f"faulty inputs in {out}: SI of {first} and {last} swapped, chain 2 reported short, "
+          f"{dropped} off chain 0, {renamed} of chain 1 named {spare}")
 
 
 def judge(args):
     expected = json.loads((args.out / "expected.json").read_text())
     faults = []
-    for case, failing in expected.items():
+    for case, want_case in expected.items():
+        failing = want_case["failing"]
         folder = args.out / case
         status = (folder / "status").read_text().strip() if (folder / "status").is_file() else "none"
-        if status != "1":
-            faults.append(f"{case}: the check exited {status}, expected 1 for failing chains")
+        wanted_status = str(want_case.get("status", 1))
+        if status != wanted_status:
+            faults.append(f"{case}: the check exited {status}, expected {wanted_status}")
             continue
         results = json.loads((folder / "run" / "results.json").read_text())
         case_faults = []
+        for problem in want_case.get("problems", []):
+            if not any(problem in found for found in results["problems"]):
+                case_faults.append(f"no problem '{problem}'")
+        if "problems" in want_case:
+            for found in results["problems"]:
+                if not any(problem in found for problem in want_case["problems"]):
+                    case_faults.append(f"another problem: {found}")
+        if "spares_off" in want_case:
+            off = sum(len(counts["spares_off"]) for counts in results["flops"].values())
+            if off != want_case["spares_off"]:
+                case_faults.append(f"{off} spare flops off the chains, expected {want_case['spares_off']}")
         for chain in results["chains"]:
             want = failing.get(str(chain["chain"]))
             if want is None:
@@ -101,8 +210,13 @@ def judge(args):
                     case_faults.append(f"chain {chain['chain']} {key} {chain[key]}, expected {want[key]}")
         if not case_faults:
             chains = ", ".join(sorted(failing))
-            print(f"{case}: chain{'s' if len(failing) > 1 else ''} {chains} fail{'' if len(failing) > 1 else 's'}"
-                  " as intended, the others pass")
+            if failing:
+                print(f"{case}: chain{'s' if len(failing) > 1 else ''} {chains} fail{'' if len(failing) > 1 else 's'}"
+                      " as intended, the others pass")
+            elif want_case.get("problems"):
+                print(f"{case}: every chain passes, and the check fails on {'; '.join(want_case['problems'])}")
+            else:
+                print(f"{case}: every chain passes, {want_case.get('spares_off', 0)} spare flops off the chains")
         faults += [f"{case}: {fault}" for fault in case_faults]
     for fault in faults:
         print(f"FAIL {fault}")
@@ -115,6 +229,8 @@ def main():
     parser.add_argument("action", choices=["write", "judge"])
     parser.add_argument("--netlist", type=Path, help="routed tile netlist")
     parser.add_argument("--chains", type=Path, help="its chain report")
+    parser.add_argument("--spares", type=Path, nargs="+", help="the tile's copy with spares")
+    parser.add_argument("--spares-top", type=Path, nargs="+", help="the top's and the tile's copies with spares")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     if args.action == "write":
