@@ -18,13 +18,15 @@ corner_lib_files = $(or $(if $(filter SS,$(1)),$(SLOW_LIBS)),$(if $(filter FF,$(
 
 # One corner a session, so that each reads its own cells' views alone. The
 # runs take half a minute each and always run again.
-# Arguments: report, mode, corner, constraints.
+# Arguments: report, mode, corner, constraints, and the folders that hold
+# the top's and the tile's netlist and parasitics where they are not the
+# builds'.
 define flat_run
-$(1): flow/flat_timing.tcl $(4) $(FLAT_NETLISTS) $(FLAT_PARASITICS) FORCE
+$(1): flow/flat_timing.tcl $(4) $(if $(5),,$(FLAT_NETLISTS) $(FLAT_PARASITICS)) FORCE
 	@mkdir -p $$(@D)
 	$$(top_design_known)SIGNOFF_MODE=$(2) CORNER=$(3) TOP_DESIGN=$(TOP_DESIGN) REFERENCE_TOLERANCE=$(FLAT_REFERENCE_TOLERANCE) LIB_FILES="$(call corner_lib_files,$(3))" MACRO_LIBS="$(abt_top_MACRO_LIBS)" \
-	  SDC_FILES="$(4)" TOP_NETLIST=$(TOP_BUILD)/top_finish.v TILE_NETLIST=$(TILE_BUILD)/finish.v \
-	  TOP_SPEF=$(TOP_BUILD)/top_finish.spef TILE_SPEF=$(TILE_BUILD)/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
+	  SDC_FILES="$(4)" TOP_NETLIST=$(or $(5),$(TOP_BUILD))/top_finish.v TILE_NETLIST=$(or $(6),$(TILE_BUILD))/finish.v \
+	  TOP_SPEF=$(or $(5),$(TOP_BUILD))/top_finish.spef TILE_SPEF=$(or $(6),$(TILE_BUILD))/finish.spef TILE_MASTER=abt_tile REPORT=$$@ \
 	  $(PNR) $(PNR_LOG) $$(basename $$@).log flow/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 endef
 
@@ -43,16 +45,33 @@ flat-timing: $(FLAT_REPORTS)
 # picks, on a report that lacks its hold figures or its figures over the
 # picks, on one whose picks were taken within another tolerance, on one
 # where a placement's own paths read 5 ps apart from the others' and on a
-# line that it cannot read, each for that reason.
+# line that it cannot read, each for that reason. With spare islands added,
+# it must count their flops apart and fail on the one without a clock
+# alone, then on an unclocked pin that no spare accounts for and on a spare
+# count that the list does not bear out.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/flat_timing_tight.sdc))
+
+# Spare islands added to copies of the top and the tile, with their
+# parasitics, and one spare flop of the top clocked from its tie-low cell
+FLAT_SPARES := $(FLAT_SELFTEST)/spares
+FLAT_UNCLOCKED := spare_i0_flop0
+$(FLAT_SPARES)/inputs: $(FLAT_NETLISTS) $(FLAT_PARASITICS) $(FLAT_DEF) $(TILE_BUILD)/finish.def tests/cases/make_spare_cases.py
+	$(top_design_known)rm -rf $@ && mkdir -p $@
+	python3 tests/cases/make_spare_cases.py add --level tile --def $(TILE_BUILD)/finish.def --lef $(SPARE_LEFS) \
+	  --netlist $(TILE_BUILD)/finish.v --module abt_tile --spef $(TILE_BUILD)/finish.spef --out $@/tile
+	python3 tests/cases/make_spare_cases.py add --level top --def $(FLAT_DEF) --lef $(SPARE_LEFS) \
+	  --netlist $(TOP_BUILD)/top_finish.v --module $(TOP_DESIGN) --spef $(TOP_BUILD)/top_finish.spef \
+	  --unclocked $(FLAT_UNCLOCKED) --out $@/top
+$(FLAT_SPARES)/func_TT.txt: $(FLAT_SPARES)/inputs
+$(eval $(call flat_run,$(FLAT_SPARES)/func_TT.txt,func,TT,$(abt_top_SDC),$(FLAT_SPARES)/inputs/top,$(FLAT_SPARES)/inputs/tile))
 
 flat_expect_failure = \
 	if $(FLAT_JUDGE) --modes func --corners TT --reports $(1) > $(1)/judge.log 2>&1; then \
 	  cat $(1)/judge.log; echo "flat-timing-selftest: the check passed $(2)"; exit 1; fi; \
 	grep -qF -- '$(3)' $(1)/judge.log || { cat $(1)/judge.log; echo "flat-timing-selftest: no '$(3)' for $(2)"; exit 1; }
 
-flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
+flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt $(FLAT_SPARES)/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/tight,a clock 200 ps short,func TT: setup WNS -)
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/tight,a clock 200 ps short,func TT: setup slack over the reference picks -)
 	@mkdir -p $(FLAT_SELFTEST)/no_picks $(FLAT_SELFTEST)/other_tolerance
@@ -71,6 +90,19 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)
 	@{ cat $<; echo 'slack setup fast'; } > $(FLAT_SELFTEST)/garbled/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/garbled,a line it cannot read,cannot read line)
+	@$(call flat_expect_failure,$(FLAT_SPARES),a spare flop without a clock,func TT: spare flop $(FLAT_UNCLOCKED) has no clock)
+	@test "$$(grep -c '^FAIL' $(FLAT_SPARES)/judge.log)" = 1 || \
+	  { cat $(FLAT_SPARES)/judge.log; echo "flat-timing-selftest: the spares failed for more than their one flop"; exit 1; }
+	@tiles=$$(grep -cP '^placement\t' $(FLAT_SPARES)/func_TT.txt); \
+	  spares=$$(python3 -c 'import json, sys; print(2 * (int(sys.argv[1]) * len(json.load(open(sys.argv[2]))) + len(json.load(open(sys.argv[3])))))' \
+	    $$tiles $(FLAT_SPARES)/inputs/tile/islands.json $(FLAT_SPARES)/inputs/top/islands.json); \
+	  grep -qF "in every mode and corner: $$spares, $$((spares - 1)) clocked" $(FLAT_SPARES)/judge.log || \
+	  { cat $(FLAT_SPARES)/judge.log; echo "flat-timing-selftest: the spares are not counted as $$spares, one without a clock"; exit 1; }
+	@mkdir -p $(FLAT_SELFTEST)/spare_said_clocked $(FLAT_SELFTEST)/spare_unlisted
+	@sed -E 's/^(spare_flop\t[^\t]+\t)none$$/\1clk/' $(FLAT_SPARES)/func_TT.txt > $(FLAT_SELFTEST)/spare_said_clocked/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/spare_said_clocked,an unclocked pin left over from the spares,func TT: 1 register clock pins have no clock)
+	@awk '!gone && /^spare_flop\t/ { gone = 1; next } 1' $(FLAT_SPARES)/func_TT.txt > $(FLAT_SELFTEST)/spare_unlisted/func_TT.txt
+	@$(call flat_expect_failure,$(FLAT_SELFTEST)/spare_unlisted,a spare flop counted and not listed,spare flops counted)
 	@echo "flat-timing-selftest: the check failed on each bad input, for its reason"
 
 # One path within the placements, flat against the tile alone and the tile's

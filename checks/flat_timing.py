@@ -5,7 +5,7 @@ import argparse
 import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 # Port registers of one level may stand this far from their group's mean,
@@ -33,6 +33,7 @@ RECORDS = {
     "annotation": ("item", "count"),
     "unannotated": ("pin",),
     "check": ("item", "count"),
+    "spare_flop": ("pin", "clock"),
     "unconstrained": ("pin",),
     "derate": ("command",),
     "uncertainty": ("command",),
@@ -218,11 +219,24 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
         failures.append(f"{label}: {annotation.get('drivers_listed')} unannotated drivers listed, "
                         f"{annotation.get('unannotated_reported')} counted")
 
+    # Spare flops are counted apart, so the count of unclocked register pins
+    # loses those of unclocked spares, and each of them fails by name.
     checks = {record["item"]: record["count"] for record in records["check"]}
+    spares = records["spare_flop"]
+    unclocked_spares = [record["pin"] for record in spares if record["clock"] == "none"]
+    if "spare_flops" not in checks:
+        failures.append(f"{label}: no count of spare flops")
+    elif checks["spare_flops"] != len(spares):
+        failures.append(f"{label}: {checks['spare_flops']:.0f} spare flops counted, {len(spares)} listed")
     if "unclocked" not in checks:
         failures.append(f"{label}: no count of unclocked register pins")
-    elif checks["unclocked"] > 0:
-        failures.append(f"{label}: {checks['unclocked']:.0f} register clock pins have no clock")
+    elif checks["unclocked"] < len(unclocked_spares):
+        failures.append(f"{label}: {checks['unclocked']:.0f} register clock pins have no clock, fewer than the "
+                        f"{len(unclocked_spares)} spare flops without one")
+    elif checks["unclocked"] > len(unclocked_spares):
+        failures.append(f"{label}: {checks['unclocked'] - len(unclocked_spares):.0f} register clock pins have no clock")
+    for pin in unclocked_spares:
+        failures.append(f"{label}: spare flop {pin.rsplit('/', 1)[0]} has no clock")
     inside = [record["pin"] for record in records["unconstrained"] if record["pin"].split("/")[0] in placements]
     if inside:
         failures.append(f"{label}: {len(inside)} unconstrained endpoints inside tile placements ({inside[0]})")
@@ -293,7 +307,8 @@ def judge_run(records, mode, corner, placements_expected, tolerance, failures):
     means = {(record["clock"], record["scope"]): record["arrival"] for record in records["mean_arrival"]}
     picks = judge_picks(records, label, summary, tolerance, failures)
     seconds = records["end"][0]["seconds"]
-    return summary, per_placement, own, skew, means, seconds, picks
+    spare_clocks = Counter(record["clock"] for record in spares)
+    return summary, per_placement, own, skew, means, seconds, picks, spare_clocks
 
 
 def read_locations(path):
@@ -313,6 +328,20 @@ def read_locations(path):
     # The notch holds the north-east 40% of the width.
     notch_x = 0.6 * (int(die.group(3)) - int(die.group(1))) / scale
     return locations, notch_x
+
+
+def spare_line(clocks):
+    """Spare flops by clock, for instance '190, 189 clocked (clk 185, ring_clk 4), 1 without a clock'."""
+    total = sum(clocks.values())
+    if not total:
+        return "0"
+    clocked = {clock: count for clock, count in sorted(clocks.items()) if clock != "none"}
+    text = f"{total}, {sum(clocked.values())} clocked"
+    if clocked:
+        text += " (" + ", ".join(f"{clock} {count}" for clock, count in clocked.items()) + ")"
+    if clocks.get("none"):
+        text += f", {clocks['none']} without a clock"
+    return text
 
 
 def placement_order(name):
@@ -354,7 +383,7 @@ def main():
 
     lines.append("Setup and hold, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS':>9} {'TNS':>10} {'failing':>8} {'endpoints':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, _, seconds, _) in results.items():
+    for (mode, corner), (summary, _, _, _, _, seconds, _, _) in results.items():
         for check in CHECKS:
             if check in summary:
                 record = summary[check]
@@ -366,7 +395,7 @@ def main():
     lines.append(f"Over the registers within {args.reference_tolerance:g} ps of the mean clock arrival, each taken as "
                  "the reference of the port budgets, ps")
     lines.append(f"{'mode':<6} {'corner':<6} {'check':<6} {'at pick':>9} {'worst':>9}  worst path")
-    for (mode, corner), (summary, _, _, _, _, _, (picks, references)) in results.items():
+    for (mode, corner), (summary, _, _, _, _, _, (picks, references), _) in results.items():
         for check in CHECKS:
             if check in picks and check in summary:
                 record = picks[check]
@@ -378,7 +407,7 @@ def main():
                          f"({record['earliest']}), latest {record['late']:.2f} ps ({record['latest']}), "
                          f"{record['stand_ins']:.0f} standing in for the outputs")
 
-    for (mode, corner), (_, per_placement, own, _, _, _, _) in results.items():
+    for (mode, corner), (_, per_placement, own, _, _, _, _, _) in results.items():
         placements = sorted({key[0] for key in per_placement}, key=placement_order)
         for check in CHECKS:
             buses = []
@@ -423,11 +452,11 @@ def main():
     lines.append("Clock arrival at the port registers, func mode, ps")
     lines.append(f"{'corner':<6} {'group':<10} {'clock':<9} {'registers':>9} {'mean':>8} {'min':>8} {'max':>8} "
                  f"{'apart':>7} {'limit':>7}")
-    for (mode, corner), (_, _, _, skew, means, _, _) in results.items():
+    for (mode, corner), (_, _, _, skew, means, _, _, _) in results.items():
         for group, clock, count, mean, low, high, apart, limit in skew:
             lines.append(f"{corner:<6} {group:<10} {clock:<9} {count:9d} {mean:8.1f} {low:8.1f} {high:8.1f} "
                          f"{apart:7.1f} {limit:7.1f}")
-    for (mode, corner), (_, _, _, _, means, seconds, _) in results.items():
+    for (mode, corner), (_, _, _, _, means, seconds, _, _) in results.items():
         for clock in sorted({key[0] for key in means}):
             own = means.get((clock, "own"))
             flat = means.get((clock, "flat"))
@@ -435,6 +464,16 @@ def main():
                 lines.append(f"{mode} {corner} {clock}: mean arrival {own:.1f} ps at the top's own registers, "
                              f"{flat:.1f} ps at all registers")
         lines.append(f"{mode} {corner}: run took {seconds:.0f} s")
+
+    lines.append("")
+    counts = {key: result[7] for key, result in results.items()}
+    if len({tuple(sorted(count.items())) for count in counts.values()}) == 1:
+        lines.append("Spare flops, counted apart from the functional registers, in every mode and corner: "
+                     + spare_line(next(iter(counts.values()))))
+    else:
+        for (mode, corner), count in counts.items():
+            lines.append(f"{mode} {corner}: spare flops, counted apart from the functional registers: "
+                         + spare_line(count))
 
     lines.append("")
     for failure in failures:

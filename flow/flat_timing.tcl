@@ -63,6 +63,19 @@ foreach line [split $messages \n] {
   }
 }
 
+# Spare flops
+# They are counted apart by name, each with its clock. One without a clock
+# is also in the count of unclocked register pins above.
+set spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell_name [name [get_property $pin instance]]
+  if {![string match spare_* [lindex [split $cell_name /] end]]} continue
+  incr spares
+  set clocks [get_property $pin clocks]
+  record spare_flop [name $pin] [expr {[llength $clocks] ? [name [lindex $clocks 0]] : "none"}]
+}
+record check spare_flops $spares
+
 # Derates and uncertainties as the timer holds them, and the cells with a
 # typical view only
 set effective [file rootname $::env(REPORT)].sdc

@@ -124,13 +124,14 @@ def plan(def_path, lef_paths, level):
 
 # Writers
 
-def connections(name, clock):
-    """Net of every spare pin: (cell, pin) -> net."""
+def connections(name, island):
+    """Net of every spare pin: (cell, pin) -> net. A flop named in the
+    island's unclocked list takes its clock from the tie-low cell."""
     nets = {}
     for kind, master, inputs in ISLAND:
         cell = f"spare_{name}_{kind}"
         if kind.startswith("flop"):
-            nets[(cell, "CLK")] = clock
+            nets[(cell, "CLK")] = f"spare_{name}_lo" if cell in island.get("unclocked", ()) else island["clock"]
         for pin in inputs:
             high = kind.startswith(TIED_HIGH)
             nets[(cell, pin)] = f"spare_{name}_{'hi' if high else 'lo'}"
@@ -152,7 +153,7 @@ def write_def(source, target, islands):
     clock_loads = {}
     tie_nets = {}
     for name, island in islands.items():
-        for (cell, pin), net in connections(name, island["clock"]).items():
+        for (cell, pin), net in connections(name, island).items():
             if net == island["clock"]:
                 clock_loads.setdefault(net, []).append(f"( {cell} {pin} )")
             else:
@@ -181,7 +182,7 @@ def write_netlist(source, target, module, islands):
     wires = []
     instances = []
     for name, island in islands.items():
-        nets = connections(name, island["clock"])
+        nets = connections(name, island)
         wires += [f" wire spare_{name}_hi;", f" wire spare_{name}_lo;"]
         for kind, master, inputs in ISLAND:
             cell = f"spare_{name}_{kind}"
@@ -202,7 +203,7 @@ def write_spef(source, target, islands):
         names[match[2]] = match[1]
     additions = []
     for name, island in islands.items():
-        nets = connections(name, island["clock"])
+        nets = connections(name, island)
         clock = island["clock"]
         index = names.get(clock)
         if index is None:
@@ -242,6 +243,11 @@ def write_spef(source, target, islands):
 def add(args):
     args.out.mkdir(parents=True, exist_ok=True)
     islands = plan(args.def_file, args.lef, args.level)
+    for cell in args.unclocked:
+        island = spare_report.island_of(cell)
+        if island not in islands or not cell.startswith(f"spare_{island}_flop"):
+            sys.exit(f"{cell} is no spare flop of these islands")
+        islands[island].setdefault("unclocked", []).append(cell)
     write_def(args.def_file, args.out / args.def_file.name, islands)
     if args.netlist:
         write_netlist(args.netlist, args.out / args.netlist.name, args.module, islands)
@@ -439,6 +445,7 @@ def main():
     adding.add_argument("--netlist", type=Path)
     adding.add_argument("--module", help="the netlist's module that gets the spares")
     adding.add_argument("--spef", type=Path)
+    adding.add_argument("--unclocked", action="append", default=[], help="a spare flop clocked from its tie-low cell")
     adding.add_argument("--out", type=Path, required=True)
     faulty = sub.add_parser("faults", help="faulty copies of the spare DEFs and the verdicts due on them")
     faulty.add_argument("--tile-def", type=Path, required=True)
