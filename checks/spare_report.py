@@ -307,6 +307,86 @@ def clock_root(design, masters, net_name):
             return None, gates, f"{unescape(instance)} {source} is open"
 
 
+def logic_cells(design, masters, spares):
+    """Centres of the placed standard cells that hold logic, and the blocks by master."""
+    logic = []
+    blocks = Counter()
+    for name, cell in design.cells.items():
+        if name in spares or not cell["placed"]:
+            continue
+        master = masters.get(cell["master"])
+        if master is None:
+            blocks[cell["master"]] += 1
+        elif not master.kind.startswith(NOT_LOGIC):
+            logic.append((name, centre(design, masters, cell)))
+    return logic, blocks
+
+
+def nearest_islands(logic, centres):
+    """Cells each island is nearest to, the farthest cell from its nearest
+    island, the largest such distance in Manhattan terms, and the cells
+    beyond the limit."""
+    serves = Counter()
+    worst = None
+    worst_manhattan = 0.0
+    over = 0
+    points = list(centres.items())
+    if not points:
+        return serves, worst, worst_manhattan, over
+    for name, (x, y) in logic:
+        island, (ix, iy) = min(points, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
+        distance = math.hypot(ix - x, iy - y)
+        serves[island] += 1
+        worst_manhattan = max(worst_manhattan, min(abs(px - x) + abs(py - y) for _, (px, py) in points))
+        over += distance > MAX_DISTANCE_UM
+        if worst is None or distance > worst[0]:
+            worst = (distance, name, (x, y), island)
+    return serves, worst, worst_manhattan, over
+
+
+def taken_spares(design, masters, spares, islands):
+    """Spares whose pins have left their island's ties or open outputs, each
+    with what changed. A tie cell counts when it drives any other pin than
+    its own island's spares."""
+    ties = {}
+    for island, names in islands.items():
+        for name in names:
+            master = spares[name]["master"]
+            if master in (TIE_HIGH, TIE_LOW):
+                ties.setdefault(island, {})[master] = design.net_of.get((name, "H" if master == TIE_HIGH else "L"))
+    used = {}
+    for island, names in islands.items():
+        own_ties = ties.get(island, {})
+        low = own_ties.get(TIE_LOW)
+        tie_nets = {net for net in own_ties.values() if net}
+        for name in names:
+            master = masters[spares[name]["master"]]
+            changes = []
+            for pin, info in master.pins.items():
+                if info["use"] in ("POWER", "GROUND") or (pin == "CLK" and master.name == FLOP):
+                    continue
+                net = design.net_of.get((name, pin))
+                others = [(i, p) for i, p in design.nets[net]["pins"] if (i, p) != (name, pin)] if net else []
+                if master.name in (TIE_HIGH, TIE_LOW):
+                    strays = [f"{unescape(i)} {p}" for i, p in others
+                              if i == "PIN" or not unescape(i).startswith(PREFIX) or island_of(i) != island]
+                    if strays:
+                        changes.append(f"{pin} also drives {strays[0]}"
+                                       + (f" and {len(strays) - 1} more" if len(strays) > 1 else ""))
+                elif info["direction"] == "OUTPUT":
+                    if others:
+                        changes.append(f"{pin} drives {unescape(net)}")
+                else:
+                    wanted = {low} if master.name == FLOP and pin in FLOP_LOW_PINS else tie_nets
+                    if net is None:
+                        changes.append(f"{pin} is open")
+                    elif net not in wanted:
+                        changes.append(f"{pin} on {unescape(net)}")
+            if changes:
+                used[name] = changes
+    return used
+
+
 def examine(label, kind, path, masters, used_mode, lines, failures):
     """Tables and failures of one level; returns its summary line."""
     design = read_def(path)
@@ -371,36 +451,10 @@ def examine(label, kind, path, masters, used_mode, lines, failures):
                 failures.append(f"{label}: {held[quadrant]} islands in the {quadrant} quadrant of the core "
                                 f"({low_x:.2f} {low_y:.2f} {high_x:.2f} {high_y:.2f} um), one expected")
 
-    # Logic cells and their nearest island
-    logic = []
-    blocks = Counter()
-    for name, cell in design.cells.items():
-        if name in spares or not cell["placed"]:
-            continue
-        master = masters.get(cell["master"])
-        if master is None:
-            blocks[cell["master"]] += 1
-            continue
-        if master.kind.startswith(NOT_LOGIC):
-            continue
-        logic.append((name, centre(design, masters, cell)))
-    serves = Counter()
-    worst = None
-    over = 0
-    worst_manhattan = 0.0
-    if centres and logic:
-        points = list(centres.items())
-        for name, (x, y) in logic:
-            island, (ix, iy) = min(points, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
-            distance = math.hypot(ix - x, iy - y)
-            serves[island] += 1
-            worst_manhattan = max(worst_manhattan, min(abs(px - x) + abs(py - y) for _, (px, py) in points))
-            if distance > MAX_DISTANCE_UM:
-                over += 1
-            if worst is None or distance > worst[0]:
-                worst = (distance, name, (x, y), island)
+    logic, blocks = logic_cells(design, masters, spares)
     if not logic:
         failures.append(f"{label}: no logic cells found")
+    serves, worst, worst_manhattan, over = nearest_islands(logic, centres)
 
     clocks = {}
     for island in order:
@@ -418,51 +472,7 @@ def examine(label, kind, path, masters, used_mode, lines, failures):
             elif gates:
                 failures.append(f"{label}: spare flop {unescape(name)} is clocked through the gate {gates[0]}")
 
-    # Ties and open outputs
-    used = {}
-    ties = {}
-    for island in order:
-        for name in islands[island]:
-            master = spares[name]["master"]
-            if master in (TIE_HIGH, TIE_LOW):
-                ties.setdefault(island, {})[master] = design.net_of.get((name, "H" if master == TIE_HIGH else "L"))
-    for island in order:
-        own_ties = ties.get(island, {})
-        low = own_ties.get(TIE_LOW)
-        tie_nets = {net for net in own_ties.values() if net}
-        for name in islands[island]:
-            master = masters[spares[name]["master"]]
-            changes = []
-            for pin, info in master.pins.items():
-                if info["use"] in ("POWER", "GROUND"):
-                    continue
-                net = design.net_of.get((name, pin))
-                if master.name in (TIE_HIGH, TIE_LOW):
-                    if net is None:
-                        continue
-                    others = [(i, p) for i, p in design.nets[net]["pins"] if (i, p) != (name, pin)]
-                    strays = [f"{unescape(i)} {p}" for i, p in others
-                              if i == "PIN" or island_of(i) != island or not unescape(i).startswith(PREFIX)]
-                    if strays:
-                        changes.append(f"{pin} also drives {strays[0]}"
-                                       + (f" and {len(strays) - 1} more" if len(strays) > 1 else ""))
-                    continue
-                if info["direction"] == "OUTPUT":
-                    if net is None:
-                        continue
-                    others = [(i, p) for i, p in design.nets[net]["pins"] if (i, p) != (name, pin)]
-                    if others:
-                        changes.append(f"{pin} drives {unescape(net)}")
-                elif pin == "CLK" and master.name == FLOP:
-                    continue
-                else:
-                    wanted = {low} if master.name == FLOP and pin in FLOP_LOW_PINS else tie_nets
-                    if net is None:
-                        changes.append(f"{pin} is open")
-                    elif net not in wanted:
-                        changes.append(f"{pin} on {unescape(net)}")
-            if changes:
-                used[name] = changes
+    used = taken_spares(design, masters, spares, islands)
     if not used_mode:
         for name, changes in used.items():
             failures.append(f"{label}: spare {unescape(name)} ({short(spares[name]['master'])}) of island "
