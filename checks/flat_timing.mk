@@ -55,16 +55,17 @@ $(eval $(call flat_run,$(FLAT_SELFTEST)/tight/func_TT.txt,func,TT,tests/cases/fl
 # Spare islands added to copies of the top and the tile, with their
 # parasitics, and one spare flop of the top clocked from its tie-low cell
 FLAT_SPARES := $(FLAT_SELFTEST)/spares
-FLAT_UNCLOCKED := spare_i0_flop0
 $(FLAT_SPARES)/inputs: $(FLAT_NETLISTS) $(FLAT_PARASITICS) $(FLAT_DEF) $(TILE_BUILD)/finish.def tests/cases/make_spare_cases.py
 	$(top_design_known)rm -rf $@ && mkdir -p $@
 	python3 tests/cases/make_spare_cases.py add --level tile --def $(TILE_BUILD)/finish.def --lef $(SPARE_LEFS) \
 	  --netlist $(TILE_BUILD)/finish.v --module abt_tile --spef $(TILE_BUILD)/finish.spef --out $@/tile
 	python3 tests/cases/make_spare_cases.py add --level top --def $(FLAT_DEF) --lef $(SPARE_LEFS) \
 	  --netlist $(TOP_BUILD)/top_finish.v --module $(TOP_DESIGN) --spef $(TOP_BUILD)/top_finish.spef \
-	  --unclocked $(FLAT_UNCLOCKED) --out $@/top
+	  --unclock-one --out $@/top
 $(FLAT_SPARES)/func_TT.txt: $(FLAT_SPARES)/inputs
 $(eval $(call flat_run,$(FLAT_SPARES)/func_TT.txt,func,TT,$(abt_top_SDC),$(FLAT_SPARES)/inputs/top,$(FLAT_SPARES)/inputs/tile))
+
+FLAT_SPARE_UNCLOCKED = $(shell cat $(FLAT_SPARES)/inputs/top/unclocked.txt 2>/dev/null)
 
 flat_expect_failure = \
 	if $(FLAT_JUDGE) --modes func --corners TT --reports $(1) > $(1)/judge.log 2>&1; then \
@@ -90,12 +91,12 @@ flat-timing-selftest: $(FLAT_SELFTEST)/tight/func_TT.txt $(FLAT_SPARES)/func_TT.
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/no_hold,a report without hold figures,func TT: no hold slack)
 	@{ cat $<; echo 'slack setup fast'; } > $(FLAT_SELFTEST)/garbled/func_TT.txt
 	@$(call flat_expect_failure,$(FLAT_SELFTEST)/garbled,a line it cannot read,cannot read line)
-	@$(call flat_expect_failure,$(FLAT_SPARES),a spare flop without a clock,func TT: spare flop $(FLAT_UNCLOCKED) has no clock)
+	@$(call flat_expect_failure,$(FLAT_SPARES),a spare flop without a clock,func TT: spare flop $(FLAT_SPARE_UNCLOCKED) has no clock)
 	@test "$$(grep -c '^FAIL' $(FLAT_SPARES)/judge.log)" = 1 || \
 	  { cat $(FLAT_SPARES)/judge.log; echo "flat-timing-selftest: the spares failed for more than their one flop"; exit 1; }
 	@tiles=$$(grep -cP '^placement\t' $(FLAT_SPARES)/func_TT.txt); \
-	  spares=$$(python3 -c 'import json, sys; print(2 * (int(sys.argv[1]) * len(json.load(open(sys.argv[2]))) + len(json.load(open(sys.argv[3])))))' \
-	    $$tiles $(FLAT_SPARES)/inputs/tile/islands.json $(FLAT_SPARES)/inputs/top/islands.json); \
+	  spares=$$(( tiles * $$(grep -cE '^ *SDFH\w+ +\\?spare_' $(FLAT_SPARES)/inputs/tile/finish.v) \
+	    + $$(grep -cE '^ *SDFH\w+ +\\?spare_' $(FLAT_SPARES)/inputs/top/top_finish.v) )); \
 	  grep -qF "in every mode and corner: $$spares, $$((spares - 1)) clocked" $(FLAT_SPARES)/judge.log || \
 	  { cat $(FLAT_SPARES)/judge.log; echo "flat-timing-selftest: the spares are not counted as $$spares, one without a clock"; exit 1; }
 	@mkdir -p $(FLAT_SELFTEST)/spare_said_clocked $(FLAT_SELFTEST)/spare_unlisted

@@ -43,8 +43,9 @@ scan-shift-selftest:
 	$(top_design_known)python3 tests/cases/make_spare_cases.py add --level top --def $(TOP_BUILD)/top_finish.def \
 	  --lef $(SPARE_LEFS) --netlist $(SCAN_SHIFT_TOP_NETLIST) --module $(TOP_DESIGN) --out $(SCAN_SHIFT_SELFTEST)/spares_top
 	python3 tests/cases/make_scan_faults.py write --netlist $(SCAN_SHIFT_TILE_NETLIST) \
-	  --chains $(SCAN_SHIFT_TILE_CHAINS) --spares $(SCAN_SHIFT_SELFTEST)/spares \
-	  --spares-top $(SCAN_SHIFT_SELFTEST)/spares_top $(SCAN_SHIFT_SELFTEST)/spares --out $(SCAN_SHIFT_SELFTEST)
+	  --chains $(SCAN_SHIFT_TILE_CHAINS) --spares $(SCAN_SHIFT_SELFTEST)/spares/finish.v \
+	  --spares-top $(SCAN_SHIFT_SELFTEST)/spares_top/top_finish.v $(SCAN_SHIFT_SELFTEST)/spares/finish.v \
+	  --out $(SCAN_SHIFT_SELFTEST)
 	$(scan_shift) --design abt_tile --netlist $(SCAN_SHIFT_SELFTEST)/swapped_si/finish.v \
 	  --chains $(SCAN_SHIFT_TILE_CHAINS) --work $(SCAN_SHIFT_SELFTEST)/swapped_si/run; \
 	  echo $$? > $(SCAN_SHIFT_SELFTEST)/swapped_si/status

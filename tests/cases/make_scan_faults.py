@@ -137,7 +137,7 @@ def write(args):
     # A flop in the middle of chain 1 named as a spare
     order = chain_order(netlist, chains[1][1], chains[1][2])
     renamed = order[len(order) // 2][0]
-    spare = "spare_x0_flop0"
+    spare = "spare_chained_flop0"
     escaped = "\\" + renamed + " " if not re.fullmatch(r"\w+", renamed) else renamed
     if netlist.count(escaped) != 1:
         sys.exit(f"{renamed} is named {netlist.count(escaped)} times in the netlist")
@@ -160,11 +160,13 @@ def write(args):
             f"holds {total - 1} functional scan flops, its chain report {total}",
             f"spare flop {spare} is on chain 1"]},
     }
-    # Copies with spare islands added, two flops to an island
-    for case, folders in (("spares", args.spares), ("spares_top", args.spares_top)):
-        if folders:
-            islands = sum(len(json.loads((folder / "islands.json").read_text())) for folder in folders)
-            expected[case] = {"failing": {}, "status": 0, "spares_off": 2 * islands}
+    # Copies with spare islands added, whose spare flops are counted here
+    # from the netlists themselves
+    spare_flop = re.compile(r"^\s*SDFH\w+\s+\\?spare_", re.M)
+    for case, netlists in (("spares", args.spares), ("spares_top", args.spares_top)):
+        if netlists:
+            flops = sum(len(spare_flop.findall(path.read_text())) for path in netlists)
+            expected[case] = {"failing": {}, "status": 0, "spares_off": flops}
     (out / "expected.json").write_text(json.dumps(expected, indent=1) + "\n")
     print(f"faulty inputs in {out}: SI of {first} and {last} swapped, chain 2 reported short, "
           f"{dropped} off chain 0, {renamed} of chain 1 named {spare}")
@@ -229,8 +231,8 @@ def main():
     parser.add_argument("action", choices=["write", "judge"])
     parser.add_argument("--netlist", type=Path, help="routed tile netlist")
     parser.add_argument("--chains", type=Path, help="its chain report")
-    parser.add_argument("--spares", type=Path, nargs="+", help="the tile's copy with spares")
-    parser.add_argument("--spares-top", type=Path, nargs="+", help="the top's and the tile's copies with spares")
+    parser.add_argument("--spares", type=Path, nargs="+", help="the tile's netlist with spares")
+    parser.add_argument("--spares-top", type=Path, nargs="+", help="the top's and the tile's netlists with spares")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     if args.action == "write":

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Copies of a released level with islands of spare cells added, and faulty copies of them."""
+"""Copies of a level with islands of spare cells added, and faulty copies of them.
+
+The DEF copy holds the added islands alone, and the netlist and parasitic
+copies keep any spares of the base beside them."""
 
 import argparse
 import json
@@ -66,27 +69,28 @@ def place_island(design, masters, name, x_um, y_um):
     return placed
 
 
-def island_points(design, masters, level):
+def island_points(design, masters, level, prefix):
     scale = design.units
     low_x, low_y, high_x, high_y = spare_report.core_box(design)
     if level == "tile":
         width, height = high_x - low_x, high_y - low_y
-        return {f"q{n}": (low_x + width * fx, low_y + height * fy)
+        return {f"{prefix}{n}": (low_x + width * fx, low_y + height * fy)
                 for n, (fx, fy) in enumerate([(0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75)])}
     grid = {}
     for i in range(int((high_x - low_x) // TOP_PITCH_UM) + 1):
         for j in range(int((high_y - low_y) // TOP_PITCH_UM) + 1):
             grid[(i, j)] = (low_x + TOP_PITCH_UM * (i + 0.5), low_y + TOP_PITCH_UM * (j + 0.5))
     kept = set()
-    for cell in design.cells.values():
+    for name, cell in design.cells.items():
         master = masters.get(cell["master"])
-        if master is None or master.kind.startswith(spare_report.NOT_LOGIC) or not cell["placed"]:
+        if (master is None or master.kind.startswith(spare_report.NOT_LOGIC) or not cell["placed"]
+                or name.startswith("spare_")):
             continue
         x, y = cell["x"] / scale, cell["y"] / scale
         key = (min(max(int((x - low_x) // TOP_PITCH_UM), 0), max(i for i, _ in grid)),
                min(max(int((y - low_y) // TOP_PITCH_UM), 0), max(j for _, j in grid)))
         kept.add(key)
-    return {f"i{n}": grid[key] for n, key in enumerate(sorted(kept))}
+    return {f"{prefix}{n}": grid[key] for n, key in enumerate(sorted(kept))}
 
 
 def clock_leaves(design, masters):
@@ -114,8 +118,14 @@ def plan(def_path, lef_paths, level):
     leaves = clock_leaves(design, masters)
     if not leaves:
         sys.exit(f"{def_path}: no ungated clock leaf")
+    # Islands of the base keep their names in the netlist copies, so the
+    # added ones take a prefix that none of them has.
+    taken = {spare_report.island_of(name) for name in design.cells if name.startswith("spare_")}
+    letter = "q" if level == "tile" else "i"
+    prefix = next(letter + extra for extra in [""] + [chr(c) for c in range(ord("a"), ord("z") + 1)]
+                  if not any(island and re.fullmatch(re.escape(letter + extra) + r"\d+", island) for island in taken))
     islands = {}
-    for name, (x, y) in island_points(design, masters, level).items():
+    for name, (x, y) in island_points(design, masters, level, prefix).items():
         cells = place_island(design, masters, name, x, y)
         leaf = min(leaves, key=lambda n: math.dist(leaves[n], (x, y)))
         islands[name] = {"point": [x, y], "cells": cells, "clock": leaf}
@@ -141,7 +151,7 @@ def connections(name, island):
 
 
 def write_def(source, target, islands):
-    text = source.read_text()
+    text = without_cells(source.read_text(), lambda name: name.startswith("spare_"))
     components = [cell for island in islands.values() for cell in island["cells"]]
     lines = [f"    - {name} {master} + SOURCE USER + PLACED ( {x} {y} ) {orient} ;"
              for name, master, x, y, orient in components]
@@ -243,11 +253,10 @@ def write_spef(source, target, islands):
 def add(args):
     args.out.mkdir(parents=True, exist_ok=True)
     islands = plan(args.def_file, args.lef, args.level)
-    for cell in args.unclocked:
-        island = spare_report.island_of(cell)
-        if island not in islands or not cell.startswith(f"spare_{island}_flop"):
-            sys.exit(f"{cell} is no spare flop of these islands")
-        islands[island].setdefault("unclocked", []).append(cell)
+    if args.unclock_one:
+        first = next(iter(islands))
+        islands[first]["unclocked"] = [f"spare_{first}_flop0"]
+        (args.out / "unclocked.txt").write_text(f"spare_{first}_flop0\n")
     write_def(args.def_file, args.out / args.def_file.name, islands)
     if args.netlist:
         write_netlist(args.netlist, args.out / args.netlist.name, args.module, islands)
@@ -260,28 +269,42 @@ def add(args):
 
 # Faulty copies
 
-def without_cells(text, cells):
-    """The DEF without some components and every connection of theirs."""
-    lines = text.split("\n")
-    kept = [line for line in lines if not (line.startswith("    - ") and line.split()[1] in cells
-                                           and "+ PLACED" in line)]
-    removed = len(lines) - len(kept)
-    text = "\n".join(kept)
-    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
-    text = text[:count.start()] + f"COMPONENTS {int(count[1]) - removed} ;" + text[count.end():]
-    for cell in cells:
-        text = re.sub(r"\( " + re.escape(cell) + r" \w+ \) ?", "", text)
+def without_cells(text, doomed):
+    """The DEF without the components that a test picks, their connections
+    and the nets left with none."""
+    tuple_ = re.compile(r"\( (\S+) (\S+) \) ?")
+    out = []
+    section = None
+    statement = []
+    removed = {"COMPONENTS": 0, "NETS": 0}
+    for line in text.split("\n"):
+        if section is None:
+            if line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+            out.append(line)
+        elif line.startswith("END "):
+            section = None
+            out.append(line)
+        elif section == "COMPONENTS":
+            words = line.split()
+            if len(words) > 1 and words[0] == "-" and doomed(words[1]):
+                removed[section] += 1
+            else:
+                out.append(line)
+        else:
+            statement.append(tuple_.sub(lambda m: "" if doomed(m[1]) else m[0], line))
+            if line.rstrip().endswith(";"):
+                head = " ".join(part.strip() for part in statement).split(" + ")[0]
+                if "(" in head:
+                    out += statement
+                else:
+                    removed[section] += 1
+                statement = []
+    text = "\n".join(out)
+    for section, count in removed.items():
+        found = re.search(rf"^{section} (\d+) ;", text, re.M)
+        text = text[:found.start()] + f"{section} {int(found[1]) - count} ;" + text[found.end():]
     return text
-
-
-def without_nets(text, nets):
-    lines = text.split("\n")
-    kept = [line for line in lines if not (line.startswith("    - ") and line.split()[1] in nets
-                                           and line.rstrip().endswith("+ USE SIGNAL ;"))]
-    removed = len(lines) - len(kept)
-    text = "\n".join(kept)
-    count = re.search(r"^NETS (\d+) ;", text, re.M)
-    return text[:count.start()] + f"NETS {int(count[1]) - removed} ;" + text[count.end():]
 
 
 def move_pin(text, cell, pin, net):
@@ -366,20 +389,21 @@ def faults(args):
     case("good", [("tile", args.tile_def), ("top", args.top_def)], 0, [])
     case("good_used", [("used", ""), ("top", args.top_def)], 0, [], wanted=["Spares taken by a fix: 0"])
 
-    removed = [cell[0] for cell in tile_islands["q3"]["cells"]]
+    first, second, _, last = tile_islands
+    removed = [cell[0] for cell in tile_islands[last]["cells"]]
     case("tile_island_removed", [("tile", None)], 1, ["0 islands in the north-east quadrant"],
-         without_nets(without_cells(tile_text, removed), {"spare_q3_hi", "spare_q3_lo"}), "finish.def")
+         without_cells(tile_text, removed.__contains__), "finish.def")
     removed = [cell[0] for cell in top_islands[gone]["cells"]]
     case("top_island_removed", [("top", None)], 1, ["logic cells over 60 um from every island"],
-         without_nets(without_cells(top_text, removed), {f"spare_{gone}_hi", f"spare_{gone}_lo"}), "top_finish.def")
+         without_cells(top_text, removed.__contains__), "top_finish.def")
     case("spare_moved", [("top", None)], 1, [f"island {busiest} has cells over 10 um from its centre"],
          move_cell(top_text, f"{prefix}_xor0", 100000), "top_finish.def")
-    case("mix_short", [("tile", None)], 1, ["island q1 departs from the mix (NOR2x1 1 short)"],
-         without_cells(tile_text, ["spare_q1_nor1"]), "finish.def")
+    case("mix_short", [("tile", None)], 1, [f"island {second} departs from the mix (NOR2x1 1 short)"],
+         without_cells(tile_text, f"spare_{second}_nor1".__eq__), "finish.def")
     case("flop_tied", [("top", None)], 1, [f"spare flop {prefix}_flop0 has no clock, its CLK tied by {prefix}_tielo0"],
          move_pin(top_text, f"{prefix}_flop0", "CLK", f"{prefix}_lo"), "top_finish.def")
-    case("flop_gated", [("tile", None)], 1, ["spare flop spare_q0_flop1 is clocked through the gate"],
-         move_pin(tile_text, "spare_q0_flop1", "CLK", gated), "finish.def")
+    case("flop_gated", [("tile", None)], 1, [f"spare flop spare_{first}_flop1 is clocked through the gate"],
+         move_pin(tile_text, f"spare_{first}_flop1", "CLK", gated), "finish.def")
 
     # A fix's rewiring: the NAND takes a functional input and drives the
     # inverter, which drives a functional load.
@@ -399,7 +423,7 @@ def faults(args):
         "Spares taken by a fix: 2", "used by master: INVx1 1, NAND2x1 1", f"used by island: {busiest} 2"]}
 
     (out / "expected.json").write_text(json.dumps(cases, indent=1) + "\n")
-    print(f"{len(cases)} cases in {out}: island {gone} of the top and q3 of the tile removed, "
+    print(f"{len(cases)} cases in {out}: island {gone} of the top and {last} of the tile removed, "
           f"island {busiest} rewired ({functional_net}, {functional_load})")
 
 
@@ -445,7 +469,8 @@ def main():
     adding.add_argument("--netlist", type=Path)
     adding.add_argument("--module", help="the netlist's module that gets the spares")
     adding.add_argument("--spef", type=Path)
-    adding.add_argument("--unclocked", action="append", default=[], help="a spare flop clocked from its tie-low cell")
+    adding.add_argument("--unclock-one", action="store_true",
+                        help="clock the first island's first flop from its tie-low cell")
     adding.add_argument("--out", type=Path, required=True)
     faulty = sub.add_parser("faults", help="faulty copies of the spare DEFs and the verdicts due on them")
     faulty.add_argument("--tile-def", type=Path, required=True)
