@@ -14,7 +14,7 @@ floorplan_expect_failure = \
 # The ECO's top was placed as release 1.1's frozen top, so its placed DEF is
 # that build's. The top's check takes the plan of the cell that the DEF
 # names.
-FLOORPLAN_TOP_PLACED = $(if $(filter $(ECO_OUT),$(TOP_BUILD)),build/abt_top,$(TOP_BUILD))/top_place_detail.def
+FLOORPLAN_TOP_PLACED = $(if $(filter $(ECO_OUT),$(TOP_BUILD)),build/abt_top,$(if $(filter $(STATUS_OUT),$(TOP_BUILD)),$(STATUS_BASE),$(TOP_BUILD)))/top_place_detail.def
 FLOORPLAN_TOP_PLAN = $(TOP_PLAN_$(call def_design,$(FLOORPLAN_TOP_PLACED)))
 
 # Reads the placed DEFs as built; a missing one fails the self-test.

@@ -53,13 +53,15 @@ proc centre {insts} {
   list [microns [expr {$sum_x / [llength $insts]}]] [microns [expr {$sum_y / [llength $insts]}]]
 }
 
-# One island: its cells side by side from the site, with its own tie cells.
+# One island: its cells side by side from the site, with its own tie cells,
+# whose nets take other names than the cells, as a netlist needs.
 # The flops' data, scan input and scan enable are tied low, the NOR, OAI
 # and XOR inputs high and the other gate inputs low. Outputs stay open. The
 # flops go on the clock port's net, so that the tree builder balances them
 # with the other registers: the port budgets count from the mean arrival of
-# every register, and flops hung on the tree afterwards, near its root,
-# drew that mean 7 ps early and cost 1,600 hold buffers at the inputs. The
+# every register, and flops hung on the tree afterwards, some of them near
+# its root at 7 to 22 ps against some 400 ps for the rest, left the hold
+# repair 3,800 to 5,200 buffers at the top instead of 2,500. The
 # gates and ties are dont_touch so that no repair sizes, buffers or removes
 # them; the flops are left free, because the tree builder stops on a
 # dont_touch sink.
@@ -68,8 +70,8 @@ proc build_island {name x y clock} {
   set y_dbu [expr {round($y * $::dbu)}]
   set low_cell [odb::dbInst_create $::block [master TIELOx1_ASAP7_75t_R] spare_${name}_low]
   set high_cell [odb::dbInst_create $::block [master TIEHIx1_ASAP7_75t_R] spare_${name}_high]
-  set low [odb::dbNet_create $::block spare_${name}_low]
-  set high [odb::dbNet_create $::block spare_${name}_high]
+  set low [odb::dbNet_create $::block spare_${name}_zero]
+  set high [odb::dbNet_create $::block spare_${name}_one]
   [$low_cell findITerm L] connect $low
   [$high_cell findITerm H] connect $high
   set insts [list $low_cell $high_cell]

@@ -15,8 +15,8 @@ gds = "build/abt_top_metal_eco/top_final.gds"
 [frozen]
 start = "build/abt_top_spares/top_finish.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "the fix is made in metal and via layers on abt_top_spares' routed top, so its cells and fill, ports, pins and outline stay as released, and the grid on M8 and M9 is not touched"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the fix is made in metal and via layers on abt_top_spares' routed top, so its cells and fill, ports, pins and outline stay as released, and the grid on M8 and M9, with its vias from M7, is not touched"
 
 [[mode]]
 name = "func"
