@@ -2323,17 +2323,24 @@ chain still fails the scan shift check.
 Placing the islands
 -------------------
 
-One stage places the islands, after global placement and before the clock
-tree, where the top's cells already stand but no clock buffer or hold
-buffer does. It finds the regions by query from the level's own placement
-(the tiles, the SRAMs, the notch and the top's own cells), not from fixed
-coordinates.
+One stage (``flow/spares.tcl``) places the islands after the detailed
+placement and before the clock tree, where the top's cells already stand in
+legal places but no clock buffer or hold buffer does. It finds the sites by
+query from the level's own placement, not from fixed coordinates, and puts
+each island's cells in the nearest free sites while every other cell is
+locked, so that no functional cell moves. Islands dropped into the
+placement before its legalization pushed the anchored registers aside in a
+trial, and the clock tree came out 250 ps worse at SS (``runs/``, run 34).
 
 At the top the islands follow the top's own logic through the regions of
 section Floorplan: the south strip, the column channels, the spine, the
 north trunk, the hub's logic channels and the west end. They are spaced so
 that every logic cell of the top lies within 60 µm of an island, measured
-in a straight line from the cell's centre to the island's. Two more islands
+in a straight line from the cell's centre to the island's. The stage takes
+the top's placed cells in bins of 4 µm and adds islands, each at the bin
+that covers the most cells not yet covered, until every cell lies within
+45 µm of one. The 15 µm left under the rule is for the clock and hold
+buffers that later stages add, and for the islands' own legalization. Two more islands
 stand in the west end beside the ring node's ``ring_clk`` registers, and two
 in the south strip beside the beat control registers under the control
 pins, where the ring node's core side and ``credit_overflow`` are anchored.
