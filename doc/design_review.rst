@@ -822,3 +822,184 @@ The last column gives the test or run that covers each finding.
      - The fix built in the sign-off of record from a fresh clone, with the
        base sums matching, and the layer comparison in its record; run of
        record
+
+Review of the release 1.5 patches
+---------------------------------
+
+Once the patches were written, a review with no part in the plan read the
+specification's section Spare cells and metal-only fix, the interface
+description's sections Registers, Clearing the credit overflow, Metal
+revision and The metal fix at the ports, and then
+``eco/status_clear/rtl.patch`` on release 1.2's ring node, score port and
+top (after the keep_all patch). It read the fix's gate-level patch
+``eco/status_clear/patch.v`` with ``eco/status_clear/connections.txt``, the
+bench patch, the hand-made faults and the fix's layout stage. It also
+synthesized the patch onto the spare masters with the project's own target,
+which gives 24 gates, and ran design, bench and coverage of the sign-off on
+the patched sources, all passing. A probe kept out of the project ran the
+patched RTL and bench with monitors on the clear, the core reset and the
+ring's capture, and ran one hand-made fault. The proof of the routed
+netlist against the patched RTL was not repeated.
+
+It found no serious fault. These were worked through and found sound.
+
+* Function. A counter handshake starts for a write of 0x12 with bit 0 set
+  and for nothing else, since ``clear_request`` needs ``in_addr[1]`` and
+  ``is_counter`` leaves out 0x13. Such a write loads select 3. A write of
+  0x12 with bit 0 clear is answered at once with error 0, and writes of
+  0x10 and 0x11 still get error 1. Only select 3 gives the capture's
+  response write bit 1 and address 0x12, and a return dropped at the
+  clearing edge still sets ``credit_overflow``. The 24 synthesized gates
+  were worked back by hand to these functions. The revision reaches bit 24
+  of the response on the AO32's A inputs only, so the snapshot's crossing
+  path gains no gate.
+* Edges. C = c1+2, the response in cycle e+6, the node busy from e+1 to
+  e+5, the flit 0x031200002001 with a read of 0x00002000 after it, and the
+  ring reset window from e+1 to e+4 all follow from the RTL. At 889 ps the
+  bench answered every clearing write to an idle node 6 ring edges after
+  the request. It lost the response for a ring reset sampled at e to e+4
+  and left bit 0 set only for e. From e+5 on the response left. At
+  5.3 ns the window ran to e+6, as the interface allows for a slower
+  ``clk``.
+* Core reset rows. The probe saw every row of the interface's reset table
+  in the crossing runs (seed 8 at 889 ps, seed 2 at 5.3 ns). It saw clears
+  at B+4 for writes across or during a reset, a clear at A+1 whose snapshot
+  the node then took, and a clear at A+1 whose acknowledge was reset first,
+  followed by a second clear and snapshot at B+4.
+* Crossing. The select changes only at a counter start, a ring cycle before
+  the request rises, and the core clears only in the one cycle in which
+  ``snapshot_load`` is high. In the mapped gates ``snapshot_load`` meets
+  select bit 0 in a NAND2, and its inverse reaches A1 of the spare AOI21
+  beside select bit 1 on A2. While ``snapshot_load`` is low a moving
+  select therefore cannot glitch the D of ``credit_overflow``. The
+  crossing's bound of one core period covers the new path as it covers the
+  snapshot's, and the fix's configuration names ``credit_overflow`` as a
+  destination.
+* Spare plan. The island's sums (14 cells, 6.642 µm, 1.793 µm²), the
+  counts (40 and 64 islands, 1,456 cells, 204 spare flops on ``clk`` and 4
+  on ``ring_clk``), the spare flops' clock power of about 0.3 mW and the
+  tile's 28 µm all agree. The spare flops sit on ungated leaves with D, SI
+  and SE tied, so a later fix needs no new clock wire.
+
+Not checked: the timing of the routed fix, the spares it took and its
+masks, since no routed database of ``abt_top_metal_eco`` was at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Synthesis maps ``patch.v`` to 24 gates, 11 of them INVx1, where an
+       island holds two. Three of them only rebuild an inverse that the
+       patch already takes as an input (``in_addr0_n``, ``in_write_n`` and
+       ``overflow_n``, tapped from the flops' QN), and no gate uses the
+       last two, against the comment at the head of ``patch.v``. The ring
+       side alone needs 9 inverters, 5 NAND2 and 3 OAI21, and the two
+       islands beside the ring node hold 4, 4 and 2. The nearest-first
+       mapping takes those and fetches at least seven gates from islands
+       farther off. A later fix of the ring node then finds no inverter
+       near it, and since the scan flop has only QN a spare flop of true
+       polarity needs one as well.
+     - minor
+     - Before mapping, replace an inverter of a patch input by the inverse
+       input that the connections give, which saves three spares here.
+       For the next base, the islands beside the ring node and the beat
+       control registers need more inverters than the mix gives.
+     - Open. The stage's report of spares used by island shows the
+       effect, and a check of the mapped patch for inverters of inputs
+       whose inverse is given would hold it.
+   * - R2
+     - A fix that ties a pin to a constant cannot pass the stage, though
+       it is the commonest metal fix. Synthesis maps a constant output to
+       TIELOx1 or TIEHIx1 and a BUFx2 (tried on a two-output patch with
+       one output at 0). ``flow/patch_gates.py`` then stops on a master
+       that no spare offers, and ``flow/metal_eco.tcl`` stops on any
+       assign. The islands' tie cells would serve, but the stage reaches
+       one only when a single island's tie pin is named by hand as a
+       ``net`` input with a ``rewire`` line.
+     - minor
+     - Map a constant of the patch to the tie net of the nearest island,
+       adding no cell, or describe the route by hand in the
+       specification's section Making a fix.
+     - Open. A patch with a constant output run through the stage on a
+       stand-in base would cover it.
+   * - R3
+     - The fix puts a NAND2x1, an INVx1 and an AOI21x1 between
+       ``snapshot_load`` and the next-value gate of ``credit_overflow``,
+       a full-rate ``clk`` path. It also hangs a spare input and its wire
+       on the ``snapshot_load`` net (or a buffered copy), which in the RTL
+       drives only the enable of the snapshot's clock gate. Step 5 of
+       Making a fix takes a spare where timing or hold needs a cell, but
+       ``flow/metal_eco.tcl`` only maps, routes and reports. A miss at SS
+       or FF would first show at sign-off, and no figure for these paths is
+       recorded yet.
+     - minor
+     - Record the paths through the fix at SS and FF in the fix's run
+       before its sign-off. A miss is mended by a new patch that takes
+       spares as buffers, not inside the stage.
+     - Open until the run of record: ``make status-paths``, and the
+       sign-off's setup (+15 ps at SS) and hold at
+       ``abt_top_metal_eco``
+   * - R4
+     - ``clear_request`` tells 0x12 from 0x10 and 0x11 by ``in_addr[1]``
+       alone. The bench writes ``BEATS`` and ``STALLS`` once each, with a
+       random word (``test_ring``). With that term dropped, a write of
+       ``BEATS`` with bit 0 set starts a read of ``STALLS`` and is
+       answered with 0x021100000000. The ring run at seed 7 caught this
+       fault only because its word was odd, and the random run and the
+       crossing run at 889 ps pass with it. None of the fourteen
+       hand-made faults touches the address term.
+     - minor
+     - Write 0xFFFFFFFF to ``BEATS`` and ``STALLS`` in ``test_status``,
+       expect error 1, and read bit 0 still set afterwards. Add the
+       fault to the hand-made set.
+     - Open. The bench change and the fault in ``make status-mutants``.
+   * - R5
+     - The bench requires only one clearing write that met a core reset.
+       The probe saw each row of the reset table, but the clear at A+1
+       with its acknowledge reset first came once in one run. A response
+       that reports a return over the limit at B+2 or B+3 (row "Core
+       reset, C later than A+1") came in neither run. Another seed or
+       period could lose a row with no failure.
+     - minor
+     - Count each row from the response's data, which differ before and
+       after the reset because a credit is held back, and require every
+       row. Place one return over the limit at B+2 after the synchronized
+       release.
+     - Open. The bench change, in the crossing runs at both periods.
+   * - R6
+     - Three texts do not match the RTL. The flit table of the interface
+       description gives a response's data as the read data or the
+       written data, but a clearing write's response carries
+       ``STATUS``. The register table gives ``STATUS`` as "RO, [0] W1C"
+       for every level, though only ``abt_top_metal_eco`` takes the write
+       and the others answer error 1. Finding M1 gives the window as e+1
+       to about e+6, where the RTL, the interface and the bench give e+1
+       to e+4 at the nominal clocks.
+     - minor
+     - Name the clearing write's data in the flit table, give ``STATUS``
+       as read-only with bit 0 write-one-to-clear in
+       ``abt_top_metal_eco`` alone, and read M1's window as the
+       interface gives it.
+     - The documents. The window is covered by the bench's ring reset
+       loop at 889 ps (``+test=crossing``).
+   * - R7
+     - The 60 µm rule is measured in a straight line (specification,
+       section Placing the islands), but a routed wire is at least the
+       Manhattan distance, up to 84.9 µm at 60 µm or 14.7 fF at
+       0.173 fF a µm. The same section uses 10 fF for the NAND2x1's
+       97 ps, and M3 uses it for the clock gate's slew.
+       ``checks/spare_report.py`` works out the largest Manhattan distance,
+       but the specification gives no bound for it.
+     - minor
+     - Derive the wire from the Manhattan distance, or from the report's
+       worst figure, and give the NAND2x1's delay at that load. The
+       conclusions stand, since the ring's paths have 5 ns and M3 only
+       gets worse.
+     - ``make spare-report``'s Manhattan figure at ``abt_top_spares``.
+       The specification's figure is open.
