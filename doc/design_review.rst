@@ -748,8 +748,9 @@ The last column gives the test or run that covers each finding.
      - ``STATUS[0]`` is 1 and a clearing write is registered at ring edge
        e. The select loads at e+1 and the request rises at e+2, and a few
        ``clk`` cycles later the core clears the bit as it takes the
-       snapshot. A ring reset sampled at any edge from e+1 to the
-       response's, about e+6, drops the response. The master retries after
+       snapshot. A ring reset sampled after the select loads and before
+       the response leaves (e+1 to e+4 at the nominal clocks, as the
+       interface gives it) drops the response. The master retries after
        the reset and reads bit 0 as 0, so the overflow is never reported.
      - serious
      - The interface states the window. A master that resets the ring
@@ -942,9 +943,9 @@ masks, since no routed database of ``abt_top_metal_eco`` was at hand.
      - Record the paths through the fix at SS and FF in the fix's run
        before its sign-off. A miss is mended by a new patch that takes
        spares as buffers, not inside the stage.
-     - Open until the run of record: ``make status-paths``, and the
-       sign-off's setup (+15 ps at SS) and hold at
-       ``abt_top_metal_eco``
+     - ``make status-paths`` (run 35): into ``credit_overflow`` +68.0 ps
+       setup at SS and +88.1 ps hold at FF, the fix's worst +68.0 and
+       +51.7 ps; the sign-off's setup and hold at ``abt_top_metal_eco``
    * - R4
      - ``clear_request`` tells 0x12 from 0x10 and 0x11 by ``in_addr[1]``
        alone. The bench writes ``BEATS`` and ``STALLS`` once each, with a
@@ -986,8 +987,9 @@ masks, since no routed database of ``abt_top_metal_eco`` was at hand.
        as read-only with bit 0 write-one-to-clear in
        ``abt_top_metal_eco`` alone, and read M1's window as the
        interface gives it.
-     - The documents. The window is covered by the bench's ring reset
-       loop at 889 ps (``+test=crossing``).
+     - The documents, corrected in all three places. The window is
+       covered by the bench's ring reset loop at 889 ps
+       (``+test=crossing``).
    * - R7
      - The 60 µm rule is measured in a straight line (specification,
        section Placing the islands), but a routed wire is at least the

@@ -702,7 +702,9 @@ below.
    * - [31:0]
      - data
      - Write data in a request. Read data, or the written data, in a
-       response.
+       response; in ``abt_top_metal_eco``, the response to a clearing
+       write of ``STATUS`` carries ``STATUS`` as it stood at the clearing
+       edge.
    * - [39:32]
      - address
      - Register address within the node.
@@ -795,7 +797,7 @@ Registers
        low, 32 bits, wrapping.
    * - 0x12
      - ``STATUS``
-     - RO, [0] W1C
+     - RO; [0] W1C in ``abt_top_metal_eco``
      - core reset
      - [0] ``credit_overflow`` (sticky), [1] a mask write is waiting, [2] a
        statistics load is waiting, [13:8] free credits (32 after a core
