@@ -1393,7 +1393,10 @@ port: ``credit_overflow`` (``STATUS[0]``) becomes write-one-to-clear, and
 are those of ``abt_top_spares``. The interface description, section
 Registers, gives both changes with their outcomes edge by edge.
 
-The fix's layer comparison names the masks to reorder: pending.
+The fix's layer comparison (``make status-compare``, run 35) names the
+masks to reorder: the metals M1 to M7 and the vias V1 to V6, thirteen
+masks. The fix uses 24 of the 532 spare cells of the top, in six islands,
+and no cell is added, removed, moved or resized.
 
 Every other layer keeps the masks of ``abt_top_spares``. The base layers
 (up to V0), V7, M8, V8 and M9 never change in a fix.

@@ -23,6 +23,18 @@ abt_tile_1200,setup_slack_ns,0.029025
 abt_tile_1200,synth_cells,14956
 abt_tile_1200,timed_endpoints,12098
 abt_tile_1200,wire_length_um,65071.9
+abt_tile_spares,cell_area_um2,2399.91
+abt_tile_spares,core_area_um2,3862.55
+abt_tile_spares,die_area_um2,4169.78
+abt_tile_spares,excepted_endpoints,0
+abt_tile_spares,exceptions,1
+abt_tile_spares,hold_slack_ns,0.007483
+abt_tile_spares,period_ns,0.889
+abt_tile_spares,power_mw,12.2238
+abt_tile_spares,setup_slack_ns,0.028952
+abt_tile_spares,synth_cells,15052
+abt_tile_spares,timed_endpoints,12098
+abt_tile_spares,wire_length_um,65236.3
 abt_top,bench_latency_cycles,16
 abt_top,bench_tile_cycles,4096
 abt_top,cell_area_um2,2732.31
