@@ -99,3 +99,35 @@ abt_top_eco,setup_slack_ns,0.028343
 abt_top_eco,synth_cells,7589
 abt_top_eco,timed_endpoints,24915
 abt_top_eco,wire_length_um,379554
+abt_top_metal_eco,bench_latency_cycles,16
+abt_top_metal_eco,bench_tile_cycles,4096
+abt_top_metal_eco,cell_area_um2,2868.72
+abt_top_metal_eco,core_area_um2,154978
+abt_top_metal_eco,die_area_um2,155913
+abt_top_metal_eco,elements_per_cycle,32
+abt_top_metal_eco,excepted_endpoints,602
+abt_top_metal_eco,exceptions,11
+abt_top_metal_eco,hold_slack_ns,0.002765
+abt_top_metal_eco,max_delays_ns,13.389
+abt_top_metal_eco,period_ns,0.889
+abt_top_metal_eco,power_mw,252.916
+abt_top_metal_eco,setup_slack_ns,0.019844
+abt_top_metal_eco,synth_cells,7591
+abt_top_metal_eco,timed_endpoints,24915
+abt_top_metal_eco,wire_length_um,384330
+abt_top_spares,bench_latency_cycles,16
+abt_top_spares,bench_tile_cycles,4096
+abt_top_spares,cell_area_um2,2868.72
+abt_top_spares,core_area_um2,154978
+abt_top_spares,die_area_um2,155913
+abt_top_spares,elements_per_cycle,32
+abt_top_spares,excepted_endpoints,598
+abt_top_spares,exceptions,11
+abt_top_spares,hold_slack_ns,0.002765
+abt_top_spares,max_delays_ns,13.389
+abt_top_spares,period_ns,0.889
+abt_top_spares,power_mw,252.915
+abt_top_spares,setup_slack_ns,0.019844
+abt_top_spares,synth_cells,7589
+abt_top_spares,timed_endpoints,24915
+abt_top_spares,wire_length_um,383013
