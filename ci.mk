@@ -6,7 +6,7 @@ CI_OUT := build/ci
 comma := ,
 # Steps that read only the RTL, and the layout steps. .ci/run runs the two
 # lists side by side; make ci runs them one after the other.
-CI_RTL_STEPS := function-tile function-top function-top12 function-metal-eco checks-rtl
+CI_RTL_STEPS := function-top function-top12 function-metal-eco function-tile checks-rtl
 CI_LAYOUT_STEPS := flow-tile equiv-tile flow-top early-tile early-top floorplan-tile floorplan-top \
   flow-tile-1200 early-tile-1200 flow-top-1200 floorplan-1200 flow-top12 early-top12 floorplan-top12 equiv-top12 \
   flow-tile-spares early-tile-spares flow-top-spares early-top-spares floorplan-spares
