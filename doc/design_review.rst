@@ -759,7 +759,7 @@ The last column gives the test or run that covers each finding.
        Spare cells and metal fixes).
      - The bench's ring-reset-window test (``eco/status_clear/tests.patch``),
        a ring reset at each edge of the window checked against the
-       interface; run of record
+       interface; runs 36 and 37
    * - M2
      - The ring node builds a counter response with its write bit fixed at
        0 (``{5'd0, 1'b0, 1'b1, 1'b0, COUNTER_PAGE, counter_select,
@@ -776,8 +776,8 @@ The last column gives the test or run that covers each finding.
        clear is answered at once with error 0. The select's qualified
        crossing names ``credit_overflow`` as a destination.
      - The bench's exact response check on both kinds of ``STATUS`` write,
-       and the sign-off's crossings check at ``abt_top_metal_eco``; run of
-       record
+       and the sign-off's crossings check at ``abt_top_metal_eco``; runs 36
+       and 37
    * - M3
      - The select's clock gate is the kit's smallest ICG and drives two
        flop clock pins. A spare flop up to 60 µm away adds about 10 fF of
@@ -791,7 +791,7 @@ The last column gives the test or run that covers each finding.
        node's registers and two beside the beat control registers.
      - ``make clock-report``, the slew at every clock pin of
        ``abt_top_spares`` and ``abt_top_metal_eco`` at every corner and in
-       both modes; run of record
+       both modes; runs 36 and 37 (worst 36.9 ps against 60)
    * - M4
      - After the scan swap the only flop master is the scan flop, so the
        spare flops are scan flops on no chain. The scan shift check counts
@@ -807,7 +807,7 @@ The last column gives the test or run that covers each finding.
        metal and writes the chain report again.
      - The scan shift check and the flat timing at ``abt_tile_spares`` and
        ``abt_top_spares``, and the scan check's self-test, which must fail
-       on a functional flop left off its chain; run of record
+       on a functional flop left off its chain; runs 36 and 37
    * - M5
      - ``make signoff`` rebuilds ``abt_top_spares``, and the fix's
        [frozen] start is that rebuild. A rebuild that differed from the
@@ -821,8 +821,8 @@ The last column gives the test or run that covers each finding.
        routes only the changed nets with every other wire held, and its GDS
        is compared with the base's layer by layer.
      - The fix built in the sign-off of record from a fresh clone, with the
-       base sums matching, and the layer comparison in its record; run of
-       record
+       base sums matching, and the layer comparison in its record; runs 35
+       and 37
 
 Review of the release 1.5 patches
 ---------------------------------

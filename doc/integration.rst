@@ -1615,6 +1615,12 @@ unrun. Run numbers refer to ``runs/``.
      - Period at SS
      - Sign-off of record, release run
      - Hand-off
+   * - 1.5, spare cells and a metal fix
+     - ``4977f5c``
+     - 889 ps (``abt_tile_spares``, ``abt_top_spares``,
+       ``abt_top_metal_eco``, releases 1.2 to 1.4)
+     - Run 37; run 38 (``abt_tile_spares``)
+     - ``build/handoff/release_1.5`` and ``release_1.5_metal``
    * - 1.4, 12 tiles
      - ``b9c0fe4``
      - 889 ps (``abt_top12``, releases 1.2 and 1.3)

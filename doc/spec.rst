@@ -2470,12 +2470,49 @@ the static IR drop moves only with this small current.
 Measured
 --------
 
-The figures of this section are estimates. The measured ones come from the
-layout runs of ``abt_tile_spares`` and ``abt_top_spares`` and from the
-fix's run: the islands and cells by master at each level and the largest
-distance from a logic cell of the top to its island (``make
-spare-report``), the spares' leakage at each corner (``make leakage``), the
-power at the workload, and the spares that the fix used and those left.
+The figures above are estimates. The layouts of release 1.5 (``runs/``,
+runs 34 to 37) measured these, against release 1.2's layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.2
+   * - Islands and spare cells, tile
+     - 4 and 56, one a quadrant
+     - none
+   * - Islands and spare cells, top
+     - 38 and 532 (2.4% of the top's 21,738 placed cells)
+     - none
+   * - Farthest logic cell from an island, top and tile
+     - 48.7 µm (67.0 µm along x and y) and 28.8 µm
+     - n/a
+   * - Cell area, tile and top
+     - 2,399.9 and 2,868.7 µm²
+     - 2,396.3 and 2,738.0 µm²
+   * - Logic leakage at SS after recovery, tile and block
+     - 57.4 and 982.1 µW
+     - 55.6 and 946 µW
+   * - Power at the workload, tile and block
+     - 12.22 and 252.92 mW
+     - 12.26 and 252.18 mW
+   * - Clock power of the top's own cells
+     - 3.66 mW
+     - 2.52 mW
+   * - Spares that the fix used, and left
+     - 24 of 532, in six islands; 508 left, the 76 flops among them
+     - n/a
+
+The top's 38 islands came from the stage's search at 45 µm, two fewer than
+the estimate above. The block's power rose by 0.74 mW where the estimate
+gave 0.3 mW. The tiles draw 0.62 mW less, and the top's own cells 1.36 mW
+more, 1.15 mW of it in its clock tree: the top is built again from
+release 1.2's RTL rather than kept from release 1.1 with the ECO, its tree
+reaches the 37 islands on ``clk``, and its registers wait 400 ps at SS
+against 352 ps. The block so stands 0.02 mW over the 252.9 mW of release
+1.2 (``signoff/pending``).
 
 Making a fix
 ------------

@@ -41,6 +41,10 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 30   abt_top12, derivative      034e27a   sign-off, whole     +33.4    0       +6.8    7 tracks  0      135,490 box
 31   all five, clean checkout   b9c0fe4   make signoff        +25.9    0       +3.7    n/a       0      4,170, 155,913, 135,490
 32   abt_top12, release bars    b9c0fe4   sign-off, release   +33.4    0       +6.8    n/a       0      135,490 box
+33   abt_top12, flat gap        35e0060   flat timing         +25.0    n/a     n/a     n/a       n/a    as 31
+34   spare islands, trials      d8f6277   flow, routed        +20.6    0       +6.6    n/a       n/a    155,913 box
+35   metal fix, its stage       c46712f   flow, routed        +20.5    0       +6.6    n/a       0      155,913 box
+36   release 1.5, three levels  c46712f   sign-off, whole     +19.8    0       +2.8    n/a       0      4,170 and 155,913
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
