@@ -329,10 +329,12 @@ check-bump-sources:
 # metal fix on the spare top's routed database (eco/status_clear.mk). After
 # the tile, the four builds go side by side, each on its pinned thread
 # count. The project's own checks follow for each, and every step runs even
-# after a failure, so that one run lists all that is open.
+# after a failure, so that one run lists all that is open. The tops' runs go
+# three at a time at most: five side by side took 30 GB, and the kernel
+# stopped two of their tools for memory.
 GRADES := 1200 spares
 TILE_SIDE_JOBS ?= 5
-TOP_SIDE_JOBS ?= 3
+TOP_SIDE_JOBS ?= 5
 SIGNOFF_TILES := abt_tile $(addprefix abt_tile_,$(GRADES))
 SIGNOFF_TOPS := abt_top_eco $(addprefix abt_top_,$(GRADES)) abt_top12 abt_top_metal_eco
 SIGNOFF_BUILDS := release $(addprefix grade-,$(GRADES)) derivative
@@ -352,9 +354,12 @@ signoff:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade check-bump-sources || exit 1; done
 	$(MAKE) top12-check-bump-sources
 	@failed=""; \
-	  for group in tiles tops; do \
-	    names=$$([ $$group = tiles ] && echo "$(SIGNOFF_TILES)" || echo "$(SIGNOFF_TOPS)"); \
-	    jobs=$$([ $$group = tiles ] && echo $(TILE_SIDE_JOBS) || echo $(TOP_SIDE_JOBS)); \
+	  for group in tiles tops_1 tops_2; do \
+	    case $$group in \
+	      tiles) names="$(SIGNOFF_TILES)"; jobs=$(TILE_SIDE_JOBS) ;; \
+	      tops_1) names="$(wordlist 1,3,$(SIGNOFF_TOPS))"; jobs=$(TOP_SIDE_JOBS) ;; \
+	      tops_2) names="$(wordlist 4,9,$(SIGNOFF_TOPS))"; jobs=$(TOP_SIDE_JOBS) ;; \
+	    esac; \
 	    for name in $$names; do \
 	      signoff run signoff/$$name.toml -j $$jobs > build/signoff/$$name.log 2>&1 & \
 	    done; \

@@ -1,0 +1,48 @@
+Release 1.5: the sign-off of record
+===================================
+
+One ``make signoff THREADS=8`` in a fresh clone of ``c4163b9`` beside the
+working checkout, with an empty ``build/``, started at 01:04. Before its
+sign-off runs read the records, the clone was moved forward to ``4977f5c``,
+which adds only the two new tops' rows of ``runs/signoff.csv`` and their
+pending power rows to ``signoff/pending``; no build input changed between
+the two. The four builds ran side by side after the tile (release 1.2, the
+grade, the spare build with the fix, the derivative), and all eight
+sign-off runs started within 45 minutes.
+
+Layouts
+-------
+
+Every released DEF and GDS equals run 31's by sum (12 of 12: ``abt_tile``,
+``abt_top``, ``abt_top_eco``, the grade's two levels and ``abt_top12``).
+The three new levels' DEF and GDS equal those of runs 34 to 36 in the
+working checkout: ``abt_tile_spares`` ``76b82732…`` / ``4d3a6c86…``,
+``abt_top_spares`` ``0184d50e…`` / ``da796b37…`` (the sums that
+``eco/status_clear/base.sha256`` keeps, which the fix's stage checked
+before it ran, writing ``base.ok``), ``abt_top_metal_eco`` ``8c4ebff5…`` /
+``7ea763f7…``.
+
+Sign-off
+--------
+
+=====================  ==========================================================
+Level                  Verdict in this run
+=====================  ==========================================================
+abt_tile               SIGNOFF PASS, 28 checks
+abt_tile_1200          SIGNOFF PASS, 28 checks
+abt_tile_spares        SIGNOFF PASS, 28 checks (record compared)
+abt_top_eco            (in progress at the time of writing)
+abt_top_1200           (in progress)
+abt_top_spares         (in progress; the power goal is pending)
+abt_top12              ERROR at routing: the sign-off's router check was
+                       killed for memory (``openroad exited with -9``, the
+                       kernel's out-of-memory record), with five top runs
+                       side by side at -j 3
+abt_top_metal_eco      no verdict: the run's own process was killed for
+                       memory 20 minutes in, after 10 checks passed; it was
+                       started again alone on the same build
+                       (``build/signoff_rerun/``)
+=====================  ==========================================================
+
+The five top runs side by side took up to 30 GB; the two kills came at the
+peak, while a release run of the spare tile (since stopped) also ran.
