@@ -31,13 +31,19 @@ Level                  Verdict in this run
 abt_tile               SIGNOFF PASS, 28 checks
 abt_tile_1200          SIGNOFF PASS, 28 checks
 abt_tile_spares        SIGNOFF PASS, 28 checks (record compared)
-abt_top_eco            (in progress at the time of writing)
-abt_top_1200           (in progress)
-abt_top_spares         (in progress; the power goal is pending)
-abt_top12              ERROR at routing: the sign-off's router check was
-                       killed for memory (``openroad exited with -9``, the
-                       kernel's out-of-memory record), with five top runs
-                       side by side at -j 3
+abt_top_eco            SIGNOFF PASS, 31 checks
+abt_top_1200           SIGNOFF PASS, 30 checks
+abt_top_spares         SIGNOFF FAIL on the power goal alone (252.92 mW, at most
+                       252.9): 29 checks passed, the record's 18 items among
+                       them. The run had read ``signoff/pending`` before the
+                       clone took the pending row, so the verdict is FAIL
+                       where the row would make it OPEN.
+abt_top12              SIGNOFF FAIL on routing alone, 29 checks passed: the
+                       sign-off's router check was killed for memory
+                       (``openroad exited with -9``, the kernel's
+                       out-of-memory record), with five top runs side by side
+                       at -j 3. Run again alone on the same build with
+                       ``--only routing``: PASS (``build/signoff_rerun/``).
 abt_top_metal_eco      no verdict: the run's own process was killed for
                        memory 20 minutes in, after 10 checks passed; it was
                        started again alone on the same build
