@@ -45,10 +45,29 @@ abt_top12              SIGNOFF FAIL on routing alone, 29 checks passed: the
                        at -j 3. Run again alone on the same build with
                        ``--only routing``: PASS (``build/signoff_rerun/``).
 abt_top_metal_eco      no verdict: the run's own process was killed for
-                       memory 20 minutes in, after 10 checks passed; it was
-                       started again alone on the same build
-                       (``build/signoff_rerun/``)
+                       memory 20 minutes in, after 10 checks passed. Run again
+                       whole on the same build: SIGNOFF OPEN, 30 checks
+                       passed, open only the power goal of its pending row
+                       (frozen 9 of 9, cells added, removed, moved and resized
+                       0, record compared)
 =====================  ==========================================================
 
 The five top runs side by side took up to 30 GB; the two kills came at the
 peak, while a release run of the spare tile (since stopped) also ran.
+``make signoff`` now runs the tops three and two at a time.
+
+Project checks
+--------------
+
+``checks: 11 checks and 9 self-tests passed`` (release 1.2),
+``checks: 7 checks and 8 self-tests passed`` (grade), ``checks: 10 checks
+and 9 self-tests passed`` (the spare build: the spare report, both levels'
+proofs, scan shift, flat timing, footprint, notch and the rest),
+``top12-checks: 10 checks and 10 self-tests passed``. ``status-checks``
+failed only ``sdc-views``, which reads the fix's sign-off parasitics from
+the killed run's folder, where they had not yet been written; it was run
+again after the fix's whole run (see below).
+
+``make signoff: exit 2 after 11369 s`` (3 h 9 min), listing
+``abt_top_spares abt_top12 abt_top_metal_eco status-checks``. The excerpt
+is ``runs/excerpts/37_make_signoff.txt``.

@@ -45,6 +45,8 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 34   spare islands, trials      d8f6277   flow, routed        +20.6    0       +6.6    n/a       n/a    155,913 box
 35   metal fix, its stage       c46712f   flow, routed        +20.5    0       +6.6    n/a       0      155,913 box
 36   release 1.5, three levels  c46712f   sign-off, whole     +19.8    0       +2.8    n/a       0      4,170 and 155,913
+37   all eight, clean checkout  4977f5c   make signoff        +19.8    0       +2.8    n/a       0      4,170 and 155,913
+38   spare tile, release bars   4977f5c   sign-off, release   +29.0    0       +7.5    n/a       0      4,170 die
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
