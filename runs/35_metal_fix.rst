@@ -15,15 +15,15 @@ The patch and its gates
 ``eco/status_clear/patch.v`` writes the change as logic between nets of the
 base netlist, which ``connections.txt`` names by their driving pins;
 ``rtl.patch`` is the same change in the RTL. Synthesis onto a Liberty file of
-the spare masters alone (``PATCH_SYNTH``) gave 24 gates: 10 INV, 6 NAND2,
+the spare masters alone (``PATCH_SYNTH``) gave 24 gates: 11 INV, 6 NAND2,
 3 OAI21, 2 AOI21, 1 NOR2 and 1 AO22 (as the 2:1 mux). Each went onto the
 nearest free spare of its master:
 
-======  ====  =====  =====  ===  ===  =====
-Island  ring0 ring1  beat1  i23  i26  i09
-======  ====  =====  =====  ===  ===  =====
-Spares  6     7      4      3    3    1
-======  ====  =====  =====  ===  ===  =====
+======  =====  =====  =====  ===  ===  ===
+Island  ring0  ring1  beat1  i23  i26  i09
+======  =====  =====  =====  ===  ===  ===
+Spares  6      7      4      3    3    1
+======  =====  =====  =====  ===  ===  ===
 
 The two ring node islands hold 13 of the 20 ring side gates; the other 7
 come from three islands further out, which the 5 ns ring clock allows. The
