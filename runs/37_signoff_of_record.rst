@@ -65,8 +65,11 @@ and 9 self-tests passed`` (the spare build: the spare report, both levels'
 proofs, scan shift, flat timing, footprint, notch and the rest),
 ``top12-checks: 10 checks and 10 self-tests passed``. ``status-checks``
 failed only ``sdc-views``, which reads the fix's sign-off parasitics from
-the killed run's folder, where they had not yet been written; it was run
-again after the fix's whole run (see below).
+the killed run's folder, where they had not yet been written. With the
+whole run's folder in its place, ``make status-checks`` gave ``11 checks
+and 10 self-tests passed``: the proofs against the patched and the
+released RTL, the comparisons of cells, wires and masks, the tile files,
+the spares taken, scan shift, flat timing and the rest.
 
 ``make signoff: exit 2 after 11369 s`` (3 h 9 min), listing
 ``abt_top_spares abt_top12 abt_top_metal_eco status-checks``. The excerpt
