@@ -72,7 +72,7 @@ Paths through the fix's nets          setup +68.0 ps at SS (into
                                       at FF
 Flow's timing, whole top              +20.5 ps setup at SS, +6.6 ps hold at
                                       FF (the base: +20.6, +6.6)
-Routed netlist against patched RTL    eqcheck: EQUIVALENT, 4 s
+Routed netlist against patched RTL    equivalent (proof of 4 s)
 ====================================  ======================================
 
 The stage takes about 7 minutes on 8 threads, three rounds of detailed
