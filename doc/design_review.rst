@@ -860,8 +860,8 @@ It found no serious fault. These were worked through and found sound.
   bench answered every clearing write to an idle node 6 ring edges after
   the request. It lost the response for a ring reset sampled at e to e+4
   and left bit 0 set only for e. From e+5 on the response left. At
-  5.3 ns the window ran to e+6, as the interface allows for a slower
-  ``clk``.
+  5.3 ns, slower than the interface allows for ``clk`` (section Ports of
+  abt_top), the window ran to e+6.
 * Core reset rows. The probe saw every row of the interface's reset table
   in the crossing runs (seed 8 at 889 ps, seed 2 at 5.3 ns). It saw clears
   at B+4 for writes across or during a reset, a clear at A+1 whose snapshot

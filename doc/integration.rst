@@ -192,7 +192,8 @@ Clocks and resets
      - Shift mode
      - Entry
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 889 ps (1.125 GHz). In function mode ``clk`` may run slower than
+       rated, but not slower than ``ring_clk`` (5 ns).
      - 10 ns
      - The inner corner of the notch. The block builds its own tree from
        there.
@@ -228,7 +229,10 @@ below.
        slower ``clk`` still meets it with 32 cycles.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Flushes the ring's reset synchronizer and resets the node.
+     - Flushes the ring's reset synchronizer and resets the node. The four
+       cycles also outlast the core's answer to a counter request that the
+       reset cuts, which comes within two ``clk`` edges, so the node never
+       takes that answer for the next request's.
 
 The specification, section Resets, explains both figures. A core reset
 leaves the ring running, and a ring reset leaves the core running. Note that
@@ -352,7 +356,7 @@ while it is in reset.
 Feeding the block
 -----------------
 
-Three rules of use follow from the design.
+Four rules of use follow from the design.
 
 * Load the statistics of a row before its first beat. A load to the row in
   use only takes effect at that row's next row start.
@@ -361,6 +365,9 @@ Three rules of use follow from the design.
   is not taken as a row start and keeps the old statistics.
 * Write every mask word before it is read. The mask has no reset, and an
   unwritten word reads as undefined bits.
+* After a core reset, send the last mask write and the last statistics load
+  again, since the reset drops one that is still waiting in its buffer (a
+  write or load replaces its word, so a repeat is harmless).
 
 Register ring
 =============

@@ -39,7 +39,9 @@ Ports of abt_top
      - in
      - 1
      -
-     - Core clock, 889 ps (833 ps in the 1.2 GHz grade).
+     - Core clock, 889 ps (833 ps in the 1.2 GHz grade). In function mode
+       ``clk`` may run slower than rated, but not slower than ``ring_clk``
+       (5 ns).
    * - ``rst_n``
      - in
      - 1
@@ -428,8 +430,10 @@ exactly one cycle, with that beat's gradients on ``grad_data`` (32, or 24
 in ``abt_top12``).
 ``grad_valid`` is low in every other cycle. The latency is the same for every
 beat, whatever the traffic, the offsets or the special values. While
-``grad_valid`` is low ``grad_data`` holds its last value, and a testbench
-should only check it while ``grad_valid`` is high.
+``grad_valid`` is low ``grad_data`` holds its last value, except in cycles
+A+1 and A+2 of a core reset (section Resets at the ports), where it can take
+the results of beats that the reset drops. A testbench should only check it
+while ``grad_valid`` is high.
 
 The lane arithmetic and its special values are in the specification, section
 Lane arithmetic. The mapping of the mask words to banks and lanes is in its
@@ -520,8 +524,9 @@ registers are reset at edges A\ :sub:`r`\ +2 through B\ :sub:`r`\ +1.
    * - ``ring_out_valid``
      - Low from cycle A\ :sub:`r`\ +2 through B\ :sub:`r`\ +1.
    * - ``CONTROL``
-     - 0, so the hold bit is released. ``score_ready`` can rise a few
-       ``clk`` cycles later.
+     - 0 from edge A\ :sub:`r`\ +2, so the hold bit is released.
+       ``score_ready`` can rise again within four ``clk`` cycles of the
+       register changing.
    * - Counter read in progress
      - Dropped, with no response.
    * - Core
@@ -543,9 +548,10 @@ How long each ready can stay low:
      - Low while
    * - ``score_ready``
      - The core is in reset, and for the settle cycles after it (see section
-       Resets at the ports). The hold bit is set, and for a few ``clk``
-       cycles after it clears, while its synchronizer follows. No credit is
-       free.
+       Resets at the ports). The hold bit is set, as its synchronizer
+       follows it: low within four ``clk`` cycles of the register changing
+       to 1, and free to rise again within four ``clk`` cycles of the
+       register changing to 0. No credit is free.
        There is no bound of its own, since it follows the receiver's credits
        and the hold bit.
    * - ``mask_wr_ready``
@@ -741,8 +747,10 @@ Take a flit registered at edge e.
   cycle e+2.
 * The response to a read of ``BEATS``, ``STALLS`` or ``STATUS``, and in
   ``abt_top_metal_eco`` to a clearing write of ``STATUS``, takes several
-  ``ring_clk`` cycles more, because it crosses to the core and back. It has no
-  fixed count, and during a core reset it waits for the reset to end.
+  ``ring_clk`` cycles more, because it crosses to the core and back. At the
+  nominal clocks, with the core out of reset, it leaves in cycle e+6. A
+  slower ``clk`` delays it, and during a core reset it waits for the reset
+  to end.
 
 If a flit arrives while a response is waiting to leave, the passing flit
 goes first and the response waits. Under the ring rule this cannot happen.
@@ -850,7 +858,8 @@ synchronizer, and ``score_ready`` is low within four ``clk`` cycles of the
 register changing. At the nominal clocks that is before the write's response
 leaves the node, so once the master has the response no further beat is
 accepted. Beats offered before that can still be accepted. After a write of 0,
-``score_ready`` can rise again a few ``clk`` cycles later.
+``score_ready`` can rise again within four ``clk`` cycles of the register
+changing.
 
 Keep all
 --------
@@ -944,10 +953,12 @@ of ``CONTROL``. The other levels answer both kinds of write with error 1.
 
 Take a clearing write registered at ``ring_clk`` edge e while the node is
 idle. The node loads the select at edge e+1 and raises its request at edge
-e+2. Let c1 be the first ``clk`` edge after ring edge e+2 and c0 the last at
-or before it, taken at the ports. The core clears ``STATUS[0]`` and loads the
-snapshot at edge C = c1+2, or c0+2 for the reason given in section Keep all.
-We call C the clearing edge. At the nominal clocks C comes before ring edge
+e+2, or later while the core has not yet dropped the acknowledge of the
+previous request. Let c1 be the first ``clk`` edge after the edge that raises
+the request and c0 the last at or before it, taken at the ports. The core
+clears ``STATUS[0]`` and loads the snapshot at edge C = c1+2, or c0+2 for the
+reason given in section Keep all. We call C the clearing edge. At the
+nominal clocks the request rises at edge e+2 and C comes before ring edge
 e+3, so the node captures the snapshot at edge e+5 and the response leaves
 in cycle e+6. The node is busy in cycles e+1 to e+5. A slower ``clk`` can
 delay the response, and the busy cycles and the ring reset window below then

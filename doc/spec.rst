@@ -543,7 +543,8 @@ where run is high once the core is out of reset, the two settle cycles after
 reset have passed and the synchronized hold bit is 0. A credit returned at the
 same edge as an accept counts as well, so the two cancel. A return that would
 take the counter above 32 is dropped and sets the sticky ``credit_overflow``
-bit (``STATUS[0]``), which only a core reset clears. ``grad_credit`` is
+bit (``STATUS[0]``), which a core reset clears, and in ``abt_top_metal_eco``
+also a clearing write of ``STATUS``. ``grad_credit`` is
 ignored while the core is in reset.
 
 Full rate needs enough credits to cover the loop from an accept to the return
@@ -862,7 +863,11 @@ running and its counters keep counting.
 ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles. The two
 synchronizer flops carry no reset and must be flushed, and the remaining
 edges reset the node's registers with a margin of one edge for an end of the
-pulse that falls close to an edge.
+pulse that falls close to an edge. The four cycles also outlast the core's
+answer to a counter request that the reset cuts, which comes within two
+``clk`` edges, so the node never takes that answer for the next request's.
+This relies on ``clk`` running no slower than ``ring_clk``, the lower limit
+that the interface description sets in section Ports of abt_top.
 
 Both resets together
 --------------------
@@ -879,9 +884,12 @@ unknown, runs both clocks in function mode with every input idle, and holds
 both resets from time 0 for their minimum lengths. From the first ``clk``
 cycle after the synchronizer carries the reset, ``score_ready``,
 ``mask_wr_ready``, ``stat_wr_ready`` and ``grad_valid`` must be 0 or 1 in
-every cycle, and ``ring_out_valid`` in every ``ring_clk`` cycle from the
-second edge of the ring reset. The readies must also take the values of
-section Core reset and both valids must stay low. ``grad_data``,
+every cycle, and ``ring_out_valid`` in every ``ring_clk`` cycle from cycle
+A\ :sub:`r`\ +2, when its register is first reset (A\ :sub:`r` is the first
+``ring_clk`` edge at which the ring reset synchronizer samples ``ring_rst_n``
+low, as in the interface description, section Resets at the ports). The
+readies must also take the values of section Core reset and both valids must
+stay low. ``grad_data``,
 ``ring_out_data`` and ``scan_out`` are data and may stay unknown. The check
 runs on the RTL and on the routed netlists of both levels. The tile has no
 control output, so its valid chain is checked through ``grad``, which must not
