@@ -47,6 +47,7 @@ Run  Level and stage            Commit    Source              WNS      TNS     H
 36   release 1.5, three levels  c46712f   sign-off, whole     +19.8    0       +2.8    n/a       0      4,170 and 155,913
 37   all eight, clean checkout  4977f5c   make signoff        +19.8    0       +2.8    n/a       0      4,170 and 155,913
 38   spare tile, release bars   4977f5c   sign-off, release   +29.0    0       +7.5    n/a       0      4,170 die
+39   abt_top RTL, slow clk      577691b   bench, crossing     n/a      n/a     n/a     n/a       n/a    n/a
 ===  =========================  ========  ==================  =======  ======  ======  ========  =====  ===============
 
 Run 04's layout was made from the working tree before the top stage scripts
