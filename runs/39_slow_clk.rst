@@ -58,9 +58,10 @@ test: the bench waits for a counter response only a fixed number of ring
 cycles, and a counter read waits for a 32-cycle core reset to end, 320 ns
 at 10 ns. The bench then reports the response as missing ("did not come
 out", "dropped by a core reset") and, when it comes, as a flit with none
-due. The bench is written for ``clk`` within the limit, and these runs lie
-outside it, so none of this is a fault of the block within its limit; it
-is recorded here as what was seen.
+due (its data, 021000000000 and the like, are the late responses of the
+reads). The bench's wait is set for ``clk`` within the limit, and these
+runs lie outside it; the errors are recorded here as seen, not traced
+further.
 
 At the limit, 5.0 ns, both seeds pass, as 5.3 ns does in the sign-off's
 bench.
